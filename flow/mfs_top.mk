@@ -4,7 +4,10 @@ TOP_RTL := $(shell jq -r '.files[]' design.json)
 TOP_SDC ?= constraints/mfs_top/flow.sdc
 TOP_SDC_INPUTS = $(TOP_SDC) constraints/mfs_top/func.sdc
 BANK_VIEWS := $(BANK_BUILD)/views
+BANK_IDEAL_VIEWS := $(BANK_VIEWS)/ideal
 BANK_VIEW_FILES := $(BANK_VIEWS)/mfs_bank.lef $(foreach corner,slow typical fast,$(BANK_VIEWS)/mfs_bank_$(corner).lib)
+BANK_IDEAL_VIEW_FILES := $(BANK_VIEWS)/mfs_bank.lef $(foreach corner,slow typical fast,$(BANK_IDEAL_VIEWS)/mfs_bank_$(corner).lib)
+BANK_VIEW_SPEF = $(if $(filter %/6_final.odb,$(BANK_VIEW_DB)),$(BANK_BUILD)/6_final.spef)
 SENSOR_VIEW_FILES := views/sensor/temp_voltage_sensor.lef $(foreach corner,slow typical fast,views/sensor/temp_voltage_sensor_$(corner).lib)
 
 # synthesis settings given on make's command line, as for the bank
@@ -28,7 +31,7 @@ TOP_OPENROAD = ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
 
 .PHONY: bank-views top-synth top-floorplan top-place top-scan top-cts top-route top-final
 
-bank-views: $(BANK_VIEW_FILES)
+bank-views: $(BANK_VIEW_FILES) $(BANK_IDEAL_VIEW_FILES)
 top-synth: $(TOP_BUILD)/1_synth.v
 top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
@@ -39,29 +42,46 @@ top-final: $(TOP_BUILD)/6_final.gds
 
 # bank views
 # Each corner is written in a session of its own, since with several corners
-# loaded every view would get the slow clock-to-output.
-$(BANK_BUILD)/views.stamp: $(BANK_VIEW_DB) $(BANK_SDC_INPUTS) flow/scripts/bank_views.tcl FORCE
-	$(call content_stamp,)
-
-$(BANK_VIEW_FILES) &: $(BANK_BUILD)/views.stamp
-	rm -f $(BANK_VIEW_FILES)
+# loaded every view would get the slow clock-to-output. The ideal views,
+# without the bank's clock tree, serve the top's stages before its own tree;
+# the propagated views, with the tree inside each arc, serve the top from its
+# tree on, sign-off and the hand-off. A routed bank gives its SPEF to both.
+define bank_view_sessions
 	mkdir -p $(BANK_BUILD)/logs
 	for corner in slow typical fast; do \
 	  ORFS_VARS=$(BANK_BUILD)/orfs_vars.tcl \
 	  BANK_DB=$(BANK_VIEW_DB) \
+	  BANK_SPEF=$(BANK_VIEW_SPEF) \
 	  BANK_SDC=$(abspath $(BANK_SDC)) \
-	  VIEWS_DIR=$(BANK_VIEWS) \
+	  VIEWS_DIR=$(1) \
+	  VIEW_LEF=$(BANK_VIEWS)/mfs_bank.lef \
+	  VIEW_CLOCK=$(2) \
 	  VIEW_CORNER=$$corner \
 	  NUM_CORES=$(NUM_CORES) \
-	  openroad -no_init -exit flow/scripts/bank_views.tcl > $(BANK_BUILD)/logs/views_$$corner.log 2>&1 \
-	    || { grep "ERROR\|Error" $(BANK_BUILD)/logs/views_$$corner.log | tail -20; exit 1; }; \
+	  openroad -no_init -exit flow/scripts/bank_views.tcl > $(BANK_BUILD)/logs/views_$(2)_$$corner.log 2>&1 \
+	    || { grep "ERROR\|Error" $(BANK_BUILD)/logs/views_$(2)_$$corner.log | tail -20; exit 1; }; \
 	done
+endef
+
+$(BANK_BUILD)/views_ideal.stamp: $(BANK_VIEW_DB) $(BANK_VIEW_SPEF) $(BANK_SDC_INPUTS) flow/scripts/bank_views.tcl FORCE
+	$(call content_stamp,)
+
+$(BANK_IDEAL_VIEW_FILES) &: $(BANK_BUILD)/views_ideal.stamp
+	rm -f $(BANK_IDEAL_VIEW_FILES)
+	$(call bank_view_sessions,$(BANK_IDEAL_VIEWS),ideal)
+
+$(BANK_BUILD)/views.stamp: $(BANK_VIEW_DB) $(BANK_VIEW_SPEF) $(BANK_SDC_INPUTS) flow/scripts/bank_views.tcl FORCE
+	$(call content_stamp,)
+
+$(filter %.lib,$(BANK_VIEW_FILES)) &: $(BANK_BUILD)/views.stamp $(BANK_VIEWS)/mfs_bank.lef
+	rm -f $(filter %.lib,$(BANK_VIEW_FILES))
+	$(call bank_view_sessions,$(BANK_VIEWS),propagated)
 
 # synthesis
 # The banks and the sensor enter as their views, so the top synthesizes
 # again when a view changes.
 $(TOP_BUILD)/synth.stamp: $(TOP_RTL) $(TOP_CONFIG) design.json $(TOP_SDC_INPUTS) \
-    $(BANK_VIEWS)/mfs_bank.lef $(BANK_VIEWS)/mfs_bank_slow.lib $(SENSOR_VIEW_FILES) FORCE
+    $(BANK_VIEWS)/mfs_bank.lef $(BANK_IDEAL_VIEWS)/mfs_bank_slow.lib $(SENSOR_VIEW_FILES) FORCE
 	$(call content_stamp,$(TOP_DONT_USE))
 
 # Only the netlist is taken from ORFS. Its own database step copies the flow
@@ -76,7 +96,7 @@ $(TOP_BUILD)/1_synth.v: $(TOP_BUILD)/synth.stamp
 	if cmp -s $(TOP_ORFS_RESULTS)/1_2_yosys.v $@; then touch $@; else cp $(TOP_ORFS_RESULTS)/1_2_yosys.v $@; fi
 
 # floorplan, scan flops, taps and power grid
-$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SDC_INPUTS) $(BANK_VIEW_FILES) $(SENSOR_VIEW_FILES) \
+$(TOP_BUILD)/floorplan.stamp: $(TOP_BUILD)/1_synth.v $(TOP_SDC_INPUTS) $(BANK_IDEAL_VIEW_FILES) $(SENSOR_VIEW_FILES) \
     flow/scripts/top_floorplan.tcl flow/scripts/top_pdn.tcl flow/scripts/scan_swap.tcl \
     flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
@@ -91,7 +111,7 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	grep -h "^floorplan:\|^scan_swap:\|^pdn:\|FLOW-CHECK" $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_BUILD)/logs/2_2_pdn.log
 
 # pins, global placement, repair and legalization
-$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_INPUTS) \
+$(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_INPUTS) $(BANK_IDEAL_VIEW_FILES) \
     flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
@@ -118,7 +138,7 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/scan.stamp
 # clock trees and timing repair at both corners
 # The bank views give the insertion delay that the tree allows for.
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_scan.odb $(TOP_SDC_INPUTS) $(BANK_VIEW_FILES) $(SENSOR_VIEW_FILES) \
-    flow/scripts/top_cts.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_cts.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
@@ -131,7 +151,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 
 # global route, repair and detailed route
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_SDC_INPUTS) \
-    flow/scripts/top_route.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_route.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
@@ -147,7 +167,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 TOP_FINAL_FILES := $(foreach type,odb def v gds spef,$(TOP_BUILD)/6_final.$(type))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) $(BANK_BUILD)/6_final.gds \
-    flow/scripts/top_final.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_final.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_FINAL_FILES) &: $(TOP_BUILD)/final.stamp

@@ -27,7 +27,9 @@ export SDC_FILE ?= $(TOP_ROOT)/constraints/mfs_top/flow.sdc
 export ABC_CLOCK_PERIOD_IN_PS = 943
 
 export ADDITIONAL_LEFS = $(BANK_VIEWS)/mfs_bank.lef $(SENSOR_VIEWS)/temp_voltage_sensor.lef
-export ADDITIONAL_LIBS = $(BANK_VIEWS)/mfs_bank_slow.lib $(SENSOR_VIEWS)/temp_voltage_sensor_slow.lib
+# The stages up to the top's clock tree read the bank's ideal-clock views;
+# from the tree on the scripts take the propagated views beside them.
+export ADDITIONAL_LIBS = $(BANK_VIEWS)/ideal/mfs_bank_slow.lib $(SENSOR_VIEWS)/temp_voltage_sensor_slow.lib
 
 export CORNER = WC
 export ASAP7_USE_VT = RVT LVT SLVT

@@ -17,7 +17,22 @@ foreach lib $::env(LIB_FILES) {
 set block [ord::get_db_block]
 file mkdir $::env(VIEWS_DIR)
 
+# clock of the view
+# A propagated view carries the bank's clock tree inside each arc, as the
+# top sees it once its own tree is built: setup, hold and clock to output
+# count from the clk pin. An ideal view leaves the tree out, for the top's
+# stages before its tree, whose clocks are ideal too. Only a database with
+# a clock tree gives a propagated view.
+set clock_kind $::env(VIEW_CLOCK)
+if {$clock_kind eq "propagated"} {
+  set ::clock_tree_built 1
+} elseif {$clock_kind ne "ideal"} {
+  error "VIEW_CLOCK is $clock_kind, not propagated or ideal"
+}
 source $::env(BANK_SDC)
+if {$clock_kind eq "propagated" && [llength [get_cells -quiet clkbuf*]] == 0} {
+  error "a propagated view needs a clock tree, and [file tail $::env(BANK_DB)] has none"
+}
 
 # constraints as read
 # write_timing_model counts a driving cell on the clock port into every arc,
@@ -36,17 +51,28 @@ foreach line [split $constraints "\n"] {
   }
 }
 
+# parasitics
+# A routed database comes with its extracted SPEF, which gives the arcs
+# their real wire delays; a placed one is estimated.
 source $::env(PLATFORM_DIR)/setRC.tcl
-estimate_parasitics -placement
+if {[info exists ::env(BANK_SPEF)] && $::env(BANK_SPEF) ne ""} {
+  if {![file readable $::env(BANK_SPEF)]} {
+    error "no SPEF $::env(BANK_SPEF)"
+  }
+  read_spef $::env(BANK_SPEF)
+} else {
+  estimate_parasitics -placement
+}
 write_timing_model -library_name mfs_bank_$corner -cell_name mfs_bank $::env(VIEWS_DIR)/mfs_bank_$corner.lib
 
-# the partition routes M1 to M6 over its whole outline, and the placed
-# database has no signal wire yet, so those layers are blocked in the abstract
-if {$corner eq "slow"} {
+# the partition routes M1 to M6 over its whole outline, so those layers are
+# blocked over the whole outline in the abstract, not wire by wire; the
+# abstract is the same from a placed or a routed database
+if {$corner eq "slow" && $clock_kind eq "ideal"} {
   set die [$block getDieArea]
   foreach name {M1 M2 M3 M4 M5 M6} {
     set layer [[$block getTech] findLayer $name]
     odb::dbObstruction_create $block $layer [$die xMin] [$die yMin] [$die xMax] [$die yMax]
   }
-  write_abstract_lef $::env(VIEWS_DIR)/mfs_bank.lef
+  write_abstract_lef $::env(VIEW_LEF)
 }

@@ -1,5 +1,7 @@
 source $::env(ORFS_VARS)
 source [file dirname [info script]]/flow_checks.tcl
+source [file dirname [info script]]/top_views.tcl
+use_propagated_bank_views
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/5_route.odb

@@ -1,5 +1,7 @@
 source $::env(ORFS_VARS)
 source [file dirname [info script]]/flow_checks.tcl
+source [file dirname [info script]]/top_views.tcl
+use_propagated_bank_views
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/4_cts.odb
@@ -51,9 +53,10 @@ report_tns
 # repair on global-route parasitics
 # Long nets read about a quarter slower once extracted than on global-route
 # parasitics (seen on the bank), and the request buses run several hundred
-# microns, so slew and load are repaired with that margin.
+# microns, so slew and load are repaired with that margin. Setup repair is
+# bounded as after the tree.
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 5 -repair_tns 100 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
 detailed_placement
