@@ -159,7 +159,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1 \
 	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_route.log | tail -30; exit 1; }
-	grep "FLOW-CHECK" $(TOP_BUILD)/logs/5_route.log
+	grep "FLOW-CHECK\|^route:" $(TOP_BUILD)/logs/5_route.log
 	cat $(TOP_BUILD)/5_route_grt_summary.txt
 
 # fill, final database, DEF, netlist, GDS with the bank's layout, and

@@ -1,5 +1,7 @@
 source $::env(ORFS_VARS)
 source [file dirname [info script]]/flow_checks.tcl
+source [file dirname [info script]]/top_views.tcl
+use_propagated_bank_views
 set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/3_scan.odb
@@ -26,15 +28,18 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set block [ord::get_db_block]
 
 # bank insertion delay
-# Each view gives the bank's clock tree as max_clock_tree_path on its clk
-# pin, and the bank pins are reached that much before the spine's
-# registers. The mean of rise and fall is taken, as the tree builder does.
+# Each view gives the bank's clock tree on its clk pin, and the bank pins
+# are reached that much before the spine's registers. The minimum path
+# (mean of rise and fall) is taken, so that no bank register is clocked
+# ahead of the spine, because the request buses into the banks are the
+# tightest paths between the levels. The maximum, which the tree builder
+# would take, ends at the SRAMs that the bank clocks after its registers.
 proc view_insertion {path} {
   set stream [open $path]
   set text [read $stream]
   close $stream
-  if {![regexp {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*max_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} $text -> rise fall]} {
-    flow_fail "no max_clock_tree_path on clk in $path"
+  if {![regexp {pin\("?clk"?\)\s*\{.*?timing_type\s*:\s*min_clock_tree_path\s*;\s*cell_rise\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);\s*\}\s*cell_fall\(scalar\)\s*\{\s*values\("([-0-9.]+)"\);} $text -> rise fall]} {
+    flow_fail "no min_clock_tree_path on clk in $path"
     return 0.0
   }
   return [expr {($rise + $fall) / 2.0}]
@@ -132,25 +137,26 @@ set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
 
-# bank clock against the spine
-# A bank's registers are clocked at its pin arrival plus its insertion
-# delay. Delay stages go in front of the spine's tree until the spine's
-# mean register arrival is at least that late for every bank, and then in
-# front of each bank's chain until it is within half a stage. The pin
-# arrival is the mean of the early and late clock arrival at a bank input
-# check.
-proc bank_pin_arrival {bank corner} {
-  set inputs [get_pins -of_objects [get_cells $bank] -filter "direction == input"]
+# clock arrival and delay stages
+# A clock arrival is taken as the mean of the early and late arrival at a
+# check on the given pins.
+proc check_arrival {pins corner} {
   set sum 0.0
   foreach side {max min} {
-    set path_end [lindex [find_timing_paths -to $inputs -corner $corner -path_delay $side] 0]
+    set path_end [lindex [find_timing_paths -to $pins -corner $corner -path_delay $side] 0]
+    if {$path_end eq ""} {
+      return ""
+    }
     set sum [expr {$sum + [sta::time_sta_ui [$path_end target_clk_delay]]}]
   }
   return [expr {$sum / 2}]
 }
+proc bank_pin_arrival {bank corner} {
+  return [check_arrival [get_pins -of_objects [get_cells $bank] -filter "direction == input"] $corner]
+}
 set stage_master [$db findMaster BUFx4_ASAP7_75t_R]
 set stage_count 0
-proc add_stages {loads count} {
+proc add_stages {loads count {estimate 1}} {
   global stage_master stage_count
   for {set index 0} {$index < $count} {incr index} {
     set input_net [[lindex $loads 0] getNet]
@@ -164,16 +170,76 @@ proc add_stages {loads count} {
     }
     incr stage_count
   }
-  estimate_parasitics -placement
+  if {$estimate} {
+    estimate_parasitics -placement
+  }
 }
 
-# Each round adds the stages that the last measured stage delay calls for.
+# gated branches
+# The tree builder left the skid-buffer branches up to 86 ps ahead of the
+# spine's mean, which cost the port inputs captured there and the enables
+# of their own clock gates. Each clock gate whose registers are more than
+# half a stage early gets delay stages in front of its clock pin. A branch
+# is measured at the data pins of a few of its registers.
+proc branch_registers {net} {
+  set pins {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[string match BUF* [[$inst getMaster] getName]]} {
+      lappend pins {*}[branch_registers [[$inst findITerm Y] getNet]]
+    } elseif {[$inst findITerm D] ne "NULL"} {
+      lappend pins [$inst findITerm D]
+    }
+    if {[llength $pins] >= 4} {
+      break
+    }
+  }
+  return $pins
+}
 set half_stage 10.0
+set stage_delay 30.0
+set spine [mean_clock_arrival clk slow]
+set gate_stages 0
+set gate_count 0
+set gates {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    lappend gates $inst
+  }
+}
+foreach inst $gates {
+  set pins [lmap iterm [branch_registers [[$inst findITerm GCLK] getNet]] {
+    get_pins [string map {\\ ""} [[$iterm getInst] getName]]/D}]
+  if {[llength $pins] == 0} {
+    continue
+  }
+  set arrival [check_arrival $pins slow]
+  if {$arrival ne "" && $spine - $arrival > $half_stage} {
+    set early [expr {$spine - $arrival}]
+    set count [expr {int(($early + $half_stage) / $stage_delay)}]
+    if {$count > 0} {
+      add_stages [list [$inst findITerm CLK]] $count 0
+      incr gate_stages $count
+      incr gate_count
+    }
+  }
+}
+estimate_parasitics -placement
+puts "cts: $gate_count clock gates have $gate_stages delay stages"
+
+# bank clock against the spine
+# A bank's registers are clocked at its pin arrival plus its insertion
+# delay. Delay stages go in front of the spine's tree until the spine's
+# mean register arrival is at least that late for every bank, and then in
+# front of each bank's chain until it is within half a stage. Each round
+# adds the stages that the last measured stage delay calls for.
 set late_bank 0.0
 foreach bank $banks {
   set late_bank [expr {max($late_bank, [bank_pin_arrival [$bank getName] slow] + [dict get $insertion slow])}]
 }
-set stage_delay 20.0
 set spine_stages 0
 set spine [mean_clock_arrival clk slow]
 while {$spine < $late_bank - $half_stage && $spine_stages < 40} {
@@ -197,6 +263,7 @@ dict for {name input} $bank_inputs {
   puts "cts: $name feed has $stages delay stages"
 }
 puts "cts: spine tree has $spine_stages delay stages"
+
 detailed_placement
 
 set balance {}
@@ -214,9 +281,22 @@ foreach corner {slow fast} {
 report_worst_slack -max
 report_worst_slack -min
 
+# clock network held
+# Repair would otherwise swap clock buffers to faster cells and undo the
+# balance above. The flag stays for the repair after global route.
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+    $inst setDoNotTouch 1
+  }
+}
+
 # timing repair
-# Setup is repaired first. Hold keeps a margin for the routed parasitics.
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
+# Setup is repaired first, on the worst tenth of the failing endpoints and
+# for at most 400 moves. The clock-gate enables and the return arbitration
+# from the banks missed by 330 and 180 ps after the tree, and past its first
+# 500 moves repair gained under 0.5 ps in every ten. Hold keeps a margin for
+# the routed parasitics.
+repair_timing -setup -setup_margin 10 -repair_tns 10 -max_iterations 400 -verbose
 repair_timing -hold -hold_margin 10 -verbose
 detailed_placement
 optimize_mirroring

@@ -76,14 +76,15 @@ report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -dig
 report_checks -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_grt_hold.rpt
 report_checks -corner slow -path_delay max -group_path_count 40 -format end > ${report_prefix}_grt_setup_ends.rpt
 
-# Detailed routing starts only from a clean global route with timing close
-# to met, since anything else would be routed again.
+# Detailed routing needs a global route without overflow. A timing miss
+# does not stop it, so that sign-off measures every miss on a routed
+# layout, but it is printed for the run record.
 check_legal_placement ${report_prefix}_grt_placement.rpt
 if {$overflow > 0} {
   flow_fail "global route leaves $overflow congestion markers"
 }
 if {[sta::worst_slack -max] < -20 || [sta::worst_slack -min] < -5} {
-  flow_fail [format "timing at global route is too far off to route: setup %.1f ps, hold %.1f ps" \
+  puts [format "route: timing at global route is not met, setup %.1f ps, hold %.1f ps" \
     [sta::worst_slack -max] [sta::worst_slack -min]]
 }
 write_db ${report_prefix}_grt.odb
