@@ -109,6 +109,8 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/logs/2_2_pdn.log 2>&1 \
 	  || { grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/2_2_pdn.log | tail -30; exit 1; }
 	grep -h "^floorplan:\|^scan_swap:\|^pdn:\|FLOW-CHECK" $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_BUILD)/logs/2_2_pdn.log
+	cmp -s $(TOP_BUILD)/power_sources.toml signoff/mfs_top_power.toml \
+	  || { echo "signoff/mfs_top_power.toml differs from the bumps of this grid: copy $(TOP_BUILD)/power_sources.toml over it"; exit 1; }
 
 # pins, global placement, repair and legalization
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_INPUTS) $(BANK_IDEAL_VIEW_FILES) \

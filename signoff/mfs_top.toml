@@ -1,4 +1,4 @@
-include = "signoff/mfs_top.limits.toml"
+include = ["signoff/mfs_top.limits.toml", "signoff/mfs_top_power.toml"]
 design = "design.json"
 patience = 4
 
