@@ -39,7 +39,9 @@ from a clean checkout, and writes them to ``build/views/mfs_bank/`` and
      - abstract with pins, supply pins and obstructions (M1 to M6 for the
        bank, M1 to M9 for the top)
    * - Liberty
-     - timing model for each corner (SS, TT and FF)
+     - timing model for each corner (SS, TT and FF), written in a session
+       of its own for each corner, with the level's clock tree inside every
+       arc, so the clock pin is meant to be driven by a propagated clock
    * - netlist
      - gate-level Verilog, the top with the banks as instances
    * - SPEF
@@ -50,7 +52,8 @@ from a clean checkout, and writes them to ``build/views/mfs_bank/`` and
 The sensor's views are written by the project from the sensor's figures,
 since the sensor is known only as a black box. Its LEF and Liberty are in
 ``views/sensor/``, and its behavioural model is
-``rtl/temp_voltage_sensor.sv``. The macro's GDS holds no layout for
+``views/sensor/temp_voltage_sensor_model.sv``. The stub
+``rtl/temp_voltage_sensor.sv`` holds its ports only. The macro's GDS holds no layout for
 ``u_sensor``, so the sensor's own GDS must be merged at chip level.
 
 The SRAM ``fakeram_256x128`` comes from the ASAP7 kit as an abstract with a

@@ -2,10 +2,14 @@ include = ["signoff/mfs_top.limits.toml", "signoff/mfs_top_power.toml"]
 design = "design.json"
 patience = 4
 
+# a scratch layout is judged with -D top_build=FOLDER
+[vars]
+top_build = "build/flow/mfs_top"
+
 [files]
-synth = "build/flow/mfs_top/1_synth.v"
-odb = "build/flow/mfs_top/6_final.odb"
-gds = "build/flow/mfs_top/6_final.gds"
+synth = "$top_build/1_synth.v"
+odb = "$top_build/6_final.odb"
+gds = "$top_build/6_final.gds"
 
 [[mode]]
 name = "func"

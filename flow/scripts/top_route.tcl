@@ -1,6 +1,6 @@
 source $::env(ORFS_VARS)
 source [file dirname [info script]]/flow_checks.tcl
-source [file dirname [info script]]/top_views.tcl
+source [file dirname [info script]]/bank_view_kind.tcl
 use_propagated_bank_views
 set_thread_count $::env(NUM_CORES)
 
