@@ -83,13 +83,13 @@ VIEW_LEVELS ?= mfs_bank mfs_top
 
 views:
 	for level in $(VIEW_LEVELS); do \
-	  case $$level in mfs_bank) $(MAKE) bank-final bank-views ;; mfs_top) $(MAKE) top-final ;; esac || exit 1; \
+	  case $$level in mfs_bank) $(MAKE) bank-final bank-views ;; mfs_top) $(MAKE) top-final top-views ;; esac || exit 1; \
 	  out=$(BUILD)/views/$$level; \
 	  flow=$(BUILD)/flow/$$level; \
 	  mkdir -p $$out; \
 	  cp $$flow/6_final.gds $$flow/6_final.spef $$out/ || exit 1; \
 	  cp constraints/$$level/func.sdc constraints/$$level/shift.sdc $$out/ || exit 1; \
-	  if [ $$level = mfs_bank ]; then cp $$flow/views/mfs_bank.lef $$flow/views/mfs_bank_*.lib $$out/ || exit 1; fi; \
+	  cp $$flow/views/$$level.lef $$flow/views/$${level}_*.lib $$out/ || exit 1; \
 	  NETLIST_DB=$$flow/6_final.odb NETLIST_OUT=$$out/$$level.v openroad -no_init -exit scripts/scan_netlist.tcl > $$out/netlist.log 2>&1 || exit 1; \
 	done
 

@@ -140,7 +140,7 @@ $(TOP_BUILD)/3_scan.odb: $(TOP_BUILD)/scan.stamp
 # clock trees and timing repair at both corners
 # The bank views give the insertion delay that the tree allows for.
 $(TOP_BUILD)/cts.stamp: $(TOP_BUILD)/3_scan.odb $(TOP_SDC_INPUTS) $(BANK_VIEW_FILES) $(SENSOR_VIEW_FILES) \
-    flow/scripts/top_cts.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_cts.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
@@ -153,7 +153,7 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 
 # global route, repair and detailed route
 $(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_SDC_INPUTS) \
-    flow/scripts/top_route.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_route.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
@@ -169,7 +169,7 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 TOP_FINAL_FILES := $(foreach type,odb def v gds spef,$(TOP_BUILD)/6_final.$(type))
 
 $(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) $(BANK_BUILD)/6_final.gds \
-    flow/scripts/top_final.tcl flow/scripts/top_views.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_final.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_FINAL_FILES) &: $(TOP_BUILD)/final.stamp
@@ -179,3 +179,31 @@ $(TOP_FINAL_FILES) &: $(TOP_BUILD)/final.stamp
 	  || { rm -f $(TOP_FINAL_FILES); grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/6_final.log | tail -30; exit 1; }
 	grep "FLOW-CHECK\|ERROR\|LEF Cell\|orphan" $(TOP_BUILD)/logs/6_final.log
 	cat $(TOP_BUILD)/6_final_summary.txt
+
+# hand-off timing views and abstract of the top
+# The constraints without clock drivers are written in a session of their
+# own, then each corner's model in one more.
+TOP_VIEWS := $(TOP_BUILD)/views
+TOP_VIEW_FILES := $(TOP_VIEWS)/mfs_top.lef $(foreach corner,slow typical fast,$(TOP_VIEWS)/mfs_top_$(corner).lib)
+
+.PHONY: top-views
+top-views: $(TOP_VIEW_FILES)
+
+$(TOP_BUILD)/views.stamp: $(TOP_BUILD)/6_final.odb $(TOP_BUILD)/6_final.spef constraints/mfs_top/func.sdc \
+    $(BANK_VIEW_FILES) $(SENSOR_VIEW_FILES) flow/scripts/top_views.tcl flow/scripts/bank_view_kind.tcl FORCE
+	$(call content_stamp,)
+
+$(TOP_VIEW_FILES) &: $(TOP_BUILD)/views.stamp
+	rm -f $(TOP_VIEW_FILES)
+	mkdir -p $(TOP_BUILD)/logs
+	for step in constraints slow typical fast; do \
+	  ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
+	  TOP_DB=$(TOP_BUILD)/6_final.odb \
+	  TOP_SPEF=$(TOP_BUILD)/6_final.spef \
+	  TOP_SDC=$(abspath constraints/mfs_top/func.sdc) \
+	  VIEWS_DIR=$(TOP_VIEWS) \
+	  VIEW_STEP=$$step \
+	  NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit flow/scripts/top_views.tcl > $(TOP_BUILD)/logs/views_$$step.log 2>&1 \
+	    || { grep "ERROR\|Error" $(TOP_BUILD)/logs/views_$$step.log | tail -20; exit 1; }; \
+	done
