@@ -21,3 +21,9 @@ bank-route-d,mfs_bank,final,c61c0bf,5.2,0.0,12.6,0,0,15801,2905.3,OpenRCX
 bank-signoff-d,mfs_bank,signoff,c61c0bf,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PASS; IR drop 0.25%; power 56.9 mW; recorded in runs/signoff.csv
 top-place-a,mfs_top,place,c83a565,-772.3,-386700,11.1,,,48252,,scan_en timed in one cycle; spine release update and commit queue up to -322 ps with functional constraints
 top-place-b,mfs_top,place,81b0c37,-7.0,-9.0,15.2,,,49803,9381.8,after the spine retime and scan_en over ten cycles; scratch folder at three threads
+top-cts-a,mfs_top,cts,c83a565,,,,,,,,bank pins on the macro tree: 721 delay buffers and every register branch delayed to the banks; not timed further
+top-cts-b,mfs_top,cts,f60c77a,-196.2,-12854.7,5.4,,,,,bank pins on their own feed chains balanced to the spine (script edits committed in 1cad4ee); views from bank placement with ideal clocks
+top-cts-c,mfs_top,cts,1cad4ee,-189.8,-9618.6,5.4,,,53245,,propagated bank views from placement parasitics; gated branches delayed; 2258 hold buffers
+top-cts-x1,mfs_top,cts,1cad4ee,-192.4,-34187.9,6.5,,,56060,,each clock gate split into copies of at most 24 registers (not kept); 4414 hold buffers
+bank-signoff-e,mfs_bank,signoff,78e662c,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PASS (28 passed) on the fourth layout in sign-off's default folder for the top's levels check
+top-place-c,mfs_top,place,29206c2,-41.2,-585.1,-100.2,,,46206,8890.2,ideal bank views with the routed bank's SPEF; six threads; hold with ideal clocks

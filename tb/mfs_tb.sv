@@ -6,6 +6,7 @@ module mfs_tb;
   localparam int RING_ROWS = 16;
   localparam int READ_ROWS = 8;
   localparam int SCRATCH = 4096;
+  localparam int SRAMS = 8;
 
   // clocks and resets
   real period_ns = 0.943;
@@ -362,8 +363,11 @@ module mfs_tb;
     if (!rst_n)
       check_quiet("at a falling edge of clk");
 
+  // a pulse of rst_n between two rising edges also takes back ready
   always @(negedge rst_n) begin
     model.reset();
+    ready_waiting = '{default: 0};
+    return_waiting = '{default: 0};
     for (int k = 0; k < CORES; k++)
       for (int tag = 0; tag < TAGS; tag++)
         if (!(rd_valid[k] && rd_tag[k] == tag))
@@ -486,13 +490,22 @@ module mfs_tb;
 
   // requests
 
+  // odd writes carry their header inverted, because the serial, core and
+  // address fields alone never set the upper bits of a pair
   function automatic logic [127:0] push_write(int k, int addr, int slot, int column, int row);
+    logic [63:0] header = {32'(data_serial), 8'(k), 8'h5a, 16'(addr % PAIRS)};
+    if (data_serial % 2 == 1)
+      header = ~header;
+    return push_data(k, addr, slot, column, row, {header, $urandom, $urandom});
+  endfunction
+
+  function automatic logic [127:0] push_data(int k, int addr, int slot, int column, int row, logic [127:0] data);
     write_item_t item;
     item.addr = addr % PAIRS;
     item.slot = slot;
     item.column = column;
     item.row = row;
-    item.data = {32'(data_serial), 8'(k), 8'h5a, 16'(item.addr), $urandom, $urandom};
+    item.data = data;
     data_serial++;
     write_queue[k].push_back(item);
     writes_pushed[k]++;
@@ -853,6 +866,39 @@ module mfs_tb;
         tick(5);
       end
     $display("FIGURE read_latency_cycles %0d", worst);
+    check_data_lanes();
+  endtask
+
+  // a pair and its complement through every SRAM of every bank, written by
+  // each core in turn and read back by the next core
+  task automatic check_data_lanes();
+    logic [127:0] data [$];
+    int ids [$];
+
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        int k = (bank + sram) % CORES;
+        int addr = sram * (PAIRS / SRAMS) + 128 * BANKS + bank;
+        logic [127:0] pattern = push_write(k, addr, 1, k, 0);
+        data.push_back(pattern);
+        data.push_back(push_data(k, addr + BANKS, 1, k, 0, ~pattern));
+      end
+    for (int k = 0; k < CORES; k++) begin
+      wait_writes(k);
+      push_message(k, COMMIT, 1, k, 0);
+    end
+
+    for (int bank = 0; bank < BANKS; bank++)
+      for (int sram = 0; sram < SRAMS; sram++) begin
+        int k = (bank + sram) % CORES;
+        int addr = sram * (PAIRS / SRAMS) + 128 * BANKS + bank;
+        ids.push_back(push_read((k + 1) % CORES, addr, 1, k, 0));
+        ids.push_back(push_read((k + 1) % CORES, addr + BANKS, 1, k, 0));
+      end
+    wait_returned(ids, 200, "a pair and its complement through every SRAM");
+    foreach (ids[i])
+      expect_data(ids[i], data[i], $sformatf("a pair and its complement through SRAM %0d of bank %0d",
+                                             (i / 2) % SRAMS, i / (2 * SRAMS)));
   endtask
 
   task automatic test_stall_rules();
@@ -1894,7 +1940,40 @@ module mfs_tb;
     tick(300);
     stop_streams();
     wait_idle();
+
+    // short resets, each at a later stage of one read
+    for (int stage = 0; stage < 8; stage++)
+      short_reset(stage);
     sideband_set(1'b0, 1'b0);
+  endtask
+
+  // rst_n falls and rises between two rising edges of clk, stage cycles after
+  // the read is accepted. The read is lost, so no core may see a return.
+  task automatic short_reset(int stage);
+    int id;
+    longint returns = 0;
+
+    push_message(0, COMMIT, 1, 1, 0);
+    wait_messages(0);
+    tick(10);
+    id = push_read(1, region_base[1] + stage, 1, 1, 0);
+    for (int i = 0; i < 40 && model.read_cycle(id) == NEVER; i++)
+      tick();
+    tick(stage);
+
+    #(clk_high_ps * 1ps / 2);
+    rst_n = 1'b0;
+    for (int k = 0; k < CORES; k++)
+      returns -= returns_seen[k];
+    #((clk_high_ps + clk_low_ps) * 1ps / 2);
+    rst_n = 1'b1;
+    wait_ready(12);
+    tick(24);
+    for (int k = 0; k < CORES; k++)
+      returns += returns_seen[k];
+    if (returns != 0)
+      model.error($sformatf("cycle %0d: %0d returns after a reset of less than a cycle that came %0d cycles after the only read; reads in flight are lost",
+                            cycle, returns, stage));
   endtask
 
   task automatic test_reset_sensor();
