@@ -284,6 +284,9 @@ report_worst_slack -min
 # clock network held
 # Repair would otherwise swap clock buffers to faster cells and undo the
 # balance above. The flag stays for the repair after global route.
+# global_connect skips a cell that is marked so (ODB-0383), so the tree's
+# supplies are joined first.
+global_connect
 foreach inst [$block getInsts] {
   if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     $inst setDoNotTouch 1
