@@ -54,9 +54,11 @@ report_tns
 # Long nets read about a quarter slower once extracted than on global-route
 # parasitics (seen on the bank), and the request buses run several hundred
 # microns, so slew and load are repaired with that margin. Setup repair is
-# bounded as after the tree.
+# bounded to 100 moves, because the clock-gate enables that remain after the
+# tree are limited by the RTL (top-cts-c), and a scratch run at global route
+# gained 17 ps in its first 40 moves and little after.
 repair_design -slew_margin 25 -cap_margin 25
-repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 400 -verbose
+repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
 detailed_placement
