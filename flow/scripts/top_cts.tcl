@@ -292,6 +292,7 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
+estimate_parasitics -placement
 
 # timing repair
 # Setup is repaired first, on the worst tenth of the failing endpoints and
