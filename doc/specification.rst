@@ -553,7 +553,9 @@ where they stand in the top. A run is selected with ``+test=NAME``.
        and gives the activity for power
    * - ``latency``
      - one read with nothing else in flight, prints
-       ``FIGURE read_latency_cycles`` (at most 9)
+       ``FIGURE read_latency_cycles`` (at most 9), then a pair and its
+       complement written through every SRAM of every bank and read back
+       by another core
    * - ``stall_rules``
      - reads of uncommitted rows and writes into unreleased ring rows wait,
        and pass in the cycle after the count changes
@@ -574,7 +576,9 @@ where they stand in the top. A run is selected with ``+test=NAME``.
      - configuration on core 0 and on cores 1 to 3, and messages of type 3
    * - ``reset_core``
      - ``rst_n`` alone in mid-traffic, no transfer while it is low, an access
-       in the first cycle after it ends, sideband unaffected
+       in the first cycle after it ends, sideband unaffected, and pulses of
+       ``rst_n`` shorter than a cycle at each stage of a read, after which
+       no core sees a return
    * - ``reset_sensor``
      - ``sensor_rst_n`` alone in mid-traffic, sensor inputs low while it is
        low, a conversion started right after it ends, core traffic
@@ -588,8 +592,9 @@ The project's own scripts cover a scan shift simulation through every
 chain, a four-state simulation (Icarus) in which no control output is
 unknown after reset, flat timing with both levels' netlists and
 parasitics, and the targets that the sign-off command does not measure
-(utilization, channel widths, SLVT share, pin sides, sensor keep-out,
-routing layers and skew at the port registers).
+(utilization, channel widths, SLVT share, pin sides, sensor keep-out and
+routing layers). Skew at the port registers is measured by the sign-off
+command's clock check.
 
 Sign-off is the ``signoff`` command with one configuration for ``mfs_bank``
 and one for ``mfs_top``. It checks the testbench on RTL and netlists,
@@ -597,3 +602,16 @@ coverage and mutants, equivalence, clock-domain crossings, timing in both
 modes at the slow and fast corners, layout, IR drop, DRC and LVS. The
 findings of the design review and the runs that cover them are listed in
 *Camogli-MFS design review*.
+
+RTL freeze
+----------
+
+The RTL is not frozen. After the top's clock tree, every path that misses
+by more than 100 ps ends at the enable of a clock gate in the ports, the
+return outputs or the broadcast data. The enable follows from the
+scoreboard's check of a port's head, the send decision and the dequeue,
+all in one cycle, while the gate is clocked ahead of its registers by its
+own delay and the tree below it. The run record *Top clock tree*, section
+Clock-gate enables, gives the paths and the layout change that was tried.
+The next change to the RTL takes the head's load off the check of the
+same cycle, and the freeze follows once the top meets timing with it.

@@ -128,9 +128,8 @@ kept.
 The same enable also loads the head's select register, which misses by
 86 ps without any clock gate. The enable is limited by the RTL, which
 decides the dequeue and the next head load in the cycle in which the
-scoreboard's check of the head is made. The fix is in the RTL: the check
-for the second entry made while it waits, so that the head's load no
-longer follows from the same cycle's check.
+scoreboard's check of the head is made. The fix is in the RTL, which must
+take the head's load off the check of the same cycle.
 
 Not checked
 -----------

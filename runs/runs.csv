@@ -27,3 +27,5 @@ top-cts-c,mfs_top,cts,1cad4ee,-189.8,-9618.6,5.4,,,53245,,propagated bank views 
 top-cts-x1,mfs_top,cts,1cad4ee,-192.4,-34187.9,6.5,,,56060,,each clock gate split into copies of at most 24 registers (not kept); 4414 hold buffers
 bank-signoff-e,mfs_bank,signoff,78e662c,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PASS (28 passed) on the fourth layout in sign-off's default folder for the top's levels check
 top-place-c,mfs_top,place,29206c2,-41.2,-585.1,-100.2,,,46206,8890.2,ideal bank views with the routed bank's SPEF; six threads; hold with ideal clocks
+top-cts-d,mfs_top,cts,b01485b,-123.6,-6770.3,1.3,,,54029,,on top-place-c with the bank's SPEF views; 4197 hold buffers; stopped at the supply check (clock buffers held before global_connect); no database written
+top-cts-e,mfs_top,cts,3ce20c7,-123.4,-6150.9,2.6,,,54009,,on top-place-c with the bank's SPEF views; 1621 clock buffers; 4179 hold buffers; bank registers within 8 ps of the spine's mean at SS and 25 ps at FF
