@@ -37,6 +37,8 @@ if {$step eq "constraints"} {
       incr dropped
       continue
     }
+    # a library cell is named for any corner
+    regsub -all {get_lib_cells \{[^/ ]+/} $line "get_lib_cells \{*/" line
     lappend kept $line
   }
   close $stream
