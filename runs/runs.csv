@@ -30,3 +30,4 @@ top-place-c,mfs_top,place,29206c2,-41.2,-585.1,-100.2,,,46206,8890.2,ideal bank 
 top-cts-d,mfs_top,cts,b01485b,-123.6,-6770.3,1.3,,,54029,,on top-place-c with the bank's SPEF views; 4197 hold buffers; stopped at the supply check (clock buffers held before global_connect); no database written
 top-cts-e,mfs_top,cts,3ce20c7,-123.4,-6150.9,2.6,,,54009,,on top-place-c with the bank's SPEF views; 1621 clock buffers; 4179 hold buffers; bank registers within 8 ps of the spine's mean at SS and 25 ps at FF
 bank-signoff-f,mfs_bank,signoff,550ee46,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PASS (27 passed) with the bench that kills the three survivors; power 58.2 mW on the new workload; recorded in runs/signoff.csv
+top-route-a,mfs_top,global route,3ce20c7,-141.1,-5161.9,2.9,0,,,,setup repair bounded to 100 moves; hold repaired with an 8 ps margin; no congestion marker

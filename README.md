@@ -16,31 +16,31 @@ spine's south end. It is implemented in ASAP7 at 943 ps.
 ## Targets and measured results
 
 Figures come from the runs named, at the commits given; `runs/runs.csv`
-lists every run. Slack at placement is with ideal clocks and the flow's
-constraints, so it is an estimate. SRAM timing rests on the kit's one
-Liberty view and is an estimate too.
+lists every run. Slack before routing is with the flow's constraints and
+estimated parasitics, so it is an estimate. SRAM timing rests on the kit's
+one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted (fourth layout); top: -7.0 ps setup, +15.2 ps hold at global placement (flow constraints, SS, ideal clocks) | bank: sign-off whole run, recorded at `ab9b099`; top: top-place-b at `81b0c37` |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top: -123.4 ps setup (SS), +2.6 ps hold (FF) after its clock tree, -141.1 ps and +2.9 ps at global route, with clock-gate enables limited by the RTL | bank: bank-signoff-f at `550ee46`; top: top-cts-e at `3ce20c7`, top-route-a |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top not timed after placement | bank sign-off at `468687d` |
-| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `688795d` |
-| read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `688795d` |
-| bank partition utilization | 53% | 53.7% placed, 55.2% routed with the tree and repair buffers | bank-place; bank sign-off at `468687d` |
-| channels between partitions | at most 12 um | 10.0 um | top-place-b |
-| SLVT share | at most 32% | bank 10.7%, top 12.3% | bank-place, top-place-b |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not run | bank sign-off at `468687d` |
-| cells | bank about 20,000, spine about 16,000 | bank 11,732 at `QUEUE_DEPTH` 6; spine 41,704 | ORFS synthesis at `9ec62e3` and `81b0c37` |
-| DRC, LVS | clean | bank clean; top not routed | bank sign-off at `468687d` |
-| mutants, coverage | sign-off bars | top 30 of 30 (all) and 19 of 20 (control); bank passes; lines and branches covered | sign-off at `dab719b` |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top not yet timed by sign-off | bank-signoff-f |
+| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `550ee46` |
+| read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `550ee46` |
+| bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
+| channels between partitions | at most 12 um | 10.0 um | `make check-floorplan` on top-place-c |
+| SLVT share | at most 32% | bank 10.7%, top 13.6% | `make check-floorplan` on bank-place and top-place-c |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
+| DRC, LVS | clean | bank clean; top not yet run | bank-signoff-f |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | sign-off at `fbd0879` (bank) and `550ee46` (top) |
 
 ## Status
 
-The design is not signed off. `mfs_bank` has a SIGNOFF PASS from a whole
-sign-off run (both modes, every corner, DRC and LVS) on the layout that the
-scripts of commit `468687d` build, recorded in `runs/signoff.csv` at `ab9b099`;
-`mfs_top` has none yet.
+The design is not signed off, and its RTL is not frozen. `mfs_bank` has
+a SIGNOFF PASS from a whole sign-off run (both modes, every corner, DRC and
+LVS) on the layout that the scripts of commit `468687d` build, with the
+bench of `550ee46`, recorded in `runs/signoff.csv`; `mfs_top` has none yet.
 
 Closed:
 
@@ -48,30 +48,28 @@ Closed:
   design review and integration notes in `doc/`;
 * both Murphi models (`make model`, outside CI);
 * the full RTL at `QUEUE_DEPTH` 6, and the testbench with twelve runs
-  against its reference model (sign-off's lock, design, bench and
-  coverage checks pass at both levels);
+  against its reference model (sign-off's lock, design, bench, coverage
+  and mutant checks pass at both levels);
 * the bank from synthesis to GDS with the team's own stages, signed off
-  (`runs/mfs_bank-route.rst` has the three routed layouts and what each
-  fixed; its figures are recorded in `runs/signoff.csv`);
-* the top through global placement on the designed L floorplan, within
-  the 5% placement goal (-7.0 ps against -47 ps) after the spine retime;
+  (`runs/mfs_bank-route.rst`), and its hand-off views, each corner in a
+  session of its own, with the bank's clock tree in every arc;
+* the top through scan stitching (seven spine chains and one on
+  `sensor_clk`), its clock tree balanced against the banks' insertion
+  delay (`runs/mfs_top-cts.rst`) and global routing without overflow;
 * the scan shift simulation (bank, four chains), the four-state
-  simulation (both levels), and the floorplan check (the bank, and the
-  top at its first placement).
+  simulation (both levels), and the floorplan check on both placed levels.
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's scan stitching, clock tree, routing, GDS, hand-off views,
-  IR drop and flat timing: their scripts (`flow/scripts/top_scan.tcl`,
-  `top_cts.tcl`, `top_route.tcl`, `top_final.tcl`, `scripts/flat_timing.tcl`)
-  are written but were not run to the end, so the top's whole sign-off
-  run, RTL freeze and the 53% resize of the outlines are still to come;
-* three bank mutants survive without failing the bar (write-data bit 114
-  of `u_sram0`, read-data bit 113 of a pair, and the return register's
-  reset): the bench needs data patterns that reach them.
+* the top's setup misses by up to 141 ps at global route. Every path that
+  misses by more than 100 ps ends at a clock-gate enable that follows from
+  the scoreboard's check of a port's head in the same cycle, so the fix is
+  in the RTL, and RTL freeze waits for it;
+* the top's detailed routing, GDS, hand-off views, IR drop, flat timing,
+  scan shift and whole sign-off run;
+* the bank's outline stands at 53.7% placed and was not resized.
 
-Each figure above names the run and commit that made it; `runs/runs.csv` lists every run.
-
+## Tools
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off:
