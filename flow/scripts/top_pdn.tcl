@@ -38,11 +38,14 @@ set m9_offset [expr {fmod($lattice_x + 6.0 - [$core xMin] / double($dbu), $top_p
 set m8_offset [expr {fmod($lattice_y + 6.0 - [$core yMin] / double($dbu), $top_pitch)}]
 
 # standard cell grid
-# M5 and M6 repeat the bank's own grid. M7 crosses the banks' M6 supply pins.
+# M5 and M6 repeat the bank's own grid, but M5 starts half a pitch in: at
+# 0.3 um its via stacks down to the rails left M3 and M4 pads beside the
+# west edge's M4 pins, and 113 of the first route's 120 markers were
+# shorts between them.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 add_pdn_stripe -grid top -layer M1 -width 0.018 -followpins -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M2 -width 0.018 -followpins -nets {VDD VSS}
-add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3 -nets {VDD VSS}
+add_pdn_stripe -grid top -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offset 2.7 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 4.856 -pitch 10.8 -offset 1.0 -nets {VDD VSS}
 add_pdn_stripe -grid top -layer M8 -width $top_width -spacing $top_spacing -pitch $top_pitch \
