@@ -32,7 +32,7 @@ one Liberty view and is an estimate too.
 | SLVT share | at most 32% | bank 10.7%, top 13.6% | `make check-floorplan` on bank-place and top-place-c |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
-| DRC, LVS | clean | bank clean; top not yet run | bank-signoff-f |
+| DRC, LVS | clean | bank clean; top: 152 router markers after 19 detailed-route iterations, no GDS yet | bank-signoff-f; top-route-a |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | sign-off at `fbd0879` (bank) and `550ee46` (top) |
 
 ## Status
@@ -65,8 +65,13 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   misses by more than 100 ps ends at a clock-gate enable that follows from
   the scoreboard's check of a port's head in the same cycle, so the fix is
   in the RTL, and RTL freeze waits for it;
-* the top's detailed routing, GDS, hand-off views, IR drop, flat timing,
-  scan shift and whole sign-off run;
+* the top's detailed routing: the first one (top-route-a) held at about
+  120 markers, 113 of them shorts between the west edge's M4 port pins and
+  the VDD via pads under the first M5 strap (`runs/mfs_top-route.rst`).
+  The strap now starts half a pitch in and router markers no longer stop
+  the route stage, both committed but not yet run, so the top's GDS,
+  hand-off views, IR drop, flat timing, scan shift and whole sign-off run
+  are still to come;
 * the bank's outline stands at 53.7% placed and was not resized.
 
 ## Tools
