@@ -38,14 +38,14 @@ mutants:
 
 early: bank-place top-place
 	signoff run signoff/mfs_bank.toml --early $(BUILD)/flow/mfs_bank/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_bank
-	signoff run signoff/mfs_top.toml --early $(BUILD)/flow/mfs_top/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_top
+	signoff run signoff/mfs_top.toml --early $(BUILD)/flow/mfs_top/3_place.odb -D bank_libs=$(BUILD)/flow/mfs_bank/views/ideal -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_top
 
 # the top is not placed in CI, so its early run reads the synthesized netlist,
 # and the bank's views for it come from the stitched placement
 early-ci: bank-place
 	$(MAKE) top-synth BANK_VIEW_DB=$(abspath $(BUILD))/flow/mfs_bank/3_scan.odb
 	signoff run signoff/mfs_bank.toml --early $(BUILD)/flow/mfs_bank/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_bank
-	signoff run signoff/mfs_top.toml --early $(BUILD)/flow/mfs_top/1_synth.v -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_top
+	signoff run signoff/mfs_top.toml --early $(BUILD)/flow/mfs_top/1_synth.v -D bank_libs=$(BUILD)/flow/mfs_bank/views/ideal -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_top
 
 # scan shift through every chain, at LEVEL or else at both levels
 scan-shift:

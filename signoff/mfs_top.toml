@@ -2,9 +2,11 @@ include = ["signoff/mfs_top.limits.toml", "signoff/mfs_top_power.toml"]
 design = "design.json"
 patience = 4
 
-# a scratch layout is judged with -D top_build=FOLDER
+# a scratch layout is judged with -D top_build=FOLDER, and a top before
+# its clock tree with the bank's ideal-clock views (-D bank_libs=...)
 [vars]
 top_build = "build/flow/mfs_top"
+bank_libs = "build/flow/mfs_bank/views"
 
 [files]
 synth = "$top_build/1_synth.v"
@@ -33,7 +35,7 @@ model = ["views/sensor/temp_voltage_sensor_model.sv"]
 name = "mfs_bank"
 lef = "build/flow/mfs_bank/views/mfs_bank.lef"
 gds = "build/flow/mfs_bank/6_final.gds"
-lib = { slow = "build/flow/mfs_bank/views/mfs_bank_slow.lib", typical = "build/flow/mfs_bank/views/mfs_bank_typical.lib", fast = "build/flow/mfs_bank/views/mfs_bank_fast.lib" }
+lib = { slow = "$bank_libs/mfs_bank_slow.lib", typical = "$bank_libs/mfs_bank_typical.lib", fast = "$bank_libs/mfs_bank_fast.lib" }
 
 [[timing.port]]
 name = ["scan_*"]
