@@ -185,10 +185,12 @@ Shift runs with ``scan_en`` high and both clocks at 10 ns. The two reset
 synchronizers of each domain are not on a chain. Every ``scan_out`` is low
 while ``scan_en`` is low.
 
-Not yet available
------------------
+Status of the views
+-------------------
 
-No view has been built yet, so the areas, pin coordinates, timing figures,
-power and IR-drop results of the macro are not given here. They will follow
-from the first complete run and be recorded in *Camogli-MFS budgets* and in
-the run records. The design is not signed off.
+The bank's views are built from its signed-off layout. The top has been
+placed, given its clock tree and routed globally, but not yet routed in
+detail, so its GDS, LEF, Liberty, SPEF, IR-drop figures and pin
+coordinates are not available yet. The macro's outline is final: an L of
+365.5 x 506.8 um with the 73.1 x 126.9 um notch. The design is not signed
+off, and its RTL is not frozen.

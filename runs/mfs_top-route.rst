@@ -62,8 +62,12 @@ nineteenth (152 markers).
 Fixes, committed for the next pass and not yet run: the M5 straps start
 half a pitch in, at 2.7 um (commit ``a883a0d``), and router markers no
 longer stop the route stage, so that sign-off measures them
-(``7bcc81e``). The remaining seven markers lie at a sensor pin
-(``sensor_value[2]``) and at one pin of ``u_bank1``.
+(``7bcc81e``). The floorplan stage alone was run again with the moved
+strap (``make top-floorplan`` at ``809ed6b``): between 60 and 90 um up the
+west edge it leaves no VDD or VSS shape on M3 to M5 within 2 um of the
+edge, where the grid of the first pass had 55 of VDD and 56 of VSS. The
+remaining seven markers lie at a sensor pin (``sensor_value[2]``) and at
+one pin of ``u_bank1``, and are not explained yet.
 
 Scratch detailed route
 ----------------------
