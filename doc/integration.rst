@@ -191,6 +191,6 @@ Status of the views
 The bank's views are built from its signed-off layout. The top has been
 placed, given its clock tree and routed globally, but not yet routed in
 detail, so its GDS, LEF, Liberty, SPEF, IR-drop figures and pin
-coordinates are not available yet. The macro's outline is final: an L of
+coordinates are not available yet. The outline of the first pass is an L of
 365.5 x 506.8 um with the 73.1 x 126.9 um notch. The design is not signed
 off, and its RTL is not frozen.
