@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top placed](runs/mfs_top-place.png)
+![mfs_top placed (top-place-c): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-place.png)
 
 ## Targets and measured results
 
@@ -33,7 +33,7 @@ one Liberty view and is an estimate too.
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
 | DRC, LVS | clean | bank clean; top: 152 router markers after 19 detailed-route iterations, no GDS yet | bank-signoff-f; top-route-a |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | sign-off at `fbd0879` (bank) and `550ee46` (top) |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | bank-signoff-f and top-function-a, both at `550ee46` |
 
 ## Status
 
@@ -72,9 +72,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the route stage, both committed but not yet run, so the top's GDS,
   hand-off views, IR drop, flat timing, scan shift and whole sign-off run
   are still to come;
-* the bank's outline stands at 53.7% placed and was not resized.
+* the bank's outline stands at 53.7% placed and was not resized;
+* the top's hand-off views (`flow/scripts/top_views.tcl`, `make views`)
+  have run only their constraints step, on the global route.
 
-## Tools
 ## Tools
 
 The project needs the machine's `signoff` command, which is the sign-off:
