@@ -33,7 +33,7 @@ one Liberty view and is an estimate too.
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
 | DRC, LVS | clean | bank clean; top: 152 router markers after 19 detailed-route iterations, no GDS yet | bank-signoff-f; top-route-a |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | bank-signoff-f and top-function-a, both at `550ee46` |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | bank-signoff-f at `550ee46`, top-function-a at `fbd0879` |
 
 ## Status
 
