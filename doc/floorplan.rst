@@ -413,7 +413,9 @@ Power grid
 
 The top routes signals on M2 to M7 and keeps M8 and M9 for power. Its grid
 repeats the bank's M1, M2, M5 and M6 grid over the spine, the corridor and
-the pocket, and adds M7, M8 and M9 over the whole die.
+the pocket, and adds M7, M8 and M9 over the whole die. The M5 straps
+start half a pitch in, so that their via stacks down to the rails stay
+clear of the M4 pins of cores 0 and 1 on the west edge.
 
 .. list-table:: Top power grid
    :header-rows: 1
@@ -427,7 +429,8 @@ the pocket, and adds M7, M8 and M9 over the whole die.
      - 0.018
      - 0.54 for each net
    * - M5, M6
-     - straps as in the bank, outside the banks
+     - straps as in the bank, outside the banks, the first M5 pair 2.7 um
+       in from the core's west edge
      - 0.12, 0.288
      - 5.4
    * - M7
