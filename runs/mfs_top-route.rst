@@ -72,6 +72,17 @@ one pin of ``u_bank1``, and are not explained yet.
 Scratch detailed route
 ----------------------
 
-To give the first pass a routed database, detailed routing was run again
-in a scratch folder from the saved global route (``5_route_grt.odb``),
-with at most 30 iterations, and its database written whatever the markers.
+To give the first pass a routed database, detailed routing was started
+again in a scratch folder from the saved global route
+(``5_route_grt.odb``), with at most 30 iterations and its database written
+whatever the markers. It had passed 19,297, 2,936 and 2,146 markers in its
+first three iterations when the session ended, so the top has no final
+database, GDS or sign-off run from this pass.
+
+Not checked
+-----------
+
+Nothing after detailed routing ran on the top: fill, GDS, extraction,
+hand-off views, flat timing, the scan shift simulation and sign-off's
+layout, timing and deck checks. The moved strap has been checked at the
+floorplan only.
