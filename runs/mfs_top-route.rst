@@ -75,9 +75,10 @@ Scratch detailed route
 To give the first pass a routed database, detailed routing was started
 again in a scratch folder from the saved global route
 (``5_route_grt.odb``), with at most 30 iterations and its database written
-whatever the markers. It had passed 19,297, 2,936 and 2,146 markers in its
-first three iterations when the session ended, so the top has no final
-database, GDS or sign-off run from this pass.
+whatever the markers. It counted 19,297, 2,936 and 2,146 markers after
+its first three iterations and was still running when this record was
+written, so the top has no final database, GDS or sign-off run from this
+pass.
 
 Not checked
 -----------
