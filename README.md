@@ -98,6 +98,7 @@ files) and `rumur` (the protocol models).
 | `make flat-timing` | timing across both levels with extracted parasitics |
 | `make model` | the two Murphi models of the row-progress protocol (outside CI) |
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
+| `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
 `.ci/run` installs what it uses and runs the first five rows. `build/` is
