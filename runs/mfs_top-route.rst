@@ -54,10 +54,9 @@ of the fifteenth iteration had 120 markers, 113 of them at the west edge.
 The ports of cores 0 and 1 have M4 pins on the west edge, from 0 to
 0.2 um. The first M5 strap of the standard-cell grid was at 0.3 um, and
 its via stacks down to the M2 rails left M3 and M4 pads of VDD and VSS in
-every row between 0.255 and 0.537 um, across the only way into each pin.
-These shorts cannot be routed away. The route stage would have stopped
-without a database once its iterations ended, so it was stopped at the
-nineteenth (152 markers).
+every row between 0.255 and 0.537 um, across the way into each pin. The
+route stage would have stopped without a database if any marker remained
+at its end, so it was stopped at the nineteenth iteration (152 markers).
 
 Fixes, committed for the next pass and not yet run: the M5 straps start
 half a pitch in, at 2.7 um (commit ``a883a0d``), and router markers no
@@ -76,9 +75,13 @@ To give the first pass a routed database, detailed routing was started
 again in a scratch folder from the saved global route
 (``5_route_grt.odb``), with at most 30 iterations and its database written
 whatever the markers. It counted 19,297, 2,936 and 2,146 markers after
-its first three iterations and was still running when this record was
-written, so the top has no final database, GDS or sign-off run from this
-pass.
+its first three iterations, stood between 105 and 185 up to the
+twentieth, and then fell to 60, 41, 7 and 5 by the twenty-seventh, when
+the router's later iterations took wider windows round the pads. So the
+shorts at the west edge were not fixed, and the first run was stopped
+too early. The scratch run's fill, GDS and sign-off checks were still to
+come when this record was written, so the top has no final database, GDS
+or sign-off run from this pass.
 
 Not checked
 -----------

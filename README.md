@@ -32,7 +32,7 @@ one Liberty view and is an estimate too.
 | SLVT share | at most 32% | bank 10.7%, top 13.6% | `make check-floorplan` on bank-place and top-place-c |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
-| DRC, LVS | clean | bank clean; top: 152 router markers after 19 detailed-route iterations, no GDS yet | bank-signoff-f; top-route-a |
+| DRC, LVS | clean | bank clean; top: 152 router markers when its first detailed route was stopped, 5 after 27 iterations in a scratch rerun, no GDS yet | bank-signoff-f; top-route-a |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | bank-signoff-f at `550ee46`, top-function-a at `fbd0879` |
 
 ## Status
@@ -56,7 +56,8 @@ Closed:
 * the top through scan stitching (seven spine chains and one on
   `sensor_clk`), its clock tree balanced against the banks' insertion
   delay (`runs/mfs_top-cts.rst`) and global routing without overflow;
-* the scan shift simulation (bank, four chains), the four-state
+* the scan shift simulation (bank, four chains; top, all 24 chains on its
+  stitched placement with the bank's final netlist), the four-state
   simulation (both levels), and the floorplan check on both placed levels.
 
 Open (the top's items stand in `signoff/pending` with their reasons):
@@ -65,13 +66,14 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   misses by more than 100 ps ends at a clock-gate enable that follows from
   the scoreboard's check of a port's head in the same cycle, so the fix is
   in the RTL, and RTL freeze waits for it;
-* the top's detailed routing: the first one (top-route-a) held at about
-  120 markers, 113 of them shorts between the west edge's M4 port pins and
-  the VDD via pads under the first M5 strap (`runs/mfs_top-route.rst`).
-  The strap now starts half a pitch in and router markers no longer stop
-  the route stage, both committed but not yet run, so the top's GDS,
-  hand-off views, IR drop, flat timing, scan shift and whole sign-off run
-  are still to come;
+* the top's detailed routing: the first one (top-route-a) was stopped at
+  152 markers after 19 iterations, most of them shorts between the west
+  edge's M4 port pins and the VDD via pads under the first M5 strap; a
+  scratch rerun from the same global route reached 5 markers after 27
+  (`runs/mfs_top-route.rst`). The strap now starts half a pitch in and
+  router markers no longer stop the route stage, both committed but not
+  yet run through routing, so the top's GDS, hand-off views, IR drop, flat
+  timing and whole sign-off run are still to come;
 * the bank's outline stands at 53.7% placed and was not resized;
 * the top's hand-off views (`flow/scripts/top_views.tcl`, `make views`)
   have run only their constraints step, on the global route.
