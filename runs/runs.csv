@@ -33,3 +33,4 @@ bank-signoff-f,mfs_bank,signoff,550ee46,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PA
 top-route-a,mfs_top,global route,3ce20c7,-141.1,-5161.9,2.9,0,,,,setup repair bounded to 100 moves; hold repaired with an 8 ps margin; no congestion marker
 top-route-a,mfs_top,detailed route,3ce20c7,,,,0,152,,,stopped at the 19th iteration: 113 of 120 markers in the 15th were fixed shorts between west-edge M4 port pins and VDD via pads under the first M5 strap; no database
 top-function-a,mfs_top,function,fbd0879,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
+top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,5,,,scratch detailed route from top-route-a's global route at 14 threads, at most 30 iterations: 5 markers after the 27th; fill, GDS and sign-off not run in the session
