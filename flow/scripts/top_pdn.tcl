@@ -78,7 +78,49 @@ add_pdn_connect -grid sensor -layers {M6 M7} -cut_pitch {0.34 0.08}
 add_pdn_connect -grid sensor -layers {M7 M8}
 add_pdn_connect -grid sensor -layers {M8 M9} -cut_pitch 0.114
 
+# The sensor's signal pins stand on M5 at its east edge and are reached
+# from M6, but the core M6 straps run over them at 5.4 um pitch: in a
+# scratch route from the first global route, the six markers left after
+# 30 iterations were all at sensor_value[2] under a VSS strap. A blockage
+# on M6 over the pin column, from 0.5 um inside the body to the halo's
+# edge and 0.6 um beyond the end pins, cuts the straps there while pdngen
+# runs; it is removed afterwards so that the router may use M6 over it.
+set pin_x0 ""
+foreach iterm [$sensor getITerms] {
+  set mterm [$iterm getMTerm]
+  if {[$mterm getSigType] ne "SIGNAL"} continue
+  set bbox [$iterm getBBox]
+  if {$pin_x0 eq ""} {
+    lassign [list [$bbox xMin] [$bbox yMin] [$bbox yMax]] pin_x0 pin_y0 pin_y1
+  }
+  set pin_x0 [expr {min($pin_x0, [$bbox xMin])}]
+  set pin_y0 [expr {min($pin_y0, [$bbox yMin])}]
+  set pin_y1 [expr {max($pin_y1, [$bbox yMax])}]
+}
+if {$pin_x0 eq ""} {
+  error "pdn: u_sensor has no signal pins"
+}
+set pin_cut [odb::dbObstruction_create $block [[$block getTech] findLayer M6] \
+  [expr {$pin_x0 - round(0.5 * $dbu)}] [expr {$pin_y0 - round(0.6 * $dbu)}] \
+  [expr {[$body xMax] + round(3.0 * $dbu)}] [expr {$pin_y1 + round(0.6 * $dbu)}]]
+
 pdngen
+
+odb::dbObstruction_destroy $pin_cut
+foreach net_name {VDD VSS} {
+  foreach wire [[$block findNet $net_name] getSWires] {
+    foreach box [$wire getWires] {
+      if {[$box isVia] || [[$box getTechLayer] getName] ne "M6"} continue
+      if {[$box xMax] > $pin_x0 - round(0.5 * $dbu) && [$box xMin] < [$body xMax] + round(3.0 * $dbu)
+          && [$box yMax] > $pin_y0 - round(0.6 * $dbu) && [$box yMin] < $pin_y1 + round(0.6 * $dbu)} {
+        error "pdn: a $net_name M6 strap still crosses the sensor's pin column"
+      }
+    }
+  }
+}
+puts [format "pdn: M6 cut over the sensor's pins, x %.3f to %.3f, y %.3f to %.3f um" \
+  [expr {($pin_x0 - round(0.5 * $dbu)) / double($dbu)}] [expr {([$body xMax] + round(3.0 * $dbu)) / double($dbu)}] \
+  [expr {($pin_y0 - round(0.6 * $dbu)) / double($dbu)}] [expr {($pin_y1 + round(0.6 * $dbu)) / double($dbu)}]]
 
 # the platform gives M8 and M9 no resistance, which stops the power checks
 set_layer_rc -layer M8 -resistance 8.4e-3
