@@ -362,10 +362,14 @@ Clocks and modes
 ``clk`` clocks the spine and the banks. ``sensor_clk`` clocks
 ``mfs_sideband`` and the sensor. The two clocks are asynchronous in both
 modes, and no data passes between their domains, so only the resets need
-synchronizers. Wide registers that load only with a request (skid buffer
-entries, queue entries, holding entries) are clocked through
-``mfs_clock_gate``, whose test enable is ``scan_en`` so that the gated
-registers shift in ``shift``.
+synchronizers. Wide registers that load only with a request and whose
+load is known early in the cycle (the banks' queue entries, the return
+path's holding entries) are clocked through ``mfs_clock_gate``, whose test
+enable is ``scan_en`` so that the gated registers shift in ``shift``. The
+ports' skid buffer entries, the return output registers and the broadcast
+write data load through an enable on the free clock instead: their load
+follows from the send decision of the same cycle, which comes too late for
+a gate that is clocked ahead of its registers (see RTL freeze).
 
 The inputs of the sensor are registered on the rising edge of
 ``sensor_clk`` and launched to the sensor from the falling edge. The sensor

@@ -4,7 +4,6 @@ module mfs_broadcast
   input  logic                                        clk,
   input  logic                                        rst_n,
   input  logic                                        bank_rst_n,
-  input  logic                                        scan_en,
 
   input  logic [CORES-1:0][BANKS-1:0]                 send_valid,
   input  logic [CORES-1:0]                            send_write,
@@ -55,19 +54,12 @@ module mfs_broadcast
   end
 
   for (genvar k = 0; k < CORES; k++) begin : core
-    logic                 data_clock;
     logic [DATA_BITS-1:0] data_q;
 
     // write data holds between writes, which keeps the spine buses quiet
-    mfs_clock_gate u_data_gate (
-      .clk(clk),
-      .enable(send_write[k]),
-      .test_enable(scan_en),
-      .gated_clk(data_clock)
-    );
-
-    always_ff @(posedge data_clock) begin
-      data_q <= send_data[k];
+    always_ff @(posedge clk) begin
+      if (send_write[k])
+        data_q <= send_data[k];
     end
 
     assign req_data[k] = data_q;

@@ -3,7 +3,6 @@ module mfs_port
 (
   input  logic                      clk,
   input  logic                      rst_n,
-  input  logic                      scan_en,
 
   input  logic                      wr_valid,
   output logic                      wr_ready,
@@ -126,8 +125,6 @@ module mfs_port
   logic         write_dequeue;
   logic         write_head_load;
   logic         write_second_load;
-  logic         write_head_clock;
-  logic         write_second_clock;
 
   read_entry_t  read_arriving;
   read_entry_t  read_moving;
@@ -144,8 +141,6 @@ module mfs_port
   logic         read_dequeue;
   logic         read_head_load;
   logic         read_second_load;
-  logic         read_head_clock;
-  logic         read_second_clock;
 
   logic         message_ready_q;
 
@@ -174,33 +169,22 @@ module mfs_port
   assign write_head_dropped_now = write_head_dropped || ((write_head.slot & clear_slots) != '0);
   assign write_second_dropped_now = write_second_dropped || ((write_second.slot & clear_slots) != '0);
 
-  mfs_clock_gate u_write_head_gate (
-    .clk(clk),
-    .enable(write_head_load),
-    .test_enable(scan_en),
-    .gated_clk(write_head_clock)
-  );
-
-  mfs_clock_gate u_write_second_gate (
-    .clk(clk),
-    .enable(write_second_load),
-    .test_enable(scan_en),
-    .gated_clk(write_second_clock)
-  );
-
   assign write_moving = write_second_valid ? write_second : write_arriving;
 
-  always_ff @(posedge write_head_clock) begin
-    write_head.addr <= write_moving.addr;
-    write_head.bank <= BANKS'(1) << write_moving.addr[1:0];
-    write_head.data <= write_moving.data;
-    write_head.slot <= write_moving.slot;
-    write_head.select <= entry_select(write_moving.slot, write_moving.column);
-    write_head.row <= write_moving.row;
+  always_ff @(posedge clk) begin
+    if (write_head_load) begin
+      write_head.addr <= write_moving.addr;
+      write_head.bank <= BANKS'(1) << write_moving.addr[1:0];
+      write_head.data <= write_moving.data;
+      write_head.slot <= write_moving.slot;
+      write_head.select <= entry_select(write_moving.slot, write_moving.column);
+      write_head.row <= write_moving.row;
+    end
   end
 
-  always_ff @(posedge write_second_clock) begin
-    write_second <= write_arriving;
+  always_ff @(posedge clk) begin
+    if (write_second_load)
+      write_second <= write_arriving;
   end
 
   always_ff @(posedge clk) begin
@@ -252,33 +236,22 @@ module mfs_port
   assign read_head_cleared_now = read_head_cleared || ((read_head.slot & clear_slots) != '0);
   assign read_second_cleared_now = read_second_cleared || ((read_second.slot & clear_slots) != '0);
 
-  mfs_clock_gate u_read_head_gate (
-    .clk(clk),
-    .enable(read_head_load),
-    .test_enable(scan_en),
-    .gated_clk(read_head_clock)
-  );
-
-  mfs_clock_gate u_read_second_gate (
-    .clk(clk),
-    .enable(read_second_load),
-    .test_enable(scan_en),
-    .gated_clk(read_second_clock)
-  );
-
   assign read_moving = read_second_valid ? read_second : read_arriving;
 
-  always_ff @(posedge read_head_clock) begin
-    read_head.addr <= read_moving.addr;
-    read_head.bank <= BANKS'(1) << read_moving.addr[1:0];
-    read_head.tag <= read_moving.tag;
-    read_head.slot <= read_moving.slot;
-    read_head.select <= entry_select(read_moving.slot, read_moving.column);
-    read_head.row <= read_moving.row;
+  always_ff @(posedge clk) begin
+    if (read_head_load) begin
+      read_head.addr <= read_moving.addr;
+      read_head.bank <= BANKS'(1) << read_moving.addr[1:0];
+      read_head.tag <= read_moving.tag;
+      read_head.slot <= read_moving.slot;
+      read_head.select <= entry_select(read_moving.slot, read_moving.column);
+      read_head.row <= read_moving.row;
+    end
   end
 
-  always_ff @(posedge read_second_clock) begin
-    read_second <= read_arriving;
+  always_ff @(posedge clk) begin
+    if (read_second_load)
+      read_second <= read_arriving;
   end
 
   always_ff @(posedge clk) begin

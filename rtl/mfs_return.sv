@@ -135,7 +135,6 @@ module mfs_return
     logic [SOURCES-1:0]                 select;
     logic                               output_valid;
     logic                               output_load;
-    logic                               output_clock;
     logic [PAYLOAD_BITS-1:0]            output_next;
     logic [PAYLOAD_BITS-1:0]            payload_q;
 
@@ -191,15 +190,9 @@ module mfs_return
       end
     end
 
-    mfs_clock_gate u_output_gate (
-      .clk(clk),
-      .enable(output_load),
-      .test_enable(scan_en),
-      .gated_clk(output_clock)
-    );
-
-    always_ff @(posedge output_clock) begin
-      payload_q <= output_next;
+    always_ff @(posedge clk) begin
+      if (output_load)
+        payload_q <= output_next;
     end
 
     always_ff @(posedge clk) begin

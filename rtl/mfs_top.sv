@@ -250,7 +250,6 @@ module mfs_top
     mfs_port u_port (
       .clk(clk),
       .rst_n(rst_sync_n),
-      .scan_en(scan_en),
       .wr_valid(wr_valid[k]),
       .wr_ready(wr_ready[k]),
       .wr_addr(wr_addr[k]),
@@ -339,7 +338,6 @@ module mfs_top
     .clk(clk),
     .rst_n(rst_sync_n),
     .bank_rst_n(bank_rst_n),
-    .scan_en(scan_en),
     .send_valid(send_valid),
     .send_write(send_write),
     .send_addr(send_addr),
