@@ -34,3 +34,5 @@ top-route-a,mfs_top,global route,3ce20c7,-141.1,-5161.9,2.9,0,,,,setup repair bo
 top-route-a,mfs_top,detailed route,3ce20c7,,,,0,152,,,stopped at the 19th iteration: 113 of 120 markers in the 15th were fixed shorts between west-edge M4 port pins and VDD via pads under the first M5 strap; no database
 top-function-a,mfs_top,function,fbd0879,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
 top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,5,,,scratch detailed route from top-route-a's global route at 14 threads, at most 30 iterations: 5 markers after the 27th; fill, GDS and sign-off not run in the session
+top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,6,,,end of the scratch route after 30 iterations: all 6 markers at the sensor's pin sensor_value[2] (M5) under a core VSS M6 strap; the straps are cut over the sensor's pin column at cbf6edb
+top-function-b,mfs_top,function,ae7f8e7,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass on the RTL with enable registers in place of the port return and broadcast clock gates; 4.00 accesses per cycle; read latency 8; lines 474 of 474 and branches 166 of 166; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
