@@ -29,7 +29,7 @@ TOP_OPENROAD = ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -exit
 
-.PHONY: bank-views top-synth top-floorplan top-place top-scan top-cts top-route top-final
+.PHONY: bank-views top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final
 
 bank-views: $(BANK_VIEW_FILES) $(BANK_IDEAL_VIEW_FILES)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -38,6 +38,7 @@ top-place: $(TOP_BUILD)/3_place.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
 top-route: $(TOP_BUILD)/5_route.odb
+top-eco: $(TOP_BUILD)/5_1_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
 
 # bank views
@@ -163,6 +164,20 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_route.log | tail -30; exit 1; }
 	grep "FLOW-CHECK\|^route:" $(TOP_BUILD)/logs/5_route.log
 	cat $(TOP_BUILD)/5_route_grt_summary.txt
+
+# hold repair on the extracted routed layout, and its ECO route
+# The final stage does not read its database yet: its detailed route
+# reroutes every net, as long as the route stage's own (see the script).
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) \
+    flow/scripts/top_eco.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
+	$(call content_stamp,)
+
+$(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
+	rm -f $@
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/5_1_eco.log 2>&1 \
+	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_1_eco.log | tail -30; exit 1; }
+	cat $(TOP_BUILD)/5_1_eco_summary.txt
 
 # fill, final database, DEF, netlist, GDS with the bank's layout, and
 # extracted timing
