@@ -36,3 +36,8 @@ top-function-a,mfs_top,function,fbd0879,,,,,,,,SIGNOFF PARTIAL: lock design benc
 top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,5,,,scratch detailed route from top-route-a's global route at 14 threads, at most 30 iterations: 5 markers after the 27th; fill, GDS and sign-off not run in the session
 top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,6,,,end of the scratch route after 30 iterations: all 6 markers at the sensor's pin sensor_value[2] (M5) under a core VSS M6 strap; the straps are cut over the sensor's pin column at cbf6edb
 top-function-b,mfs_top,function,ae7f8e7,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass on the RTL with enable registers in place of the port return and broadcast clock gates; 4.00 accesses per cycle; read latency 8; lines 474 of 474 and branches 166 of 166; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
+top-place-d,mfs_top,place,cbf6edb,-34.5,-454.3,-101.3,,,46200,8889.6,RTL with the port return and broadcast clock gates; floorplan with the M5 offset and the M6 cut over the sensor pins; 8 threads
+top-cts-f,mfs_top,cts,cbf6edb,-115.1,-6607.9,8.3,,,53970,,worst at the write head gate's enable as in top-cts-e; hold +15.3 ps SS and +8.3 ps FF
+top-route-b,mfs_top,global route,cbf6edb,-133.0,-21326.6,0.1,0,,,,detailed route killed by the kernel's out-of-memory handler at 60% of its first pass while a scratch ECO session ran beside it (47 GB machine); not resumed because the RTL had moved on
+top-place-v2,mfs_top,place,ae7f8e7,-60.2,-62794.9,-106.3,,,54145,9780.7,enable registers in place of the port return and broadcast clock gates; 6 threads; SLVT 18.1%; utilization 67.88%
+top-cts-v2,mfs_top,cts,ae7f8e7,-111.0,-138864.1,8.0,,,60253,,no clock-gate enable among the misses; worst from c0_ret_ready through the return output load into payload_q (-111.0) and the broadcast data loads (-98.8); hold +11.0 ps SS and +8.0 ps FF; 1663 clock and 2850 hold buffers; 6 threads
