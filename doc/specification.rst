@@ -610,12 +610,23 @@ findings of the design review and the runs that cover them are listed in
 RTL freeze
 ----------
 
-The RTL is not frozen. After the top's clock tree, every path that misses
-by more than 100 ps ends at the enable of a clock gate in the ports, the
-return outputs or the broadcast data. The enable follows from the
-scoreboard's check of a port's head, the send decision and the dequeue,
-all in one cycle, while the gate is clocked ahead of its registers by its
-own delay and the tree below it. The run record *Top clock tree*, section
-Clock-gate enables, gives the paths and the layout change that was tried.
-The next change to the RTL takes the head's load off the check of the
-same cycle, and the freeze follows once the top meets timing with it.
+The RTL is frozen at commit ``ae7f8e7``. From here on, an RTL change needs
+a reason from a report, a review or a failing test.
+
+The last change came from the top's first clock trees (runs top-cts-e and
+top-cts-f, recorded in the run record *Top clock tree*, section Clock-gate
+enables): every path that missed by more than 100 ps ended at the enable
+of a clock gate in the ports, the return outputs or the broadcast data.
+The enable follows from the scoreboard's check of a port's head, the send
+decision and the dequeue in one cycle, while the gate is clocked about
+280 ps ahead of its registers. Those registers now load through an enable
+on the free clock (see Clocks and modes). With that RTL (run top-cts-v2,
+recorded in the same run record, section Enable registers), no clock-gate
+enable is among the misses. The worst paths start at the return ready
+inputs ``c<k>_ret_ready``, whose budget leaves 563 ps of the cycle for
+cores 0 and 1 and 473 ps for cores 2 and 3, and at the send decision, and
+end at the wide registers that these loads select: the return outputs,
+the broadcast write data and the ports' heads. Their time goes into the
+buffer trees that carry the load to up to 190 registers and into wire from
+the load logic to registers spread along the spine, which placement,
+sizing and the clock tree can shorten; closing them is layout work.

@@ -131,6 +131,61 @@ decides the dequeue and the next head load in the cycle in which the
 scoreboard's check of the head is made. The fix is in the RTL, which must
 take the head's load off the check of the same cycle.
 
+Enable registers
+----------------
+
+The registers behind those gates (the ports' heads and second entries,
+the return outputs and the broadcast write data) now load through an
+enable on the free clock (RTL of ``ae7f8e7``). The run top-cts-f is the
+RTL before the change and top-cts-v2 the RTL after it, both on the
+floorplan of ``cbf6edb``, through placement, scan stitching and the tree
+with the scripts of that commit.
+
+.. list-table::
+   :header-rows: 1
+
+   * - run
+     - setup slow after placement
+     - setup slow after the tree
+     - TNS after the tree
+     - hold slow, fast
+     - cells
+   * - top-cts-f (8 threads)
+     - -34.5 ps
+     - -115.1 ps
+     - -6.6 ns
+     - +15.3, +8.3 ps
+     - 53,970
+   * - top-cts-v2 (6 threads)
+     - -60.2 ps
+     - -111.0 ps
+     - -138.9 ns
+     - +11.0, +8.0 ps
+     - 60,253
+
+No clock-gate enable is among the misses of top-cts-v2, but the worst
+slack moved only 4 ps: the loads now reach every register of the entry
+through a buffer tree, so the misses spread over many more endpoints. The
+worst path starts at a return ready input and ends at the return output
+register that its load selects.
+
+::
+
+   clock network delay (propagated)   744.0
+   input external delay               380.0  1124.0  c0_ret_ready
+   fanout and load_slew buffers, 4    108.0  1403.3
+   _79064_/Y (OR5x2)                   68.9  1472.3
+   wire37032/Y (BUFx16f), 38.1 fF      33.7  1506.0
+   _79065_/Y (OA21x2)                 151.5  1657.4
+   clock network delay (propagated)   656.6  u_return.core[0].payload_q[119]/CLK
+   slack (VIOLATED)                  -111.0
+
+The capture register is clocked 87 ps before the input's reference, and
+151.5 ps go into one gate at the end of a 38 fF wire from the load logic
+to the register. Among the first 40 misses, the others end at the
+broadcast write data of core 1 (-98.8 ps), the read head of core 3
+(-96.3 ps) and the output ``c2_wr_ready`` (-92.2 ps).
+
 Not checked
 -----------
 
