@@ -167,13 +167,14 @@ No clock-gate enable is among the misses of top-cts-v2, but the worst
 slack moved only 4 ps: the loads now reach every register of the entry
 through a buffer tree, so the misses spread over many more endpoints. The
 worst path starts at a return ready input and ends at the return output
-register that its load selects.
+register that its load selects (an excerpt of the report, steps merged):
 
 ::
 
    clock network delay (propagated)   744.0
    input external delay               380.0  1124.0  c0_ret_ready
-   fanout and load_slew buffers, 4    108.0  1403.3
+   input buffer, NOR2x2, OR2x6        170.6  1294.7
+   fanout and load_slew buffers, 4    108.6  1403.3
    _79064_/Y (OR5x2)                   68.9  1472.3
    wire37032/Y (BUFx16f), 38.1 fF      33.7  1506.0
    _79065_/Y (OA21x2)                 151.5  1657.4
