@@ -173,7 +173,7 @@ register that its load selects (an excerpt of the report, steps merged):
 
    clock network delay (propagated)   744.0
    input external delay               380.0  1124.0  c0_ret_ready
-   input buffer, NOR2x2, OR2x6        170.6  1294.7
+   port, buffer, NOR2x2, OR2x6        170.7  1294.7
    fanout and load_slew buffers, 4    108.6  1403.3
    _79064_/Y (OR5x2)                   68.9  1472.3
    wire37032/Y (BUFx16f), 38.1 fF      33.7  1506.0
