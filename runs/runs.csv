@@ -41,3 +41,7 @@ top-cts-f,mfs_top,cts,cbf6edb,-115.1,-6607.9,8.3,,,53970,,worst at the write hea
 top-route-b,mfs_top,global route,cbf6edb,-133.0,-21326.6,0.1,0,,,,detailed route killed by the kernel's out-of-memory handler at 60% of its first pass while a scratch ECO session ran beside it (47 GB machine); not resumed because the RTL had moved on
 top-place-v2,mfs_top,place,ae7f8e7,-60.2,-62794.9,-106.3,,,54145,9780.7,enable registers in place of the port return and broadcast clock gates; 6 threads; SLVT 18.1%; utilization 67.88%
 top-cts-v2,mfs_top,cts,ae7f8e7,-111.0,-138864.1,8.0,,,60253,,no clock-gate enable among the misses; worst from c0_ret_ready through the return output load into payload_q (-111.0) and the broadcast data loads (-98.8); hold +11.0 ps SS and +8.0 ps FF; 1663 clock and 2850 hold buffers; 6 threads
+top-final-v2,mfs_top,global route,c7b6523,-146.7,-186469.9,-11.0,0,,,,RTL ae7f8e7; setup repair on global-route parasitics did not move the worst path (-139.9 ps before the incremental route); 14 threads from here on
+top-final-v2,mfs_top,detailed route,c7b6523,,,,0,0,,,0 violations after the 6th iteration; 1 h 13 min; 35.4 GB peak
+top-final-v2,mfs_top,final,c7b6523,-150.3,-179540.5,-9.8,0,0,60495,10325.1,extracted with the flow constraints; hold +20.1 ps at SS; GDS with the bank's layout merged
+top-flat-v2,mfs_top,flat timing,c7b6523,-128.1,,-9.8,,,,,both netlists and each bank copy's SPEF; func SS setup -128.1 and FF hold -9.8; shift SS +543.1 and FF hold -3.0
