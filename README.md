@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top placed (top-place-c): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-place.png)
+![mfs_top routed (top-final-v2): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final.png)
 
 ## Targets and measured results
 
@@ -22,61 +22,77 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top: -123.4 ps setup (SS), +2.6 ps hold (FF) after its clock tree, -141.1 ps and +2.9 ps at global route, with clock-gate enables limited by the RTL | bank: bank-signoff-f at `550ee46`; top: top-cts-e at `3ce20c7`, top-route-a |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top, extracted with the flow constraints: -150.3 ps setup (SS), -9.8 ps hold (FF); flat across both levels in `func`: -128.1 ps setup (SS), -9.8 ps hold (FF) | bank: bank-signoff-f at `550ee46`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top not yet timed by sign-off | bank-signoff-f |
-| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `550ee46` |
-| read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `550ee46` |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
+| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
+| read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
-| channels between partitions | at most 12 um | 10.0 um | `make check-floorplan` on top-place-c |
-| SLVT share | at most 32% | bank 10.7%, top 13.6% | `make check-floorplan` on bank-place and top-place-c |
+| channels between partitions | at most 12 um | 10.0 um | floorplan check on the stitched placement of top-final-v2 |
+| SLVT share | at most 32% | bank 10.7%, top 17.6% | floorplan check on bank-place and on the stitched placement of top-final-v2 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 41,704; top 54,009 after its tree | ORFS synthesis; top-cts-e |
-| DRC, LVS | clean | bank clean; top: 152 router markers when its first detailed route was stopped, 5 after 27 iterations in a scratch rerun, no GDS yet | bank-signoff-f; top-route-a |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels | bank-signoff-f at `550ee46`, top-function-a at `fbd0879` |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 48,510; top 60,495 routed | ORFS synthesis; top-final-v2 |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers) | bank-signoff-f; top-final-v2 |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels (top 474 of 474 lines, 166 of 166 branches) | bank-signoff-f at `550ee46`, top-function-b at `ae7f8e7` |
 
 ## Status
 
-The design is not signed off, and its RTL is not frozen. `mfs_bank` has
-a SIGNOFF PASS from a whole sign-off run (both modes, every corner, DRC and
-LVS) on the layout that the scripts of commit `468687d` build, with the
-bench of `550ee46`, recorded in `runs/signoff.csv`; `mfs_top` has none yet.
+The design is not signed off. Its RTL is frozen at `ae7f8e7` (the
+specification's section RTL freeze gives the last change and why).
+`mfs_bank` has a SIGNOFF PASS from a whole sign-off run (both modes, every
+corner, DRC and LVS) on the layout that the scripts of commit `468687d`
+build, with the bench of `550ee46`, recorded in `runs/signoff.csv`.
+`mfs_top` is routed to GDS on the frozen RTL (top-final-v2, scripts of
+`c7b6523`, `runs/mfs_top-final.rst`) and misses timing; its first whole
+sign-off run was started on that layout, and the checks that had reported
+by this commit are listed below.
 
 Closed:
 
 * the specification, interface, floorplan, budgets, protocol models,
   design review and integration notes in `doc/`;
 * both Murphi models (`make model`, outside CI);
-* the full RTL at `QUEUE_DEPTH` 6, and the testbench with twelve runs
-  against its reference model (sign-off's lock, design, bench, coverage
-  and mutant checks pass at both levels);
+* the full RTL at `QUEUE_DEPTH` 6, frozen, and the testbench with twelve
+  runs against its reference model (sign-off's lock, design, bench,
+  coverage and mutant checks pass at both levels);
 * the bank from synthesis to GDS with the team's own stages, signed off
   (`runs/mfs_bank-route.rst`), and its hand-off views, each corner in a
   session of its own, with the bank's clock tree in every arc;
-* the top through scan stitching (seven spine chains and one on
-  `sensor_clk`), its clock tree balanced against the banks' insertion
-  delay (`runs/mfs_top-cts.rst`) and global routing without overflow;
-* the scan shift simulation (bank, four chains; top, all 24 chains on its
-  stitched placement with the bank's final netlist), the four-state
-  simulation (both levels), and the floorplan check on both placed levels.
+* the top from synthesis to GDS: scan stitching (seven spine chains and
+  one on `sensor_clk`), its clock tree balanced against the banks'
+  insertion delay (`runs/mfs_top-cts.rst`), global routing without
+  overflow, detailed routing without a router marker, fill, the GDS with
+  the banks' layout, extraction, and its hand-off views (LEF and Liberty
+  for each corner, each in a session of its own);
+* on the routed top, sign-off's size, design, structure, equivalence,
+  bench, crossings, coverage, gate-level simulation, RTL, mutant,
+  placement and grid checks pass (the first whole run, `build/signoff/mfs_top`);
+* flat timing across both levels with extracted parasitics in both modes
+  at SS and FF (`make flat-timing`'s commands, top-final-v2), the
+  four-state simulation (both levels; the top on its synthesized netlist
+  at `ae7f8e7`), the floorplan check on both placed levels, and the scan
+  shift simulation (bank, four chains; top, all 24 chains on its stitched
+  placement with the bank's final netlist).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's setup misses by up to 141 ps at global route. Every path that
-  misses by more than 100 ps ends at a clock-gate enable that follows from
-  the scoreboard's check of a port's head in the same cycle, so the fix is
-  in the RTL, and RTL freeze waits for it;
-* the top's detailed routing: the first one (top-route-a) was stopped at
-  152 markers after 19 iterations, most of them shorts between the west
-  edge's M4 port pins and the VDD via pads under the first M5 strap; a
-  scratch rerun from the same global route reached 5 markers after 27
-  (`runs/mfs_top-route.rst`). The strap now starts half a pitch in and
-  router markers no longer stop the route stage, both committed but not
-  yet run through routing, so the top's GDS, hand-off views, IR drop, flat
-  timing and whole sign-off run are still to come;
-* the bank's outline stands at 53.7% placed and was not resized;
-* the top's hand-off views (`flow/scripts/top_views.tcl`, `make views`)
-  have run only their constraints step, on the global route.
+* the top's timing: -150.3 ps setup at SS and -9.8 ps hold at FF
+  extracted with the flow constraints, and -128.1 ps and -9.8 ps flat in
+  `func` (top-final-v2). The worst setup paths start at the return ready
+  inputs and the send decision and end at wide register loads, which is
+  layout work after RTL freeze; the hold misses are left by a repair on
+  global-route parasitics. The ECO stage (`make top-eco`) repairs hold on
+  the extracted layout, but its detailed route reroutes every net, and the
+  final stage does not read it yet;
+* the rest of the top's first whole sign-off run (timing in both modes,
+  routing, power, IR drop, DRC, LVS, levels), which had not reported by
+  this commit;
+* the bank's outline stands at 53.7% placed and was not resized to 53%,
+  which would mean a new bank layout and a new top;
+* the build folder of the top was moved into place after its final stage
+  and its stamps' dates changed, so `make top-final` ran again from
+  synthesis and was stopped: on this layout the views, flat timing and
+  scan shift were run as their recipes' commands (`runs/mfs_top-final.rst`).
 
 ## Tools
 
@@ -100,6 +116,7 @@ files) and `rumur` (the protocol models).
 | `make flat-timing` | timing across both levels with extracted parasitics |
 | `make model` | the two Murphi models of the row-progress protocol (outside CI) |
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
+| `make top-eco` | the top's hold repair on its extracted routed layout and an ECO route (the final stage does not read it yet) |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
