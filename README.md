@@ -71,8 +71,8 @@ Closed:
   at SS and FF (`make flat-timing`'s commands, top-final-v2), the
   four-state simulation (both levels; the top on its synthesized netlist
   at `ae7f8e7`), the floorplan check on both placed levels, and the scan
-  shift simulation (bank, four chains; top, all 24 chains on its stitched
-  placement with the bank's final netlist).
+  shift simulation (bank, four chains; top, all 24 chains on the final
+  netlist of top-final-v2 with the bank's final netlist).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
@@ -91,8 +91,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   which would mean a new bank layout and a new top;
 * the build folder of the top was moved into place after its final stage
   and its stamps' dates changed, so `make top-final` ran again from
-  synthesis and was stopped: on this layout the views, flat timing and
-  scan shift were run as their recipes' commands (`runs/mfs_top-final.rst`).
+  synthesis and was stopped: on this layout the views and flat timing were
+  run as their recipes' commands (`runs/mfs_top-final.rst`).
 
 ## Tools
 
