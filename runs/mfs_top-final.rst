@@ -100,6 +100,19 @@ neighbours among the return path's holding entries, which sit behind
 separate clock gates; in ``shift`` it runs from the input ``c2_msg_slot[0]``
 into a port register.
 
+Scan shift
+----------
+
+``scripts/scan_shift.sh mfs_top`` (the recipe of ``make scan-shift``)
+shifted patterns through all 24 chains of the final netlist, with the
+bank's final netlist inside:
+
+::
+
+   chain 0  length 1098  pass  3295 bits
+   chain 23  length 15  pass  46 bits
+   mfs_top: 24 passed, 0 failed
+
 Memory
 ------
 
