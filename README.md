@@ -22,9 +22,9 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top, extracted with the flow constraints: -150.3 ps setup (SS), -9.8 ps hold (FF); flat across both levels in `func`: -128.1 ps setup (SS), -9.8 ps hold (FF) | bank: bank-signoff-f at `550ee46`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF, 16 endpoints); extracted with the flow constraints: -150.3 ps and -9.8 ps; flat across both levels in `func`: -128.1 ps and -9.8 ps | bank: bank-signoff-f at `550ee46`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: hold -10.5 ps (FF), as in `func`; flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
@@ -66,7 +66,7 @@ Closed:
   for each corner, each in a session of its own);
 * on the routed top, sign-off's size, design, structure, equivalence,
   bench, crossings, coverage, gate-level simulation, RTL, mutant,
-  placement, grid, power and LVS checks pass (the first whole run,
+  placement, grid, power, parasitics, corners and LVS checks pass (the first whole run,
   `build/signoff/mfs_top`);
 * flat timing across both levels with extracted parasitics in both modes
   at SS and FF (`make flat-timing`'s commands, top-final-v2), the
@@ -77,16 +77,17 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's timing: -150.3 ps setup at SS and -9.8 ps hold at FF
-  extracted with the flow constraints, and -128.1 ps and -9.8 ps flat in
-  `func` (top-final-v2). The worst setup paths start at the return ready
+* the top's timing: sign-off reads -116.6 ps setup at SS and -10.5 ps
+  hold at FF in `func` (-150.3 ps and -9.8 ps extracted with the flow
+  constraints, -128.1 ps and -9.8 ps flat), and 20 pins over the slew
+  limit (top-final-v2). The worst setup paths start at the return ready
   inputs and the send decision and end at wide register loads, which is
   layout work after RTL freeze; the hold misses are left by a repair on
   global-route parasitics. The ECO stage (`make top-eco`) repairs hold on
   the extracted layout, but its detailed route reroutes every net, and the
   final stage does not read it yet;
-* the rest of the top's first whole sign-off run (timing in both modes,
-  routing, IR drop, DRC, levels), which had not reported by this commit;
+* the rest of the top's first whole sign-off run (clocks, routing, IR
+  drop, DRC, macros, levels), which had not reported by this commit;
 * the bank's outline stands at 53.7% placed and was not resized to 53%,
   which would mean a new bank layout and a new top;
 * the build folder of the top was moved into place after its final stage
