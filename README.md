@@ -32,7 +32,7 @@ one Liberty view and is an estimate too.
 | SLVT share | at most 32% | bank 10.7%, top 17.6% | floorplan check on bank-place and on the stitched placement of top-final-v2 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top not yet run | bank-signoff-f |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 48,510; top 60,495 routed | ORFS synthesis; top-final-v2 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers), LVS clean, DRC not reported yet | bank-signoff-f; top-final-v2 |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers), DRC and LVS clean in sign-off | bank-signoff-f; top-final-v2 |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels (top 474 of 474 lines, 166 of 166 branches) | bank-signoff-f at `550ee46`, top-function-b at `ae7f8e7` |
 
 ## Status
@@ -66,7 +66,7 @@ Closed:
   for each corner, each in a session of its own);
 * on the routed top, sign-off's size, design, structure, equivalence,
   bench, crossings, coverage, gate-level simulation, RTL, mutant,
-  placement, grid, power, parasitics, corners and LVS checks pass (the first whole run,
+  placement, grid, power, parasitics, corners, DRC and LVS checks pass (the first whole run,
   `build/signoff/mfs_top`);
 * flat timing across both levels with extracted parasitics in both modes
   at SS and FF (`make flat-timing`'s commands, top-final-v2), the
@@ -87,7 +87,7 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the extracted layout, but its detailed route reroutes every net, and the
   final stage does not read it yet;
 * the rest of the top's first whole sign-off run (clocks, routing, IR
-  drop, DRC, macros, levels), which had not reported by this commit;
+  drop, macros, levels), which had not reported by this commit;
 * the bank's outline stands at 53.7% placed and was not resized to 53%,
   which would mean a new bank layout and a new top;
 * the build folder of the top was moved into place after its final stage
