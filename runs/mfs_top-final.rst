@@ -113,6 +113,44 @@ bank's final netlist inside:
    chain 23  length 15  pass  46 bits
    mfs_top: 24 passed, 0 failed
 
+Sign-off
+--------
+
+The first whole sign-off run on this layout (``signoff run
+signoff/mfs_top.toml -j 6 --record``, out folder ``build/signoff/mfs_top``)
+had reported these checks when this record was written. Each check
+marked FAIL below failed only on a pending row written before the layout
+existed ("nothing fails under the pending row"); the rows were then
+removed.
+
+::
+
+   PASS  size, design, bench, coverage, mutants
+   FAIL  structure, equiv, crossings, gatesim, rtl, placement, grid,
+         lvs, power, parasitics, corners, drc   (stale pending rows only)
+   OPEN  electrical   7 of 13 items passed
+         fail slew/func/SS: 20 pins over; worst load_slew38483/A 0.4022 ns (at most 0.32)
+   OPEN  slack        28 of 36 items passed
+         fail setup/func/SS: -0.11657 ns, c0_ret_ready to u_return.core[0].payload_q[122]$_DFFE_PP_/D;
+              2896 of 22416 endpoints miss, by 136.8 ns in all
+         fail output_setup/func/SS: -0.077221 ns, u_reset_sync.u_second/QN to c2_wr_ready
+         fail hold/func/FF: -0.010453 ns, c2_msg_slot[0] to core[2].u_port.message_slot_row[8]$_DFFE_PP_/D;
+              16 of 22416 endpoints miss
+         fail hold/func/SS: -0.007138 ns, scan_in[3] to u_bank0/scan_in[3]
+
+The equivalence of the RTL with the netlist is not a full proof: 3 of
+32,986 compare points rest on 20,000 random cycles. The IR analysis of
+VDD had written its log, the check no verdict yet:
+
+::
+
+   Worstcase IR drop: 1.58e-02 V
+   Percentage drop  : 2.25 %
+
+The worst nodes are the four bank instances' terminals (0.684 to 0.689 V),
+where each bank's current enters the top's grid at one point; the worst
+standard cell reads 0.695 V (0.72%).
+
 Memory
 ------
 
