@@ -149,7 +149,9 @@ VDD had written its log, the check no verdict yet:
 
 The worst nodes are the four bank instances' terminals (0.684 to 0.689 V),
 where each bank's current enters the top's grid at one point; the worst
-standard cell reads 0.695 V (0.72%).
+standard cell reads 0.695 V (0.72%). The VSS analysis then read a worst
+rise of 18.6 mV (2.65%) at ``u_bank3`` and 8.4 mV (1.20%) at the worst
+standard cell.
 
 Memory
 ------

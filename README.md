@@ -30,7 +30,7 @@ one Liberty view and is an estimate too.
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
 | channels between partitions | at most 12 um | 10.0 um | floorplan check on the stitched placement of top-final-v2 |
 | SLVT share | at most 32% | bank 10.7%, top 17.6% | floorplan check on bank-place and on the stitched placement of top-final-v2 |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top VDD: 2.25% at the bank instances' terminals, 0.72% at the worst standard cell, from the analysis log of a sign-off run that had not given its verdict | bank-signoff-f; top-final-v2 |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, 0.72% and 1.20% at the worst standard cell, from the analysis logs of a sign-off run that had not given its verdict | bank-signoff-f; top-final-v2 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 48,510; top 60,495 routed | ORFS synthesis; top-final-v2 |
 | DRC, LVS | clean | bank clean; top: router clean (0 markers), DRC and LVS clean in sign-off | bank-signoff-f; top-final-v2 |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels (top 474 of 474 lines, 166 of 166 branches) | bank-signoff-f at `550ee46`, top-function-b at `ae7f8e7` |
