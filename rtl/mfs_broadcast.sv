@@ -10,6 +10,7 @@ module mfs_broadcast
   input  logic [CORES-1:0][BANK_ADDR_BITS-1:0]        send_addr,
   input  logic [CORES-1:0][TAG_BITS-1:0]              send_tag,
   input  logic [CORES-1:0][DATA_BITS-1:0]             send_data,
+  input  logic [CORES-1:0]                            send_data_valid,
 
   output logic [CORES-1:0][BANKS-1:0]                 queue_available,
   output logic [CORES-1:0][BANKS-1:0]                 return_available,
@@ -56,9 +57,12 @@ module mfs_broadcast
   for (genvar k = 0; k < CORES; k++) begin : core
     logic [DATA_BITS-1:0] data_q;
 
-    // write data holds between writes, which keeps the spine buses quiet
+    // the register follows the port's head while the head is valid, whose
+    // data does not change until it is sent, so a write's data is in place
+    // with its request and the load waits for no send decision; it holds
+    // while no write waits, which keeps the spine buses quiet
     always_ff @(posedge clk) begin
-      if (send_write[k])
+      if (send_data_valid[k])
         data_q <= send_data[k];
     end
 

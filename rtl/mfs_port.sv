@@ -3,6 +3,7 @@ module mfs_port
 (
   input  logic                      clk,
   input  logic                      rst_n,
+  input  logic                      ready_rst_n,
 
   input  logic                      wr_valid,
   output logic                      wr_ready,
@@ -61,7 +62,8 @@ module mfs_port
   output logic                      send_write,
   output logic [BANK_ADDR_BITS-1:0] send_addr,
   output logic [TAG_BITS-1:0]       send_tag,
-  output logic [DATA_BITS-1:0]      send_data
+  output logic [DATA_BITS-1:0]      send_data,
+  output logic                      send_data_valid
 );
 
   // slot and column are held one-hot, and a head holds its row table entry
@@ -69,7 +71,6 @@ module mfs_port
   // the counts of its own entry
   typedef struct packed {
     logic [ADDR_BITS-1:0] addr;
-    logic [DATA_BITS-1:0] data;
     logic [SLOTS-1:0]     slot;
     logic [COLUMNS-1:0]   column;
     logic [ROW_BITS-1:0]  row;
@@ -78,7 +79,6 @@ module mfs_port
   typedef struct packed {
     logic [ADDR_BITS-1:0]     addr;
     logic [BANKS-1:0]         bank;
-    logic [DATA_BITS-1:0]     data;
     logic [SLOTS-1:0]         slot;
     logic [SLOTS*COLUMNS-1:0] select;
     logic [ROW_BITS-1:0]      row;
@@ -125,6 +125,9 @@ module mfs_port
   logic         write_dequeue;
   logic         write_head_load;
   logic         write_second_load;
+  logic [1:0][DATA_BITS-1:0] write_data_q;
+  logic         write_in_pointer;
+  logic         write_out_pointer;
 
   read_entry_t  read_arriving;
   read_entry_t  read_moving;
@@ -150,13 +153,14 @@ module mfs_port
   logic         send_read;
   logic         turn_read;
 
-  assign wr_ready = write_ready_q && rst_n;
-  assign rd_ready = read_ready_q && rst_n;
-  assign msg_ready = message_ready_q && rst_n;
+  // the ready outputs take their own copy of the synchronized reset, so that
+  // they do not wait behind the buffers of the reset's fanout
+  assign wr_ready = write_ready_q && ready_rst_n;
+  assign rd_ready = read_ready_q && ready_rst_n;
+  assign msg_ready = message_ready_q && ready_rst_n;
 
   // write buffer
   assign write_arriving.addr = wr_addr;
-  assign write_arriving.data = wr_data;
   assign write_arriving.slot = SLOTS'(1) << wr_slot;
   assign write_arriving.column = COLUMNS'(1) << wr_column;
   assign write_arriving.row = wr_row;
@@ -164,7 +168,9 @@ module mfs_port
   assign write_enqueue = wr_valid && wr_ready;
   assign write_dequeue = send_write || drop_retire;
   assign write_head_load = write_second_valid ? write_dequeue : (write_enqueue && (!write_head_valid || write_dequeue));
-  assign write_second_load = write_enqueue && write_head_valid && !write_dequeue;
+  // the second entry only matters once it is valid, so it also loads when
+  // the head leaves in the same cycle, and its load waits for no send decision
+  assign write_second_load = write_enqueue && write_head_valid;
 
   assign write_head_dropped_now = write_head_dropped || ((write_head.slot & clear_slots) != '0);
   assign write_second_dropped_now = write_second_dropped || ((write_second.slot & clear_slots) != '0);
@@ -175,7 +181,6 @@ module mfs_port
     if (write_head_load) begin
       write_head.addr <= write_moving.addr;
       write_head.bank <= BANKS'(1) << write_moving.addr[1:0];
-      write_head.data <= write_moving.data;
       write_head.slot <= write_moving.slot;
       write_head.select <= entry_select(write_moving.slot, write_moving.column);
       write_head.row <= write_moving.row;
@@ -211,6 +216,30 @@ module mfs_port
       write_second_dropped <= write_second_dropped_now;
   end
 
+  // write data
+  // the data of the two writes that the buffer holds stays in two entries,
+  // and the head's entry is picked by a pointer, so the send decision moves
+  // one register and not 128; an entry is written in every cycle in which
+  // the buffer has room, so its load follows a register alone (with room,
+  // the entry under write_in_pointer holds no waiting write)
+  always_ff @(posedge clk) begin
+    if (write_ready_q)
+      write_data_q[write_in_pointer] <= wr_data;
+  end
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_in_pointer <= 1'b0;
+      write_out_pointer <= 1'b0;
+    end
+    else begin
+      if (write_enqueue)
+        write_in_pointer <= !write_in_pointer;
+      if (write_dequeue)
+        write_out_pointer <= !write_out_pointer;
+    end
+  end
+
   assign write_accept = write_enqueue;
   assign write_accept_bank = wr_addr[1:0];
   assign drop_head = write_head_valid && write_head_dropped;
@@ -231,7 +260,9 @@ module mfs_port
   assign read_enqueue = rd_valid && rd_ready;
   assign read_dequeue = send_read;
   assign read_head_load = read_second_valid ? read_dequeue : (read_enqueue && (!read_head_valid || read_dequeue));
-  assign read_second_load = read_enqueue && read_head_valid && !read_dequeue;
+  // as for writes, the second entry also loads when the head leaves in the
+  // same cycle, so its load waits for no send decision
+  assign read_second_load = read_enqueue && read_head_valid;
 
   assign read_head_cleared_now = read_head_cleared || ((read_head.slot & clear_slots) != '0);
   assign read_second_cleared_now = read_second_cleared || ((read_second.slot & clear_slots) != '0);
@@ -338,6 +369,24 @@ module mfs_port
   assign address_write = turn_read ? !read_ok : write_ok;
   assign send_addr = address_write ? {write_head.addr[12:10], write_head.addr[9:2]} : {read_head.addr[12:10], read_head.addr[9:2]};
   assign send_tag = read_head.tag;
-  assign send_data = write_head.data;
+  assign send_data = write_data_q[write_out_pointer];
+  assign send_data_valid = write_head_valid;
+
+  // The data entries rest on two facts of the buffer: with room, the second
+  // entry is empty, so the entry under write_in_pointer holds no waiting
+  // write; and a write leaves only from a valid head.
+  room_leaves_second_empty: assert property (
+    @(posedge clk) disable iff (!rst_n) write_ready_q |-> !write_second_valid
+  );
+
+  dequeue_from_valid_head: assert property (
+    @(posedge clk) disable iff (!rst_n) write_dequeue |-> write_head_valid
+  );
+
+  // Both second entries load without the send decision, which is right only
+  // because a channel with room has no second entry waiting.
+  read_room_leaves_second_empty: assert property (
+    @(posedge clk) disable iff (!rst_n) read_ready_q |-> !read_second_valid
+  );
 
 endmodule

@@ -1,7 +1,10 @@
 module mfs_reset_sync (
   input  logic clk,
   input  logic rst_n,
-  output logic rst_sync_n
+  output logic rst_sync_n,
+  // the last stage's own output, for copies of the reset apart from its
+  // fanout
+  output logic rst_sync_qn
 );
 
   logic first_qn;
@@ -26,5 +29,6 @@ module mfs_reset_sync (
   );
 
   assign rst_sync_n = ~second_qn;
+  assign rst_sync_qn = second_qn;
 
 endmodule

@@ -135,6 +135,7 @@ module mfs_return
     logic [SOURCES-1:0]                 select;
     logic                               output_valid;
     logic                               output_load;
+    logic                               payload_load;
     logic [PAYLOAD_BITS-1:0]            output_next;
     logic [PAYLOAD_BITS-1:0]            payload_q;
 
@@ -190,8 +191,13 @@ module mfs_return
       end
     end
 
+    // the payload loads whenever the output is free or taken, found or not
+    // (with nothing found the select is clear and it loads zero), so the
+    // ready input meets only this one gate in front of the register
+    assign payload_load = !output_valid || ret_ready[k];
+
     always_ff @(posedge clk) begin
-      if (output_load)
+      if (payload_load)
         payload_q <= output_next;
     end
 

@@ -143,6 +143,8 @@ module mfs_top
   logic [CORES-1:0][ROW_BITS-1:0]                msg_row;
 
   logic                                    rst_sync_n;
+  logic                                    rst_sync_qn;
+  logic [CORES-1:0]                        ready_rst_n;
   logic                                    sensor_rst_sync_n;
   logic                                    bank_rst_n;
 
@@ -179,6 +181,7 @@ module mfs_top
   logic [CORES-1:0][BANK_ADDR_BITS-1:0]    send_addr;
   logic [CORES-1:0][TAG_BITS-1:0]          send_tag;
   logic [CORES-1:0][DATA_BITS-1:0]         send_data;
+  logic [CORES-1:0]                        send_data_valid;
 
   logic [CORES-1:0][BANKS-1:0]             req_valid;
   logic [CORES-1:0]                        req_write;
@@ -227,13 +230,17 @@ module mfs_top
   mfs_reset_sync u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
-    .rst_sync_n(rst_sync_n)
+    .rst_sync_n(rst_sync_n),
+    .rst_sync_qn(rst_sync_qn)
   );
 
   mfs_reset_sync u_sensor_reset_sync (
     .clk(sensor_clk),
     .rst_n(sensor_rst_n),
-    .rst_sync_n(sensor_rst_sync_n)
+    .rst_sync_n(sensor_rst_sync_n),
+    // verilator lint_off PINCONNECTEMPTY
+    .rst_sync_qn()
+    // verilator lint_on PINCONNECTEMPTY
   );
 
   // the banks register this once more, so a request sent in the first cycle
@@ -246,10 +253,20 @@ module mfs_top
   end
 
   // port buffers
+  // Each core's ready outputs are gated by an inverter of their own on the
+  // synchronizer's last stage, so they see the reset's assertion at once and
+  // do not wait behind the buffers of its fanout to the spine's registers.
   for (genvar k = 0; k < CORES; k++) begin : core
+    (* keep *)
+    INVx2_ASAP7_75t_R u_ready_reset (
+      .A(rst_sync_qn),
+      .Y(ready_rst_n[k])
+    );
+
     mfs_port u_port (
       .clk(clk),
       .rst_n(rst_sync_n),
+      .ready_rst_n(ready_rst_n[k]),
       .wr_valid(wr_valid[k]),
       .wr_ready(wr_ready[k]),
       .wr_addr(wr_addr[k]),
@@ -299,7 +316,8 @@ module mfs_top
       .send_write(send_write[k]),
       .send_addr(send_addr[k]),
       .send_tag(send_tag[k]),
-      .send_data(send_data[k])
+      .send_data(send_data[k]),
+      .send_data_valid(send_data_valid[k])
     );
   end
 
@@ -343,6 +361,7 @@ module mfs_top
     .send_addr(send_addr),
     .send_tag(send_tag),
     .send_data(send_data),
+    .send_data_valid(send_data_valid),
     .queue_available(queue_available),
     .return_available(return_available),
     .return_release(return_release),

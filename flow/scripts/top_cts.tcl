@@ -264,6 +264,53 @@ dict for {name input} $bank_inputs {
 }
 puts "cts: spine tree has $spine_stages delay stages"
 
+# registers on branch buffers
+# The tree builder can hang a register straight on a buffer that also drives
+# other buffers of the tree. In top-final-v2 two broadcast valid registers
+# sat so, 124 um from their branch buffer, and read 117 and 106 ps of clock
+# slew at TT against 60 in sign-off. Each register more than 20 um from such
+# a buffer gets a leaf buffer of its own beside it.
+set leaf_master [$db findMaster BUFx4_ASAP7_75t_R]
+set leaf_count 0
+foreach inst [$block getInsts] {
+  if {![regexp {^clkbuf_} [$inst getName]]} {
+    continue
+  }
+  set branch_net [[$inst findITerm Y] getNet]
+  if {$branch_net eq "NULL"} {
+    continue
+  }
+  set sinks {}
+  set nodes 0
+  foreach iterm [$branch_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set master_name [[[$iterm getInst] getMaster] getName]
+    if {[regexp {^(BUF|ICG|HB)} $master_name]} {
+      incr nodes
+    } elseif {[[$iterm getMTerm] getName] eq "CLK"} {
+      lappend sinks $iterm
+    }
+  }
+  if {$nodes == 0} {
+    continue
+  }
+  lassign [$inst getLocation] branch_x branch_y
+  foreach sink $sinks {
+    lassign [[$sink getInst] getLocation] sink_x sink_y
+    if {abs($sink_x - $branch_x) + abs($sink_y - $branch_y) <= 20 * $dbu} {
+      continue
+    }
+    $sink disconnect
+    set leaf_net [add_buffer $leaf_master clkbuf_sink_$leaf_count $branch_net $sink_x $sink_y]
+    $sink connect $leaf_net
+    incr leaf_count
+  }
+}
+estimate_parasitics -placement
+puts "cts: $leaf_count registers on branch buffers get a leaf buffer"
+
 detailed_placement
 
 set balance {}

@@ -9,6 +9,13 @@ foreach lib $::env(LIB_FILES) {
 read_checked_sdc $::env(TOP_SDC)
 source $::env(SET_RC_TCL)
 
+# The clock tree brings about 700 ps of insertion delay at SS, and the 5%
+# derates on it cost every port path about 67 ps that placement with ideal
+# clocks does not see: top-place-v2 read -60 ps and the same RTL -111 ps
+# after its tree (top-cts-v2). Placement and its repair therefore work
+# against 50 ps more setup uncertainty on clk than the constraints give.
+set_clock_uncertainty -setup [expr {28 + 50}] [get_clocks clk]
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
@@ -41,7 +48,8 @@ detailed_placement
 optimize_mirroring
 estimate_parasitics -placement
 
-# reports
+# reports, against the constraints' own uncertainty
+set_clock_uncertainty -setup 28 [get_clocks clk]
 set report_prefix $::env(TOP_BUILD)/3_place
 report_checks -path_delay max -group_path_count 10 -fields {slew cap fanout} -digits 1 > ${report_prefix}_setup.rpt
 report_checks -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold.rpt

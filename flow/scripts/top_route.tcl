@@ -65,6 +65,20 @@ detailed_placement
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion_repaired.rpt
 estimate_parasitics -global_routing
 
+# second round
+# The first hold repair reads placement estimates on the nets that it and
+# the setup repair create; once they were routed, top-final-v2 read -11.0 ps
+# of hold at FF. Extracted, 20 pins on the banks' return data exceeded the
+# 320 ps slew limit in sign-off, about 60% above their global-route slew.
+# Hold and slew are repaired again on the routed estimates, with margins
+# for that.
+repair_design -slew_margin 40 -cap_margin 25
+repair_timing -hold -hold_margin 12 -verbose
+global_route -start_incremental
+detailed_placement
+global_route -end_incremental -congestion_report_file ${report_prefix}_congestion_repaired.rpt
+estimate_parasitics -global_routing
+
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
 set summary [open ${report_prefix}_grt_summary.txt w]
 foreach corner {slow fast} {
