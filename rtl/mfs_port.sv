@@ -372,6 +372,9 @@ module mfs_port
   assign send_data = write_data_q[write_out_pointer];
   assign send_data_valid = write_head_valid;
 
+  // Icarus Verilog, which runs the four-state simulation, does not parse
+  // concurrent assertions; the bench's simulator checks them.
+`ifndef __ICARUS__
   // The data entries rest on two facts of the buffer: with room, the second
   // entry is empty, so the entry under write_in_pointer holds no waiting
   // write; and a write leaves only from a valid head.
@@ -388,5 +391,6 @@ module mfs_port
   read_room_leaves_second_empty: assert property (
     @(posedge clk) disable iff (!rst_n) read_ready_q |-> !read_second_valid
   );
+`endif
 
 endmodule

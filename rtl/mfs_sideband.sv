@@ -59,8 +59,12 @@ module mfs_sideband (
   // The constraints drop the hold check from the synchronizer's release to
   // the sensor pins. That holds only if both launch registers are already
   // clear at the rising edge that releases the reset.
+  // Icarus Verilog, which runs the four-state simulation, does not parse
+  // concurrent assertions; the bench's simulator checks this one.
+`ifndef __ICARUS__
   launch_clear_at_release: assert property (
     @(posedge sensor_clk) (!rst_n && $past(!rst_n)) |-> (!enable_launch && !channel_launch)
   );
+`endif
 
 endmodule
