@@ -110,6 +110,15 @@ the channel keeps its rate of one message a cycle without a second entry.
 Each head also holds its slot and column as a one-hot entry of the row
 table and its bank as a one-hot select, set when the request is accepted.
 
+The 128-bit data of the two writes that the write buffer can hold stays in
+two data entries, and a pointer names the head's entry. An entry is written
+from ``wr_data`` in every cycle in which the buffer has room, since the
+entry under the write pointer then holds no waiting write, so its load
+follows the ``ready`` register alone, and a send moves only the pointer.
+Both second entries load whenever a request is accepted behind a valid
+head, which matters only once they are valid. Neither of these loads waits
+for the send decision.
+
 Scoreboard
 ~~~~~~~~~~
 
@@ -167,6 +176,10 @@ return arbiter takes one return a cycle, round-robin over the banks, into
 its output register. The grant and a one-hot select of the entry are
 registered a cycle ahead, so the 132-bit multiplexer is driven from
 registers. The entry is freed when the return enters the output register.
+The output register's payload loads whenever the output is empty or is
+taken, whether or not a return is granted (with none, the select is clear
+and the payload loads zero), so ``c<k>_ret_ready`` meets one gate in front
+of the 132 bits and not the grant.
 
 Bank
 ~~~~
@@ -367,9 +380,10 @@ load is known early in the cycle (the banks' queue entries, the return
 path's holding entries) are clocked through ``mfs_clock_gate``, whose test
 enable is ``scan_en`` so that the gated registers shift in ``shift``. The
 ports' skid buffer entries, the return output registers and the broadcast
-write data load through an enable on the free clock instead: their load
-follows from the send decision of the same cycle, which comes too late for
-a gate that is clocked ahead of its registers (see RTL freeze).
+write data load through an enable on the free clock instead: the heads'
+load follows from the send decision of the same cycle, which comes too late
+for a gate that is clocked ahead of its registers, and the others follow a
+register or a port (see RTL freeze).
 
 The inputs of the sensor are registered on the rising edge of
 ``sensor_clk`` and launched to the sensor from the falling edge. The sensor
@@ -406,7 +420,9 @@ the scan chains because the cell has no scan input. The synchronizer output
 asserts with its reset input and releases two edges after it.
 
 The synchronizer output of ``clk`` is ANDed into each ``*_ready`` output and
-each ``c<k>_ret_valid``, and that of ``sensor_clk`` into the ``enable`` and
+each ``c<k>_ret_valid``, each core's ready outputs through an inverter of
+their own on the synchronizer's last stage, apart from the buffers that
+carry the reset to the spine's registers, and that of ``sensor_clk`` into the ``enable`` and
 ``channel`` inputs of the sensor. These signals therefore drop in the cycle
 in which the reset asserts, whether or not the clock runs, and no transfer
 completes on a port whose logic is in reset. The path from ``rst_n`` and
@@ -615,10 +631,32 @@ findings of the design review and the runs that cover them are listed in
 RTL freeze
 ----------
 
-The RTL is frozen at commit ``ae7f8e7``. From here on, an RTL change needs
+The RTL was frozen at commit ``ae7f8e7``. From then on, an RTL change needs
 a reason from a report, a review or a failing test.
 
-The last change came from the top's first clock trees (runs top-cts-e and
+The change at ``1d1f622`` came from the sign-off command's slack report on
+the routed top (run top-signoff-c, recorded in the run record *Top
+sign-off*, section Setup): of the 2,896 endpoints that missed setup at SS,
+the worst families ended at the 128-bit write data loads behind the send
+decision (the ports' heads and second entries, -115.1 ps, and the broadcast
+write data, -106.8 ps), at the return output payload behind the ready
+inputs (-116.6 ps), and at the output ``c2_wr_ready`` behind the reset's
+fanout buffers (-77.2 ps). The write data now sits in two entries under a
+pointer, written whenever the buffer has room; the second entries load
+without the send decision; the broadcast write data follows the port's
+valid head; the return payload loads whenever the output is free or taken;
+and each core's ready outputs take the reset from an inverter of their own
+(sections Port, Return path and Resets). The interface and its timing are
+unchanged. Commit ``8bbcfab`` then kept the concurrent assertions out of
+Icarus Verilog, which does not parse them, and changed no logic; the RTL
+stands there. Sign-off's lock, design, bench, coverage and mutant checks
+pass on it at the top (scratch runs rtl_try and mutants_new). The one
+control mutant that survives, as on the earlier RTL, inverts the return
+output's load in the update of the round-robin pointer, which reorders
+returns between banks. The return data may change while ``c<k>_ret_valid`` is low, which
+the interface leaves open.
+
+The change at ``ae7f8e7`` came from the top's first clock trees (runs top-cts-e and
 top-cts-f, recorded in the run record *Top clock tree*, section Clock-gate
 enables): every path that missed by more than 100 ps ended at the enable
 of a clock gate in the ports, the return outputs or the broadcast data.
