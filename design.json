@@ -35,7 +35,7 @@
       "+test=latency",
       "+test=stall_rules",
       "+test=commit_order",
-      "+test=return_hold",
+      "+test=return_hold,return_order",
       "+test=commit_clear",
       "+test=shared_column",
       "+test=clear_stalled",

@@ -559,7 +559,10 @@ each read and the expected state of the row table. The self-checking
 testbench ``mfs_tb`` drives all four cores, checks each return against the
 reference model, and asserts the rules for the cores given in
 *Camogli-MFS interface*, section Rules for the cores. It tests the banks
-where they stand in the top. A run is selected with ``+test=NAME``.
+where they stand in the top. A run is selected with ``+test=NAME``, or
+with a comma-separated list of names run one after another. The sign-off
+command takes twelve runs at most, so ``return_order`` shares the run of
+``return_hold``.
 
 .. list-table::
    :header-rows: 1
@@ -585,6 +588,11 @@ where they stand in the top. A run is selected with ``+test=NAME``.
    * - ``return_hold``
      - one core holds ``ret_ready`` low while the others keep their rate,
        and its own writes and commits go on
+   * - ``return_order``
+     - for each core and each bank served last, two returns from every
+       bank held behind ``ret_ready``, then taken one a cycle in
+       round-robin order from the bank after the last served one, also
+       across a stall of ``ret_ready``
    * - ``commit_clear``
      - a commit and a clear of one slot back to back
    * - ``shared_column``
@@ -653,7 +661,8 @@ stands there. Sign-off's lock, design, bench, coverage and mutant checks
 pass on it at the top (scratch runs rtl_try and mutants_new). The one
 control mutant that survives, as on the earlier RTL, inverts the return
 output's load in the update of the round-robin pointer, which reorders
-returns between banks. The return data may change while ``c<k>_ret_valid`` is low, which
+returns between banks. The bench's ``return_order`` run, added after
+these runs, checks that order at the ports and fails on that mutant. The return data may change while ``c<k>_ret_valid`` is low, which
 the interface leaves open.
 
 The change at ``ae7f8e7`` came from the top's first clock trees (runs top-cts-e and

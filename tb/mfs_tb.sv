@@ -7,6 +7,7 @@ module mfs_tb;
   localparam int READ_ROWS = 8;
   localparam int SCRATCH = 4096;
   localparam int SRAMS = 8;
+  localparam int RETURN_CREDITS = 2;
 
   // clocks and resets
   real period_ns = 0.943;
@@ -1203,6 +1204,85 @@ module mfs_tb;
     end
     stop_streams();
     wait_idle(2000);
+  endtask
+
+  // the return arbiter of each core takes its banks round-robin, from the
+  // bank after the one whose return entered the output register last
+  task automatic test_return_order();
+    int base = SCRATCH + 512;
+
+    configure_slot(0, RING_ROWS, 0);
+    void'(write_row(1, 0, 6, 0, base, BANKS));
+    wait_writes(1);
+    push_message(1, COMMIT, 0, 6, 0);
+    wait_idle();
+
+    for (int k = 0; k < CORES; k++)
+      for (int turn = 0; turn < BANKS; turn++) begin
+        int served = (k + turn) % BANKS;
+        int before_stall = 2 + turn;
+        int stall = 3 + (k + turn) % 3;
+        int ids [BANKS][$];
+        int order [$];
+        int bank_of_read [int];
+        int by_cycle [$];
+        string seen = "";
+        string expected = "";
+
+        // one return of the served bank waits in the output register
+        hold_return[k] = 1'b1;
+        order = read_row(k, 0, 6, 0, base + served, 1);
+        bank_of_read[order[0]] = served;
+        wait_reads_accepted(k);
+        tick(15);
+        if (ret_valid[k] !== 1'b1)
+          model.error($sformatf("cycle %0d: c%0d_ret_valid is not high 15 cycles after a read with ret_ready low",
+                                cycle, k));
+
+        // every return entry of the core filled, banks sent in descending order
+        for (int pass = 0; pass < RETURN_CREDITS; pass++)
+          for (int i = 0; i < BANKS; i++) begin
+            int bank = (served - i + BANKS) % BANKS;
+            ids[bank].push_back(push_read(k, base + bank, 0, 6, 0));
+            bank_of_read[ids[bank][pass]] = bank;
+          end
+
+        // the wait differs by turn, so that a pointer that moves while the
+        // output is stalled would stop on a different bank in each turn
+        wait_reads_accepted(k);
+        tick(30 + 2 * turn);
+
+        // drain, with ret_ready low for a few cycles in the middle
+        hold_return[k] = 1'b0;
+        tick(before_stall);
+        hold_return[k] = 1'b1;
+        tick(stall);
+        hold_return[k] = 1'b0;
+
+        for (int n = 1; n <= RETURN_CREDITS * BANKS; n++)
+          order.push_back(ids[(served + n) % BANKS][(n - 1) / BANKS]);
+        wait_returned(order, 60, "reads held in the return entries");
+        foreach (order[i])
+          if (!model.returned(order[i]))
+            return;
+
+        by_cycle = order;
+        by_cycle.sort() with (model.return_cycle(item));
+        foreach (order[i]) begin
+          expected = {expected, $sformatf(" %0d", bank_of_read[order[i]])};
+          seen = {seen, $sformatf(" %0d", bank_of_read[by_cycle[i]])};
+        end
+        $display("return_order: core %0d, bank %0d served last, returns from banks%s", k, served, seen);
+        if (seen != expected)
+          model.error($sformatf("core %0d, bank %0d served last, ret_ready low for %0d cycles after %0d returns: returns came from banks%s, expected%s",
+                                k, served, stall, before_stall, seen, expected));
+
+        if (model.return_cycle(by_cycle[$]) - model.return_cycle(by_cycle[0]) + 1 != order.size() + stall)
+          model.error($sformatf("core %0d: %0d held returns took cycles %0d to %0d with ret_ready low for %0d, not one a cycle",
+                                k, order.size(), model.return_cycle(by_cycle[0]), model.return_cycle(by_cycle[$]),
+                                stall));
+        tick(5);
+      end
   endtask
 
   task automatic wait_idle_core(int k, int limit = 400);
@@ -2419,6 +2499,25 @@ module mfs_tb;
     end
   endtask
 
+  task automatic run_test(string name);
+    case (name)
+      "workload": test_workload();
+      "latency": test_latency();
+      "stall_rules": test_stall_rules();
+      "commit_order": test_commit_order();
+      "return_hold": test_return_hold();
+      "return_order": test_return_order();
+      "commit_clear": test_commit_clear();
+      "shared_column": test_shared_column();
+      "clear_stalled": test_clear_stalled();
+      "messages": test_messages();
+      "reset_core": test_reset_core();
+      "reset_sensor": test_reset_sensor();
+      "random": test_random();
+      default: model.error($sformatf("unknown test %s", name));
+    endcase
+  endtask
+
   // run
 
   initial begin
@@ -2449,23 +2548,17 @@ module mfs_tb;
       watchdog_cycles = 80000;
     start_up();
 
-    case (test_name)
-      "workload": test_workload();
-      "latency": test_latency();
-      "stall_rules": test_stall_rules();
-      "commit_order": test_commit_order();
-      "return_hold": test_return_hold();
-      "commit_clear": test_commit_clear();
-      "shared_column": test_shared_column();
-      "clear_stalled": test_clear_stalled();
-      "messages": test_messages();
-      "reset_core": test_reset_core();
-      "reset_sensor": test_reset_sensor();
-      "random": test_random();
-      default: model.error($sformatf("unknown test %s", test_name));
-    endcase
+    // a run may name several tests, separated by commas, one after another
+    begin
+      int from = 0;
+      for (int i = 0; i <= test_name.len(); i++)
+        if (i == test_name.len() || test_name[i] == ",") begin
+          run_test(test_name.substr(from, i - 1));
+          wait_idle();
+          from = i + 1;
+        end
+    end
 
-    wait_idle();
     tick(20);
     $display("test %s: %0d cycles, %0d writes, %0d reads, %0d returns, %0d sensor results, %0d errors",
              test_name, cycle, writes_accepted[0] + writes_accepted[1] + writes_accepted[2] + writes_accepted[3],
