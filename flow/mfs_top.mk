@@ -165,16 +165,20 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	grep "FLOW-CHECK\|^route:" $(TOP_BUILD)/logs/5_route.log
 	cat $(TOP_BUILD)/5_route_grt_summary.txt
 
-# hold repair on the extracted routed layout, and its ECO route
-# The final stage does not read its database yet: its detailed route
-# reroutes every net, as long as the route stage's own (see the script).
+# clock-pin slew, slew, load and hold repaired on the extracted routed
+# layout, and the changed nets routed again
+# The layout is extracted in a session of its own, since the router of a
+# session that has extracted reroutes every net.
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) \
-    flow/scripts/top_eco.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/bank_view_kind.tcl \
+    flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
-	rm -f $@
+	rm -f $@ $(TOP_BUILD)/5_1_eco_before.spef
 	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) flow/scripts/top_eco_extract.tcl > $(TOP_BUILD)/logs/5_1_eco_extract.log 2>&1 \
+	  || { grep "ERROR\|Error" $(TOP_BUILD)/logs/5_1_eco_extract.log | tail -30; exit 1; }
 	$(TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/5_1_eco.log 2>&1 \
 	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_1_eco.log | tail -30; exit 1; }
 	cat $(TOP_BUILD)/5_1_eco_summary.txt
@@ -183,7 +187,7 @@ $(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
 # extracted timing
 TOP_FINAL_FILES := $(foreach type,odb def v gds spef,$(TOP_BUILD)/6_final.$(type))
 
-$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) $(BANK_BUILD)/6_final.gds \
+$(TOP_BUILD)/final.stamp: $(TOP_BUILD)/5_1_eco.odb $(TOP_SDC_INPUTS) $(BANK_BUILD)/6_final.gds \
     flow/scripts/top_final.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 

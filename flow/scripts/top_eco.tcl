@@ -21,6 +21,7 @@ source $::env(SET_RC_TCL)
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
 set report_prefix $::env(TOP_BUILD)/5_1_eco
 
 # markers in a router's report, none when it wrote no report
@@ -34,11 +35,7 @@ proc count_markers {report} {
   return $count
 }
 
-# extracted parasitics of the routed layout, read for each corner
-define_process_corner -ext_model_index 0 X
-proc extract_for_corners {spef} {
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+proc read_spef_for_corners {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
   }
@@ -51,13 +48,29 @@ proc slack_line {label} {
     [sta::total_negative_slack -max]]
 }
 
+# slew over a limit in ps at the slow corner, as pins; the property is in
+# the libraries' unit, ps
+proc slow_slews_over {limit pins} {
+  set over {}
+  foreach pin $pins {
+    set slew [get_property $pin slew_max]
+    if {$slew > $limit} {
+      lappend over $pin
+    }
+  }
+  return $over
+}
+
 # the routed layout as extracted
-# The route stage repairs hold on global-route parasitics. Extracted, the
-# top's clock wires and the short hops from the request registers into the
-# banks come out differently, and a scratch layout of the first route read
-# -31.4 ps of hold at FF on the bank inputs. This stage repairs what the
-# extracted layout shows and routes the change.
-extract_for_corners ${report_prefix}_before.spef
+# The route stage repairs on global-route parasitics. Extracted, long nets
+# and clock wires come out slower, and top-final-v2 read -9.8 ps of hold at
+# FF, 20 pins over the slew limit and two clock pins over 60 ps of slew.
+# This stage repairs what the extracted layout shows and routes only the
+# nets that change. The layout is extracted in a session of its own
+# (top_eco_extract.tcl): after an extraction in this session, a scratch ECO
+# route of 107 nets rerouted the whole top (774,751 violations at 10% of its
+# first pass, against 106 with the parasitics read from a file).
+read_spef_for_corners ${report_prefix}_before.spef
 set before [slack_line "before"]
 puts $before
 
@@ -72,6 +85,7 @@ proc net_pins {net} {
   }
   return [lsort $pins]
 }
+
 array set old_pins {}
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
@@ -82,33 +96,69 @@ foreach inst [$block getInsts] {
   set old_place([$inst getName]) [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]
 }
 
-# repair
-# Only hold is repaired, with the route stage's margin. Setup repair on this
-# database stopped with RSZ-0074 (no tree from the incremental global
-# routes) on a scratch layout, and the setup misses left after routing end
-# where the RTL and the port budgets put them, which a hundred moves barely
-# changed at the route stage.
 set_routing_layers -signal M2-M7 -clock M4-M7
 set_global_routing_layer_adjustment M2 0.5
 set_global_routing_layer_adjustment M3 0.3
 set_global_routing_layer_adjustment M4-M7 0.2
 global_route -start_incremental
+
 # The resizer cannot build its trees from these global routes (RSZ-0074 on
 # a scratch layout), so the nets that it changes are estimated from their
 # placement, and the extracted parasitics are read again over the estimate.
 estimate_parasitics -placement
-foreach corner {slow fast} {
-  read_spef -corner $corner ${report_prefix}_before.spef
+read_spef_for_corners ${report_prefix}_before.spef
+
+# clock pins
+# A register whose clock pin reads over 55 ps of slew at SS gets a leaf
+# buffer of its own beside it, on the same clock net, which sign-off reads
+# at TT against 60 ps.
+set clock_pins {}
+foreach clock_pin [get_pins -hierarchical */CLK] {
+  set inst [sta::sta_to_db_inst [$clock_pin instance]]
+  if {[[$inst getMaster] isBlock] || [regexp {^(BUF|ICG|HB)} [[$inst getMaster] getName]]} {
+    continue
+  }
+  lappend clock_pins $clock_pin
 }
-repair_timing -hold -hold_margin 8 -verbose
+set slow_clock_pins [slow_slews_over 55.0 $clock_pins]
+puts "eco: [llength $slow_clock_pins] of [llength $clock_pins] clock pins over 55 ps at SS, worst [lindex [lsort -real -decreasing [lmap pin $clock_pins {get_property $pin slew_max}]] 0] ps"
+if {[llength $slow_clock_pins] > 50} {
+  flow_fail "[llength $slow_clock_pins] clock pins over 55 ps is no local repair"
+  set slow_clock_pins {}
+}
+set leaf_master [[ord::get_db] findMaster BUFx4_ASAP7_75t_R]
+set leaf_count 0
+foreach clock_pin $slow_clock_pins {
+  set iterm [sta::sta_to_db_pin $clock_pin]
+  set clock_net [$iterm getNet]
+  set inst [$iterm getInst]
+  lassign [$inst getLocation] x y
+  set leaf [odb::dbInst_create $block $leaf_master clkbuf_eco_$leaf_count]
+  set leaf_net [odb::dbNet_create $block clknet_eco_$leaf_count]
+  $leaf_net setSigType CLOCK
+  $iterm disconnect
+  [$leaf findITerm A] connect $clock_net
+  [$leaf findITerm Y] connect $leaf_net
+  $iterm connect $leaf_net
+  $leaf setLocation $x $y
+  $leaf setPlacementStatus PLACED
+  incr leaf_count
+}
+puts "eco: $leaf_count clock pins get a leaf buffer"
+global_connect
+estimate_parasitics -placement
+read_spef_for_corners ${report_prefix}_before.spef
+
+# slew, load and hold
+# Slew is repaired with a small margin, since these are extracted figures.
+repair_design -slew_margin 10 -cap_margin 10
+repair_timing -hold -hold_margin 5 -verbose
 
 # ECO route
 # The placer legalizes the new cells. Every net whose pins changed, or
 # whose cells moved or changed size, loses its wire and is routed again;
-# the rest keep theirs. On a scratch layout of the first route, 410 hold
-# buffers left 2,265 nets to route, yet the router's first pass took up
-# the whole design again (717,545 violations at 10% after 12 minutes at 3
-# threads), so this stage costs as much as the route stage's detailed route.
+# the rest keep theirs, and the router's passes after the first stay at
+# the changed nets.
 detailed_placement
 set changed 0
 foreach net [$block getNets] {
@@ -135,9 +185,11 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets routed again"
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
-detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
-
-set violations [count_markers ${report_prefix}_drc.rpt]
+set violations 0
+if {$changed > 0} {
+  detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set violations [count_markers ${report_prefix}_drc.rpt]
+}
 if {$violations > 0} {
   puts "eco: detailed routing leaves $violations violations"
 }
@@ -145,18 +197,25 @@ if {![design_is_routed]} {
   flow_fail "some nets are not routed"
 }
 check_legal_placement ${report_prefix}_placement.rpt
+check_supplies
+flow_checks_finish eco
+write_db ${report_prefix}.odb
 
-# the repaired layout as extracted
-extract_for_corners ${report_prefix}_after.spef
+# the repaired layout as extracted, after the database is written
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $::env(RCX_RULES)
+write_spef ${report_prefix}_after.spef
+read_spef_for_corners ${report_prefix}_after.spef
 set after [slack_line "after"]
 puts $after
+set over_after [llength [slow_slews_over 55.0 $clock_pins]]
+
 set summary [open ${report_prefix}_summary.txt w]
 puts $summary $before
 puts $summary $after
+puts $summary "eco: $leaf_count clock leaf buffers, $over_after clock pins still over 55 ps at SS"
 puts $summary "eco: $changed nets routed again, $violations router markers"
 close $summary
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold_fast.rpt
 report_checks -corner slow -path_delay max -group_path_count 40 -format end > ${report_prefix}_setup_ends.rpt
-
-flow_checks_finish eco
-write_db ${report_prefix}.odb
+report_check_types -max_slew -max_capacitance -violators > ${report_prefix}_electrical.rpt

@@ -4,7 +4,7 @@ source [file dirname [info script]]/bank_view_kind.tcl
 use_propagated_bank_views
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(TOP_BUILD)/5_route.odb
+read_db $::env(TOP_BUILD)/5_1_eco.odb
 
 # slow and fast corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
