@@ -159,7 +159,25 @@ repair_timing -hold -hold_margin 5 -verbose
 # whose cells moved or changed size, loses its wire and is routed again;
 # the rest keep theirs, and the router's passes after the first stay at
 # the changed nets.
+# Cells that the repairs left as they were are locked while the placer
+# legalizes, so that only new and resized cells move, and placed again
+# after it.
+set locked {}
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  if {[$inst getPlacementStatus] ne "PLACED" || ![info exists old_place($name)]} {
+    continue
+  }
+  if {$old_place($name) eq [list {*}[$inst getLocation] [$inst getOrient] [[$inst getMaster] getName]]} {
+    $inst setPlacementStatus LOCKED
+    lappend locked $inst
+  }
+}
+puts "eco: [llength $locked] unchanged cells locked for legalization"
 detailed_placement
+foreach inst $locked {
+  $inst setPlacementStatus PLACED
+}
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
