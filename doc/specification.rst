@@ -662,8 +662,11 @@ pass on it at the top (scratch runs rtl_try and mutants_new). The one
 control mutant that survives, as on the earlier RTL, inverts the return
 output's load in the update of the round-robin pointer, which reorders
 returns between banks. The bench's ``return_order`` run, added after
-these runs, checks that order at the ports and fails on that mutant. The return data may change while ``c<k>_ret_valid`` is low, which
-the interface leaves open.
+these runs, checks that order at the ports and fails on that mutant; with
+it the top's mutant check catches 30 of 30 mutants and 20 of 20 control
+mutants, and lines and branches are covered in full, 485 of 485 and 174 of
+174 (run top-function-c at ``6931e55``). The return data may change while
+``c<k>_ret_valid`` is low, which the interface leaves open.
 
 The change at ``ae7f8e7`` came from the top's first clock trees (runs top-cts-e and
 top-cts-f, recorded in the run record *Top clock tree*, section Clock-gate

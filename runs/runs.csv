@@ -52,3 +52,21 @@ top-eco-vt,mfs_top,eco,7d20718,-150.3,-179540.5,-9.8,,,,,scratch: repair_timing 
 top-signoff-b,mfs_top,sign-off,7d20718,,,,,,,,checks the first whole run had not reached (--only) on top-final-v2: sdc constrained exceptions pass; clocks open on two clock pins (117 and 106 ps at TT; limit 60); ir open (2.25% VDD and 2.65% VSS at the banks' terminals); macros routing levels fail only on stale pending rows
 top-signoff-d,mfs_top,sign-off,495859a,,,,,0,,,--only routing on top-final-v2 without the routing row: PASS 6 of 6
 top-signoff-c,mfs_top,sign-off,4651292,-116.6,-136800.0,-10.5,,0,60495,10325.1,whole sign-off run on top-final-v2 (-j 8 --record): SIGNOFF FAIL; 24 checks pass; routing fails only on a stale pending row (passes in top-signoff-d); open: ir (tool: row) slack clocks electrical; 4 h
+rtl_try,mfs_top,function,1d1f622,,,,,,,,first machine: sign-off --only lock design bench coverage on the changed RTL: all pass; 4.00 accesses per cycle; read latency 8
+mutants_new,mfs_top,mutants,1d1f622,,,,,,,,first machine: 30 of 30 (all) and 19 of 20 (control); survivor 98 inverts the return output's load in the round-robin pointer update
+four-state-c,mfs_top,four-state,8bbcfab,,,,,,,,first machine: scripts/four_state.sh mfs_top: 12 passed and 0 failed on the RTL and the synthesized netlist of 1d1f622
+rr_bench,mfs_top,function,e02de9b,,,,,,,,first machine: sign-off --only bench with the return_order run: pass
+rr_mutants,mfs_top,mutants,e02de9b,,,,,,,,first machine: 30 of 30 (all) and 20 of 20 (control): return_order kills mutant 98
+rr_mutant_out,mfs_top,function,e02de9b,,,,,,,,first machine: the bench on mutant 98 alone fails: returns came from banks 0 1 2 0 1 2 3 0 3 against 0 1 2 3 0 1 2 3 0
+bank-signoff-h,mfs_bank,sign-off,e02de9b,5.2,0.0,12.3,,0,15801,2905.3,first machine: whole sign-off run (-j 5 --record) on the bank's layout with the new port and return RTL and bench: SIGNOFF PASS (27 passed); power 58.2 mW
+top-ir-retry,mfs_top,ir drop,e02de9b,,,,,,,,first machine: --only ir on top-final-v2: OPEN at 2.1983% (VDD; u_bank0) and 2.5901% (VSS; u_bank3) with each bank's current fed at one point; the tool: row stays
+top-eco-probe-a,mfs_top,eco,1d1f622,,,,,17,,,first machine: scratch on top-final-v2: wires of 10 nets destroyed and an incremental detailed route (2 threads): 17 violations at 10% of the first pass
+top-eco-probe-b,mfs_top,eco,1d1f622,,,,,774751,,,first machine: scratch ECO with extract_parasitics in the same session: 774751 violations at 10% of the first pass (every net rerouted); stopped
+top-eco-probe-c,mfs_top,eco,1d1f622,,,,,309,,,first machine: scratch ECO reading the extracted SPEF from a file (3 threads): 3 of 10024 clock pins over 55 ps at SS; 11 slew and 7 hold buffers; 107 nets rerouted; 106 violations at 10% and 309 at 30% of the first pass; stopped
+top-place-v3,mfs_top,place,8bbcfab,-68.7,-31200.0,-103.5,,,53471,,first machine: RTL 8bbcfab with the stage scripts of 1d1f622 (placement at 50 ps more setup uncertainty); 14 threads; hold with ideal clocks; SLVT 11.1%; utilization 67.87%
+top-cts-v3,mfs_top,cts,8bbcfab,-82.4,-39800.0,-13.1,,,59253,,first machine: hold -1.5 ps SS and -13.1 ps FF; 1665 clock buffers; 2535 hold buffers; 1 leaf buffer; worst c2_ret_ready to u_broadcast return_two and payload_q and write_select to req_addr
+top-final-v3,mfs_top,global route,8bbcfab,-136.2,-99900.0,8.1,0,,,,first machine: -152.7 ps setup and -37.9 ps hold before repair; second round mended 245 slew violations with 201 buffers and 91 hold endpoints; the machine was replaced during the route stage and no database was kept
+top-function-c,mfs_top,function,6931e55,,,,,,,,second machine: sign-off --only lock design bench coverage mutants: all pass; 485 of 485 lines and 174 of 174 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
+bank-final-r,mfs_bank,final,6931e55,5.2,0.0,12.6,0,0,15801,2905.3,second machine: make bank-final bank-views from an empty build folder at six threads: the figures of bank-route-d's final stage; 0 violations after the router's last iteration
+make-test-r,both,function,6931e55,,,,,,,,second machine: make test (lock design bench at both levels): all pass; 4.00 accesses per cycle; read latency 8
+bank-signoff-i,mfs_bank,sign-off,6931e55,5.2,0.0,12.3,,0,15801,2905.3,second machine: whole sign-off run (-j 5 --record) on bank-final-r: SIGNOFF PASS (27 passed); IR drop 0.26% (VDD) and 0.23% (VSS); power 58.2 mW; 17 min
