@@ -115,8 +115,8 @@ The bank on the second machine
 (bank-final-r) gave the final figures of the layout that was signed off
 before: +5.2 ps setup at SS, +12.6 ps hold at FF with the flow's
 extraction, 15,801 cells and 2,905.3 um2 of cells, and no router violation
-after the last iteration. It took 57 minutes, 33 of them in detailed
-routing.
+after the last iteration. It took 58 minutes, 38 of them between the
+global route and the routed database.
 
 ``signoff run signoff/mfs_bank.toml -j 5 --record`` on it (bank-signoff-i,
 at ``6931e55``) read:
