@@ -22,94 +22,94 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), extracted; top, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF, 16 endpoints); extracted with the flow constraints: -150.3 ps and -9.8 ps; flat across both levels in `func`: -128.1 ps and -9.8 ps | bank: bank-signoff-f at `550ee46`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF, 16 endpoints); extracted with the flow constraints: -150.3 ps and -9.8 ps; flat across both levels in `func`: -128.1 ps and -9.8 ps | bank: bank-signoff-i at `6931e55`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: hold -10.5 ps (FF), as in `func`; flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
-| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
-| read latency, uncontended | at most 9 cycles | 8 | sign-off bench, `550ee46` (bank) and `ae7f8e7` (top) |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF (bank-signoff-i); top, sign-off in `shift`: hold -10.5 ps (FF), as in `func`; flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
+| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
+| read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
 | channels between partitions | at most 12 um | 10.0 um | floorplan check on the stitched placement of top-final-v2 |
 | SLVT share | at most 32% | bank 10.7%, top 17.6% | floorplan check on bank-place and on the stitched placement of top-final-v2 |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.25%; top, sign-off's ir check: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, where its model feeds each bank's current in one column (a `tool:` item); project's check with the current fed along the bank's straps (`make ir-spread`): 0.73% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-f; top-final-v2, runs top-signoff-a and top-ir-spread |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26% (bank-signoff-i); top, sign-off's ir check: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, where its model feeds each bank's current in one column (a `tool:` item); project's check with the current fed along the bank's straps (`make ir-spread`): 0.73% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-f; top-final-v2, runs top-signoff-a and top-ir-spread |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 48,510; top 60,495 routed | ORFS synthesis; top-final-v2 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers), DRC and LVS clean in sign-off | bank-signoff-f; top-final-v2 |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 19 of 20; lines and branches covered at both levels (top 474 of 474 lines, 166 of 166 branches) | bank-signoff-f at `550ee46`, top-function-b at `ae7f8e7` |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers), DRC and LVS clean in sign-off | bank-signoff-i; top-final-v2 |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 485 of 485 lines, 174 of 174 branches) | bank-signoff-i and top-function-c at `6931e55` |
 
 ## Status
 
-The design is not signed off. Its RTL is frozen at `ae7f8e7` (the
-specification's section RTL freeze gives the last change and why).
-`mfs_bank` has a SIGNOFF PASS from a whole sign-off run (both modes, every
-corner, DRC and LVS) on the layout that the scripts of commit `468687d`
-build, run again on the frozen RTL and its bench at `be7f082`
-(bank-signoff-g), recorded in `runs/signoff.csv`.
-`mfs_top` is routed to GDS on the frozen RTL (top-final-v2, scripts of
-`c7b6523`, `runs/mfs_top-final.rst`) and misses timing. Its sign-off
-verdicts, their diagnosis and the project's own IR check are in
-`runs/mfs_top-signoff.rst` (runs top-signoff-a to top-signoff-d and
-top-ir-spread). The whole run top-signoff-c, recorded in
-`runs/signoff.csv`, reads SIGNOFF FAIL: 24 checks pass; routing fails
-only on a pending row that the check's own verdict proved stale (it
-passes without it, top-signoff-d, and the row is removed); IR drop,
-slack, clocks and electrical are open.
+The design is not signed off. Its RTL was frozen at `ae7f8e7` and has
+changed once since, at `1d1f622`, on the reason that the top's sign-off
+slack report gave; it stands at `8bbcfab` (the specification's section
+RTL freeze gives the change and why). `mfs_bank` has a SIGNOFF PASS from a
+whole sign-off run (both modes, every corner, DRC and LVS) on its layout
+rebuilt from an empty build folder by the scripts of `6931e55`
+(bank-signoff-i, recorded in `runs/signoff.csv`; run record *Top closure
+after the RTL change*). `mfs_top` was last routed to GDS on the RTL
+before the change (top-final-v2, scripts of `c7b6523`,
+`runs/mfs_top-final.rst`) and misses timing there; the whole sign-off run
+on that layout (top-signoff-c, `runs/mfs_top-signoff.rst`) reads SIGNOFF
+FAIL with IR drop, slack, clocks and electrical open. The top's layout on
+the changed RTL is being built (top-final-v4); its figures are not in
+this file yet.
 
 Closed:
 
 * the specification, interface, floorplan, budgets, protocol models,
   design review and integration notes in `doc/`;
 * both Murphi models (`make model`, outside CI);
-* the full RTL at `QUEUE_DEPTH` 6, frozen, and the testbench with twelve
-  runs against its reference model (sign-off's lock, design, bench,
-  coverage and mutant checks pass at both levels);
+* the full RTL at `QUEUE_DEPTH` 6 and the testbench with twelve runs
+  against its reference model: sign-off's lock, design, bench, coverage
+  and mutant checks pass at both levels on `8bbcfab` (bank-signoff-i,
+  top-function-c), with every line and branch covered and every mutant
+  caught;
 * the bank from synthesis to GDS with the team's own stages, signed off
-  (`runs/mfs_bank-route.rst`, bank-signoff-g), and its hand-off views,
+  (`runs/mfs_bank-route.rst`, bank-signoff-i), and its hand-off views,
   each corner in a session of its own, with the bank's clock tree in every
   arc;
-* the top from synthesis to GDS: scan stitching (seven spine chains and
-  one on `sensor_clk`), its clock tree balanced against the banks'
-  insertion delay (`runs/mfs_top-cts.rst`), global routing without
-  overflow, detailed routing without a router marker, fill, the GDS with
-  the banks' layout, extraction, and its hand-off views (LEF and Liberty
-  for each corner, each in a session of its own);
-* on the routed top, sign-off's size, design, structure, equivalence,
+* the top from synthesis to GDS on the RTL before the change
+  (top-final-v2): scan stitching (seven spine chains and one on
+  `sensor_clk`, with the banks' chains 24 in all), its clock tree balanced
+  against the banks' insertion delay (`runs/mfs_top-cts.rst`), global
+  routing without overflow, detailed routing without a router marker,
+  fill, the GDS with the banks' layout, extraction, and its hand-off
+  views (LEF and Liberty for each corner, each in a session of its own);
+* on that layout, sign-off's size, design, structure, equivalence,
   bench, crossings, coverage, gate-level simulation, RTL, mutant,
   placement, grid, power, parasitics, corners, DRC, LVS, SDC,
   constrained, exceptions, macros, routing and levels checks pass;
 * flat timing across both levels with extracted parasitics in both modes
-  at SS and FF (`make flat-timing`'s commands, top-final-v2), the
-  four-state simulation (both levels; the top on its synthesized netlist
-  at `ae7f8e7`), the floorplan check on both placed levels, the scan
+  at SS and FF (top-final-v2), the four-state simulation (both levels;
+  the top on its RTL and synthesized netlist at `1d1f622`, run
+  four-state-c), the floorplan check on both placed levels, the scan
   shift simulation (bank, four chains; top, all 24 chains on the final
-  netlist of top-final-v2 with the bank's final netlist), and the top's
-  IR drop with each bank's current fed along its straps (`make
-  ir-spread`, within 1.5% on every rail).
+  netlist of top-final-v2), and the top's IR drop with each bank's
+  current fed along its straps (`make ir-spread`, within 1.5% on every
+  rail).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
 * the top's timing: sign-off reads -116.6 ps setup at SS and -10.5 ps
-  hold at FF in `func` (-150.3 ps and -9.8 ps extracted with the flow
-  constraints, -128.1 ps and -9.8 ps flat), 20 pins over the slew limit
-  and two register clock pins over the 60 ps clock slew limit
-  (top-final-v2). The setup misses start at the return ready inputs, the
-  send decision and the reset synchronizer and end at wide register
-  loads and ready outputs; each needs new structure at the loads, which
-  is layout and synthesis work after RTL freeze. The hold misses are left
-  by a repair on global-route parasitics. The ECO stage (`make top-eco`)
-  repairs hold on the extracted layout, but its detailed route reroutes
-  every net, and the final stage does not read it yet;
+  hold at FF in `func` on top-final-v2 (-150.3 ps and -9.8 ps extracted
+  with the flow constraints, -128.1 ps and -9.8 ps flat), 20 pins over the
+  slew limit and two register clock pins over the 60 ps clock slew limit.
+  The RTL change at `1d1f622` moves the wide register loads off the send
+  decision and the ready inputs; on the first machine its clock tree read
+  -82.4 ps at SS against -111.0 ps before (top-cts-v3), and its route
+  stage -136.2 ps after the repair at global route, before the machine
+  was replaced. The ECO stage (`make top-eco`, in the chain since
+  `59b6db8`) repairs clock-pin slew, slew and hold on the extracted
+  routed layout; it has not yet run on a whole layout;
 * the IR item is a `tool:` row: sign-off's ir check feeds each bank's
   current into the top's grid in one column at the bank's centre and
-  reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals. The
-  project's check (`make ir-spread`, `scripts/ir_spread.tcl`) stands in:
-  with the current fed along the bank's straps it reads 0.73% (VDD),
-  1.20% (VSS) and 0.05% (`VDD_SENSOR`), and with the pins whole it gives
-  the sign-off check's 2.25%;
+  reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals (2.20% and
+  2.59% when tried again, top-ir-retry). The project's check (`make
+  ir-spread`, `scripts/ir_spread.tcl`) stands in: with the current fed
+  along the bank's straps it reads 0.73% (VDD), 1.20% (VSS) and 0.05%
+  (`VDD_SENSOR`), and with the pins whole it gives the sign-off check's
+  2.25%;
 * the bank's outline stands at 53.7% placed and was not resized to 53%,
-  which would mean a new bank layout and a new top;
-* the build folder of the top was moved into place after its final stage
-  and its stamps' dates changed, so `make top-final` ran again from
-  synthesis and was stopped: on this layout the views and flat timing were
-  run as their recipes' commands (`runs/mfs_top-final.rst`).
+  which would mean a new bank layout, whose +5.2 ps of setup is not
+  assured, and a new top.
 
 ## Tools
 
@@ -134,7 +134,7 @@ files) and `rumur` (the protocol models).
 | `make ir-spread` | the top's static IR drop with each bank's current fed along its supply straps, from the power table of the top's whole sign-off run |
 | `make model` | the two Murphi models of the row-progress protocol (outside CI) |
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
-| `make top-eco` | the top's hold repair on its extracted routed layout and an ECO route (the final stage does not read it yet) |
+| `make top-eco` | the top's clock-pin slew, slew and hold repair on its extracted routed layout and an ECO route of the changed nets; `make top-final` runs it before the final stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
