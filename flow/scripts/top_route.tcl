@@ -35,6 +35,39 @@ proc count_markers {report} {
   return $count
 }
 
+# nets into held cells
+# The tree's clock gates and buffers are held (dont-touch). repair_design
+# stops with RSZ-3006 when it would buffer in front of a held load, as it
+# did at the enable of a return holding entry's clock gate in the second
+# round of top-final-v4, so the nets that drive a held cell's signal input
+# are held too while it runs, and released after.
+proc hold_nets_into_held_cells {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  puts "held: [llength $nets] nets into held cells held for repair_design"
+  return $nets
+}
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 # global route
 # Signals route on M2 to M7, with M1 for pin access only, and M8 and M9
 # carry only the power grid. M2 and M3 give up more of their tracks because
@@ -57,7 +90,9 @@ report_tns
 # bounded to 100 moves, because the clock-gate enables that remain after the
 # tree are limited by the RTL (top-cts-c), and a scratch run at global route
 # gained 17 ps in its first 40 moves and little after.
+set held [hold_nets_into_held_cells]
 repair_design -slew_margin 25 -cap_margin 25
+release_nets $held
 repair_timing -setup -setup_margin 5 -repair_tns 10 -max_iterations 100 -verbose
 repair_timing -hold -hold_margin 8 -verbose
 global_route -start_incremental
@@ -72,7 +107,9 @@ estimate_parasitics -global_routing
 # 320 ps slew limit in sign-off, about 60% above their global-route slew.
 # Hold and slew are repaired again on the routed estimates, with margins
 # for that.
+set held [hold_nets_into_held_cells]
 repair_design -slew_margin 40 -cap_margin 25
+release_nets $held
 repair_timing -hold -hold_margin 12 -verbose
 global_route -start_incremental
 detailed_placement
