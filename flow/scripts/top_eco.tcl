@@ -212,6 +212,8 @@ detailed_placement
 foreach inst $locked {
   $inst setPlacementStatus PLACED
 }
+# the repair buffers' supply pins
+global_connect
 set changed 0
 foreach net [$block getNets] {
   if {[$net isSpecial]} continue
