@@ -138,3 +138,251 @@ The top's function on the second machine
 (top-function-c, at ``6931e55``) passed every check: lines 485 of 485,
 branches 174 of 174, mutants 30 of 30 and control mutants 20 of 20,
 4.00 accesses per cycle and a read latency of 8 cycles.
+
+The top on the second machine (top-final-v4)
+--------------------------------------------
+
+``make top-cts NUM_CORES=10`` and then ``make top-final NUM_CORES=14`` at
+``6931e55``, from the bank's views of bank-final-r. The RTL and the
+scripts up to the clock tree are those of top-final-v3, and synthesis,
+placement and the tree gave its figures again to the tenth of a
+picosecond, placement at ten threads where top-place-v3 ran at fourteen.
+
+.. list-table::
+   :header-rows: 1
+
+   * - stage
+     - setup SS
+     - hold SS, FF
+     - TNS
+     - other
+   * - synthesis
+     - 
+     - 
+     - 
+     - 47,663 cells
+   * - placement
+     - -68.7 ps
+     - -103.5 ps (ideal clocks)
+     - -31.2 ns
+     - 53,471 cells; SLVT 11.1%; utilization 67.87%
+   * - clock tree
+     - -82.4 ps
+     - -1.5, -13.1 ps
+     - -39.8 ns
+     - 59,253 cells; 1,665 clock and 2,535 hold buffers; mean clock
+       arrival 671.2 ps (SS) and 379.8 ps (FF)
+   * - global route, before repair
+     - -152.7 ps
+     - -37.9 ps
+     - 
+     - 
+
+The tree's worst paths (``4_cts_setup_slow.rpt``) start at the return
+ready input ``c2_ret_ready`` and at the port's write select register, and
+end at the broadcast return counters, the return output payload and the
+broadcast request address. On the first of them the input's delay counts
+from a clock arrival of 715.2 ps, while the register that captures it is
+clocked at 607.8 ps, so the path loses 107 ps to the tree before its
+logic:
+
+::
+
+                      715.2  715.2   clock network delay (propagated)
+                      470.0 1185.2 ^ input external delay
+     1   18.4  145.9   76.3 1261.6 ^ c2_ret_ready (in)
+     ...
+                11.0    0.0 1570.6 ^ u_broadcast.core[2].bank[3].return_two$_SDFF_PP1_/D (SDFHx1_ASAP7_75t_R)
+                      607.8 1550.8   clock network delay (propagated)
+                             -82.4   slack (VIOLATED)
+
+A scratch session on the tree's database, set up as the stage (both
+corners, the flow's constraints, placement parasitics, one thread), read
+the input budgets' reference register, ``u_scoreboard.core[0].queue_remaining[21]``,
+and the mean arrival of the 10,015 register clock pins, 671.2 ps at SS,
+as the stage did. The registers lie close together: 650 to 745 ps at SS,
+with 9,984 of them between 640 and 700 ps. The 107 ps come instead from
+the constraints' 5% early and late derates on a clock that arrives after
+about 670 ps: the input's delay counts from the reference register's late
+arrival (715.2 ps) and the capturing register is clocked at its early
+one (607.8 ps), and between a port's reference register and its capturing
+register no common clock path is credited back. By that arithmetic about
+67 ps of the 107 are the derates (10% of the latency) and the rest is the
+capturing register's place in the tree, 40 ps ahead of the reference.
+Every input and output path of the top pays the derates' share, which
+follows from the top's latency, balanced against the banks' own trees; at
+global route (below) the same path reads 819.3 and 654.2 ps.
+
+Route stage
+-----------
+
+The first route run stopped in its second repair round:
+
+::
+
+   [WARNING ODB-1211] InsertBufferBeforeLoads: Load pin 'u_return.bank\[0\].core\[2\].entry\[0\].u_hold_gate.u_icg/ENA' is dont_touch. Cannot insert a buffer.
+   [ERROR RSZ-3006] Failed to insert buffer before loads for net u_return.bank\[0\].core\[2\].entry\[0\].u_hold_gate.enable
+
+The tree stage holds its clock gates and tree buffers so that repair
+does not undo the balance, and ``repair_design`` at the second round's
+40% slew margin stops, rather than skips, where it would buffer in front
+of such a cell. The same round had passed on the first machine
+(top-final-v3). From ``8007652`` the route and ECO stages hold the nets
+into held cells while ``repair_design`` runs (429 nets on the tree's
+database) and release them after. The stage then ran from the tree's
+database again:
+
+.. list-table::
+   :header-rows: 1
+
+   * - step
+     - setup SS
+     - hold SS, FF
+     - TNS
+     - other
+   * - global route, before repair
+     - -152.7 ps
+     - -37.9 ps (worst)
+     - 
+     - 
+   * - first round
+     - 
+     - 
+     - 
+     - 81 slew and 10 load violations, 144 buffers in 73 nets; setup
+       repair on 189 of 1,893 failing endpoints: 28 buffers, 468 cells
+       resized (384 by Vt), 3 clones; 25 hold endpoints, 33 buffers
+   * - second round, after the incremental route
+     - -128.3 ps
+     - +18.4, +12.1 ps
+     - -93.0 ns
+     - 248 slew violations, 208 buffers in 107 nets; 101 hold
+       endpoints, 102 buffers; no congestion marker
+
+The worst path at global route is the tree stage's, from ``c2_ret_ready``
+into ``u_broadcast.core[2].bank[3].return_two``: 374 ps from the input's
+delay to the register's input, against a window of 245 ps between the
+reference register's late arrival plus the input delay (819.3 + 470.0 ps)
+and the capturing register's early arrival less uncertainty and setup
+(1534.7 ps).
+
+Detailed route
+--------------
+
+The detailed route ended with no violation after seven iterations, in
+42 minutes at 14 threads with a peak of 32.9 GB:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 18214.
+   [INFO DRT-0199]   Number of violations = 2531.
+   [INFO DRT-0199]   Number of violations = 1618.
+   [INFO DRT-0199]   Number of violations = 55.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 1.
+   [INFO DRT-0199]   Number of violations = 0.
+
+ECO stage
+---------
+
+The first ECO run on the routed layout read, with the layout extracted in
+its own session:
+
+::
+
+   eco: before setup -126.7 ps (SS) 73.8 ps (FF), hold 22.1 ps (SS) -13.8 ps (FF), TNS -69218.5 ps
+   eco: 1 of 10032 clock pins over 55 ps at SS, worst 108.608925 ps
+   eco: 1 clock pins get a leaf buffer
+   held: 429 nets into held cells held for repair_design
+   eco: 59769 unchanged cells locked for legalization
+   eco: 32 nets routed again
+
+``repair_design`` found no slew or load violation at its 10% margins, and
+the hold repair mended 11 endpoints with 15 buffers. The ECO route's
+first pass left 192 violations, the next two 174 and 173 (spacing on M1
+and M2), and the fifth none, in 33 minutes at 14 threads:
+
+::
+
+   [INFO DRT-0199]   Number of violations = 192.
+   [INFO DRT-0199]   Number of violations = 174.
+   [INFO DRT-0199]   Number of violations = 173.
+   [INFO DRT-0199]   Number of violations = 2.
+   [INFO DRT-0199]   Number of violations = 0.
+
+The stage then failed its own supply check, since the hold buffers were
+added after the stage's last ``global_connect``:
+
+::
+
+   FLOW-CHECK FAIL: supply pin hold53642/VDD is not connected
+   FLOW-CHECK FAIL: 20 more supply pins are not connected
+   FLOW-CHECK eco: 11 failures
+
+From ``9041825`` the stage joins the supplies after legalization, and it
+ran again from the routed database.
+
+Final
+-----
+
+The ECO stage's second run passed its checks (``5_1_eco_summary.txt``),
+and the final stage added fill, wrote the GDS with the bank's layout and
+extracted the layout:
+
+::
+
+   eco: before setup -126.7 ps (SS) 73.8 ps (FF), hold 22.1 ps (SS) -13.8 ps (FF), TNS -69218.5 ps
+   eco: after setup -126.6 ps (SS) 73.9 ps (FF), hold 22.5 ps (SS) 0.4 ps (FF), TNS -69204.6 ps
+   eco: 1 clock leaf buffers, 0 clock pins still over 55 ps at SS
+   eco: 32 nets routed again, 0 router markers
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure, extracted with the flow constraints
+     - top-final-v2
+     - top-final-v4
+   * - setup at SS
+     - -150.3 ps
+     - -126.6 ps
+   * - hold at SS, FF
+     - +20.1, -9.8 ps
+     - +22.5, +0.4 ps
+   * - total negative slack
+     - -179.5 ns
+     - -69.2 ns
+   * - cells, cell area
+     - 60,495; 10,325.1 um2
+     - 59,785; 10,322.9 um2
+   * - detailed route
+     - 0 violations after 6 iterations, 1 h 13 min
+     - 0 violations after 7 iterations, 42 min
+
+Synthesis to GDS took about three hours without the two stopped runs.
+The worst path now runs from ``c3_ret_ready`` into
+``u_return.core[3].payload_q[106]``:
+
+::
+
+                      732.0  732.0   clock network delay (propagated)
+                      470.0 1202.0 ^ input external delay
+     1    7.4   59.6   26.9 1228.9 ^ c3_ret_ready (in)
+     ...
+     6   10.2   15.8   30.8 1438.4 v fanout38610/Y (BUFx12f_ASAP7_75t_SL)
+     1   18.5  104.2   71.0 1509.4 v _71434_/Y (OR5x2_ASAP7_75t_SL)
+     1    0.6   18.0   86.1 1595.4 v _71435_/Y (OA21x2_ASAP7_75t_SL)
+                      578.5 1521.5   clock network delay (propagated)
+                             -126.6   slack (VIOLATED)
+
+Between the input budget's reference (late, 732.0 ps) and the capturing
+register (early, 578.5 ps) lie 153.5 ps of clock; the last two gates take
+157 ps, because the OR5 drives 18.5 fF of wire to the register. Among
+the core clock's 40 worst endpoints in ``6_final_setup_ends.rpt`` are 19
+return payload registers, 8 return select registers and the broadcast
+return counters and valid registers; no write data load and no ready
+output is among them, where top-final-v2 had both. The hold misses at FF
+are gone. What is left starts at the ready inputs into the return path,
+where the clock's derates and spread take more than a tenth of the
+period before any logic.
+
+The layout picture is ``runs/mfs_top-final-v4.png``.

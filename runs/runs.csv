@@ -70,3 +70,11 @@ top-function-c,mfs_top,function,6931e55,,,,,,,,second machine: sign-off --only l
 bank-final-r,mfs_bank,final,6931e55,5.2,0.0,12.6,0,0,15801,2905.3,second machine: make bank-final bank-views from an empty build folder at six threads: the figures of bank-route-d's final stage; 0 violations after the router's last iteration
 make-test-r,both,function,6931e55,,,,,,,,second machine: make test (lock design bench at both levels): all pass; 4.00 accesses per cycle; read latency 8
 bank-signoff-i,mfs_bank,sign-off,6931e55,5.2,0.0,12.3,,0,15801,2905.3,second machine: whole sign-off run (-j 5 --record) on bank-final-r: SIGNOFF PASS (27 passed); IR drop 0.26% (VDD) and 0.23% (VSS); power 58.2 mW; 17 min
+top-final-v4,mfs_top,place,6931e55,-68.7,-31187.7,-103.5,,,53471,9773.3,second machine from an empty build folder; ten threads; the figures of top-place-v3; SLVT 11.1%; utilization 67.87%
+top-final-v4,mfs_top,cts,6931e55,-82.4,-39815.7,-13.1,,,59253,,the figures of top-cts-v3; hold -1.5 ps SS; 1665 clock and 2535 hold buffers; input paths lose about 67 ps to the 5% derates on 671 ps of clock latency
+top-final-v4,mfs_top,global route,6931e55,,,,,,,,route stage stopped in its second repair round: RSZ-3006 at a held clock gate's enable (u_return.bank[0].core[2].entry[0].u_hold_gate); no database
+top-final-v4,mfs_top,global route,8007652,-128.3,-92976.8,12.1,0,,,,nets into held cells held during repair_design (429); hold +18.4 ps SS; second round 208 slew and 102 hold buffers; 14 threads
+top-final-v4,mfs_top,detailed route,8007652,,,,0,0,,,0 violations after the 7th iteration; 42 min at 14 threads; 32.9 GB peak
+top-final-v4,mfs_top,eco,8007652,,,,,0,,,first ECO run: route ended with 0 violations after 5 passes (33 min) but the stage's supply check failed on the 15 hold buffers (30 pins); no database
+top-final-v4,mfs_top,eco,9041825,-126.6,-69204.6,0.4,,0,,,extracted: before -126.7 ps setup SS and -13.8 ps hold FF; after +22.5 ps hold SS; 1 clock leaf buffer (clock pins over 55 ps at SS from 1 to 0); 15 hold buffers; 32 nets routed again
+top-final-v4,mfs_top,final,9041825,-126.6,-69204.6,0.4,0,0,59785,10322.9,extracted with the flow constraints; hold +22.5 ps at SS; GDS with the bank's layout merged; about three hours from synthesis to GDS without the two stopped runs

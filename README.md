@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top routed (top-final-v2): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final.png)
+![mfs_top routed (top-final-v4): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v4.png)
 
 ## Targets and measured results
 
@@ -22,17 +22,17 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF, 16 endpoints); extracted with the flow constraints: -150.3 ps and -9.8 ps; flat across both levels in `func`: -128.1 ps and -9.8 ps | bank: bank-signoff-i at `6931e55`; top: top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, extracted with the flow constraints: -126.6 ps setup (SS), +0.4 ps hold (FF); top on the RTL before the change, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF); extracted with the flow constraints: -150.3 ps and -9.8 ps | bank: bank-signoff-i at `6931e55`; top: top-final-v4 (scripts `9041825`) and top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF (bank-signoff-i); top, sign-off in `shift`: hold -10.5 ps (FF), as in `func`; flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
 | channels between partitions | at most 12 um | 10.0 um | floorplan check on the stitched placement of top-final-v2 |
-| SLVT share | at most 32% | bank 10.7%, top 17.6% | floorplan check on bank-place and on the stitched placement of top-final-v2 |
+| SLVT share | at most 32% | bank 10.7%, top 11.1% placed | floorplan check on bank-place; placement of top-final-v4 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26% (bank-signoff-i); top, sign-off's ir check: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, where its model feeds each bank's current in one column (a `tool:` item); project's check with the current fed along the bank's straps (`make ir-spread`): 0.73% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-f; top-final-v2, runs top-signoff-a and top-ir-spread |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 48,510; top 60,495 routed | ORFS synthesis; top-final-v2 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers), DRC and LVS clean in sign-off | bank-signoff-i; top-final-v2 |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,785 routed | ORFS synthesis; top-final-v4 |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v4; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v4; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 485 of 485 lines, 174 of 174 branches) | bank-signoff-i and top-function-c at `6931e55` |
 
 ## Status
@@ -44,13 +44,14 @@ RTL freeze gives the change and why). `mfs_bank` has a SIGNOFF PASS from a
 whole sign-off run (both modes, every corner, DRC and LVS) on its layout
 rebuilt from an empty build folder by the scripts of `6931e55`
 (bank-signoff-i, recorded in `runs/signoff.csv`; run record *Top closure
-after the RTL change*). `mfs_top` was last routed to GDS on the RTL
-before the change (top-final-v2, scripts of `c7b6523`,
-`runs/mfs_top-final.rst`) and misses timing there; the whole sign-off run
-on that layout (top-signoff-c, `runs/mfs_top-signoff.rst`) reads SIGNOFF
-FAIL with IR drop, slack, clocks and electrical open. The top's layout on
-the changed RTL is being built (top-final-v4); its figures are not in
-this file yet.
+after the RTL change*). `mfs_top` is routed to GDS on that RTL by `make
+top-final` from an empty build folder, ECO stage included (top-final-v4,
+scripts of `9041825`, run record *Top closure after the RTL change*), and
+misses setup: -126.6 ps at SS with the flow's extraction, hold met
+(+0.4 ps at FF). Sign-off has not yet judged that layout; the last whole
+sign-off run was on the layout before the RTL change (top-signoff-c,
+`runs/mfs_top-signoff.rst`), which read SIGNOFF FAIL with IR drop, slack,
+clocks and electrical open.
 
 Closed:
 
@@ -66,14 +67,16 @@ Closed:
   (`runs/mfs_bank-route.rst`, bank-signoff-i), and its hand-off views,
   each corner in a session of its own, with the bank's clock tree in every
   arc;
-* the top from synthesis to GDS on the RTL before the change
-  (top-final-v2): scan stitching (seven spine chains and one on
+* the top from synthesis to GDS on the RTL at `8bbcfab` (top-final-v4),
+  with the ECO stage (one clock leaf buffer, 15 hold buffers, 32 nets
+  routed again, no router marker), and before that on the RTL before
+  the change (top-final-v2): scan stitching (seven spine chains and one on
   `sensor_clk`, with the banks' chains 24 in all), its clock tree balanced
   against the banks' insertion delay (`runs/mfs_top-cts.rst`), global
   routing without overflow, detailed routing without a router marker,
   fill, the GDS with the banks' layout, extraction, and its hand-off
   views (LEF and Liberty for each corner, each in a session of its own);
-* on that layout, sign-off's size, design, structure, equivalence,
+* on top-final-v2, sign-off's size, design, structure, equivalence,
   bench, crossings, coverage, gate-level simulation, RTL, mutant,
   placement, grid, power, parasitics, corners, DRC, LVS, SDC,
   constrained, exceptions, macros, routing and levels checks pass;
@@ -88,17 +91,16 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's timing: sign-off reads -116.6 ps setup at SS and -10.5 ps
-  hold at FF in `func` on top-final-v2 (-150.3 ps and -9.8 ps extracted
-  with the flow constraints, -128.1 ps and -9.8 ps flat), 20 pins over the
-  slew limit and two register clock pins over the 60 ps clock slew limit.
-  The RTL change at `1d1f622` moves the wide register loads off the send
-  decision and the ready inputs; on the first machine its clock tree read
-  -82.4 ps at SS against -111.0 ps before (top-cts-v3), and its route
-  stage -136.2 ps after the repair at global route, before the machine
-  was replaced. The ECO stage (`make top-eco`, in the chain since
-  `59b6db8`) repairs clock-pin slew, slew and hold on the extracted
-  routed layout; it has not yet run on a whole layout;
+* the top's timing: on top-final-v4 the flow's extraction reads
+  -126.6 ps setup at SS (69.2 ns in all) and +0.4 ps hold at FF. The
+  worst paths start at the return ready inputs and end at the return
+  payload and select registers and the broadcast return counters; an
+  input path there loses about 150 ps of its window to the clock before
+  any logic, of which about 65 ps are the 5% early and late derates on
+  the top's 670 to 730 ps of clock latency at SS, which follows from
+  balancing the spine against the banks' own trees. On top-final-v2, before the RTL change, sign-off read -116.6 ps
+  setup at SS and -10.5 ps hold at FF in `func`, 20 pins over the slew
+  limit and two register clock pins over the 60 ps clock slew limit;
 * the IR item is a `tool:` row: sign-off's ir check feeds each bank's
   current into the top's grid in one column at the bank's centre and
   reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals (2.20% and
