@@ -386,3 +386,52 @@ where the clock's derates and spread take more than a tenth of the
 period before any logic.
 
 The layout picture is ``runs/mfs_top-final-v4.png``.
+
+Sign-off timing on top-final-v4
+-------------------------------
+
+``signoff run signoff/mfs_top.toml --only slack,electrical,clocks -j 6
+--out build/signoff/top_v4_timing`` (top-signoff-v4-timing, at
+``9041825``; the pending rows as they stood before this run):
+
+::
+
+   FAIL  electrical   13 of 14 items passed, 1089 s
+           fail pending/*: nothing fails under the pending row mfs_top:electrical: remove the row
+   OPEN  slack        29 of 36 items passed, 1089 s
+           fail setup/func/SS: -0.096602 ns (at least 0), core[2].u_port.write_select[20]$_DFFE_PP_/QN to u_broadcast.core[2].bank[2].valid_q$_SDFF_PP0_/D; 1113 of 22432 endpoints miss, by 36.12 ns in all
+           fail hold/func/SS: -0.015943 ns (at least 0), scan_in[3] to u_bank0/scan_in[3]; 6 of 22432 endpoints miss, by 0.05997 ns in all
+           fail hold/func/TT: -0.009016 ns (at least 0), c2_wr_slot[1] to core[2].u_port.write_second[17]$_DFFE_PP_/D; 9 of 22432 endpoints miss, by 0.05418 ns in all
+           fail hold/func/FF: -0.013991 ns (at least 0), c3_msg_type[1] to core[3].u_port.message_type[1]$_DFF_P_/D; 22 of 22432 endpoints miss, by 0.1204 ns in all
+           (the same three hold items in shift)
+
+Every slew, load and fanout limit holds on this layout, so the
+``mfs_top:electrical`` row is removed. Setup improves from -116.6 ps on
+2,896 endpoints (136.8 ns in all) on top-final-v2 to -96.6 ps on 1,113
+(36.1 ns). Sign-off's worst setup path is a register path with 810 ps of
+logic after the write select register's clock-to-output, which the
+flow's own report ranks below the return ready paths: sign-off picks the
+input budgets' reference register at each corner alone (here a return
+holding entry at 695.2 ps), where the flow's session with both corners
+picks the one nearest the mean at both.
+
+The hold misses, 9 to 16 ps, are all from input ports: the flow's
+extraction read +0.4 ps at FF after the ECO stage, and sign-off's
+reference register at each corner moves the input paths by more than the
+ECO's 5 ps hold margin.
+
+Flat timing
+-----------
+
+``make flat-timing`` on top-final-v4 (both netlists, each bank copy's
+SPEF):
+
+::
+
+   flat: func slow setup -131.4 ps hold 18.1 ps
+   flat: func fast setup 84.4 ps hold 0.4 ps
+   flat: shift slow setup 478.1 ps hold 6.6 ps
+   flat: shift fast setup 631.8 ps hold -0.9 ps
+
+The shift-mode hold miss at FF runs from the input ``c3_msg_type[1]``
+into ``core[3].u_port.message_type[1]``, through three hold buffers.
