@@ -22,9 +22,9 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, extracted with the flow constraints: -126.6 ps setup (SS), +0.4 ps hold (FF); top on the RTL before the change, sign-off in `func`: -116.6 ps setup (SS, 2,896 of 22,416 endpoints), -10.5 ps hold (FF); extracted with the flow constraints: -150.3 ps and -9.8 ps | bank: bank-signoff-i at `6931e55`; top: top-final-v4 (scripts `9041825`) and top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (SS, `func`, 1,113 of 22,432 endpoints), hold -16.0 ps (SS), -9.0 ps (TT) and -14.0 ps (FF) at input ports in both modes; extracted with the flow constraints: -126.6 ps and +0.4 ps (FF); flat across both levels in `func`: -131.4 ps and +0.4 ps; before the RTL change, sign-off: -116.6 ps setup (2,896 endpoints), -10.5 ps hold (FF) | bank: bank-signoff-i at `6931e55`; top: top-signoff-v4-timing and top-flat-v4 on top-final-v4 (scripts `9041825`); top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF (bank-signoff-i); top, sign-off in `shift`: hold -10.5 ps (FF), as in `func`; flat in `shift`: +543.1 ps setup (SS), -3.0 ps hold (FF) | bank-signoff-f; top-final-v2 |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup met, hold as in `func`; flat in `shift`: +478.1 ps setup (SS), -0.9 ps hold (FF) | bank-signoff-i; top-signoff-v4-timing, top-flat-v4 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
@@ -47,11 +47,13 @@ rebuilt from an empty build folder by the scripts of `6931e55`
 after the RTL change*). `mfs_top` is routed to GDS on that RTL by `make
 top-final` from an empty build folder, ECO stage included (top-final-v4,
 scripts of `9041825`, run record *Top closure after the RTL change*), and
-misses setup: -126.6 ps at SS with the flow's extraction, hold met
-(+0.4 ps at FF). Sign-off has not yet judged that layout; the last whole
-sign-off run was on the layout before the RTL change (top-signoff-c,
-`runs/mfs_top-signoff.rst`), which read SIGNOFF FAIL with IR drop, slack,
-clocks and electrical open.
+misses timing. Sign-off's slack and electrical checks on that layout
+(top-signoff-v4-timing) read -96.6 ps of setup at SS, hold misses of 9
+to 16 ps at input ports, and every slew, load and fanout limit met. The
+last whole sign-off run was on the layout before the RTL change
+(top-signoff-c, `runs/mfs_top-signoff.rst`), which read SIGNOFF FAIL
+with IR drop, slack, clocks and electrical open; the whole run on the
+new layout has not been made.
 
 Closed:
 
@@ -91,16 +93,18 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's timing: on top-final-v4 the flow's extraction reads
-  -126.6 ps setup at SS (69.2 ns in all) and +0.4 ps hold at FF. The
-  worst paths start at the return ready inputs and end at the return
-  payload and select registers and the broadcast return counters; an
-  input path there loses about 150 ps of its window to the clock before
-  any logic, of which about 65 ps are the 5% early and late derates on
-  the top's 670 to 730 ps of clock latency at SS, which follows from
-  balancing the spine against the banks' own trees. On top-final-v2, before the RTL change, sign-off read -116.6 ps
-  setup at SS and -10.5 ps hold at FF in `func`, 20 pins over the slew
-  limit and two register clock pins over the 60 ps clock slew limit;
+* the top's timing: on top-final-v4 sign-off reads -96.6 ps setup at SS
+  in `func` (1,113 endpoints, 36.1 ns in all; the worst a register path
+  with 810 ps of logic from a port's write select into the broadcast
+  valid registers) and hold misses of 9 to 16 ps at input ports in both
+  modes; the flow's extraction reads -126.6 ps setup and +0.4 ps hold at
+  FF, and flat timing -131.4 ps. The flow's worst paths start at the
+  return ready inputs, where an input path loses about 150 ps of its
+  window to the clock before any logic, about 65 ps of it the 5% early
+  and late derates on the top's 670 to 730 ps of clock latency at SS,
+  which follows from balancing the spine against the banks' own trees.
+  The setup misses need shorter logic on those paths or less latency;
+  the hold misses a repair with a larger margin at the input ports;
 * the IR item is a `tool:` row: sign-off's ir check feeds each bank's
   current into the top's grid in one column at the bank's centre and
   reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals (2.20% and
