@@ -435,3 +435,16 @@ SPEF):
 
 The shift-mode hold miss at FF runs from the input ``c3_msg_type[1]``
 into ``core[3].u_port.message_type[1]``, through three hold buffers.
+
+The project's scripts on top-final-v4
+-------------------------------------
+
+* ``make scan-shift LEVEL=mfs_top``: patterns through all 24 chains of
+  the final netlist with the bank's final netlist inside, ``mfs_top: 24
+  passed, 0 failed`` (chain 0: 1,098 flops, 3,295 bits).
+* ``make check-floorplan``: ``all passed for mfs_bank mfs_top``; the
+  bank at 53.72% placed, the channels at 10.008 um, SLVT 10.7% (bank) and
+  11.1% (top), 10,028 scan flops and the 4 synchronizer flops off the
+  chains at the top, the sensor's keep-out and routing blockage in place.
+* ``make four-state LEVEL=mfs_top``: 12 passed, 0 failed, on the RTL
+  and the synthesized netlist of ``8bbcfab``.

@@ -80,3 +80,6 @@ top-final-v4,mfs_top,eco,9041825,-126.6,-69204.6,0.4,,0,,,extracted: before -126
 top-final-v4,mfs_top,final,9041825,-126.6,-69204.6,0.4,0,0,59785,10322.9,extracted with the flow constraints; hold +22.5 ps at SS; GDS with the bank's layout merged; about three hours from synthesis to GDS without the two stopped runs
 top-signoff-v4-timing,mfs_top,sign-off,9041825,-96.6,-36120.0,-14.0,,,59785,10322.9,--only slack electrical clocks on top-final-v4: electrical all limits met (fails only on its stale pending row; removed); slack open: setup 1113 of 22432 endpoints; hold -16.0 ps SS and -9.0 ps TT at input ports
 top-flat-v4,mfs_top,flat timing,9041825,-131.4,,0.4,,,,,make flat-timing on top-final-v4: func SS setup -131.4 and FF hold +0.4; shift SS setup +478.1 and FF hold -0.9
+top-scan-v4,mfs_top,scan shift,9041825,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v4: 24 passed and 0 failed
+top-floorplan-v4,both,floorplan check,9041825,,,,,,,,make check-floorplan on bank-final-r and top-final-v4: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 11.1%
+four-state-d,mfs_top,four-state,9041825,,,,,,,,make four-state LEVEL=mfs_top: 12 passed and 0 failed on the RTL and synthesized netlist of 8bbcfab
