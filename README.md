@@ -83,13 +83,13 @@ Closed:
   placement, grid, power, parasitics, corners, DRC, LVS, SDC,
   constrained, exceptions, macros, routing and levels checks pass;
 * flat timing across both levels with extracted parasitics in both modes
-  at SS and FF (top-final-v2), the four-state simulation (both levels;
-  the top on its RTL and synthesized netlist at `1d1f622`, run
-  four-state-c), the floorplan check on both placed levels, the scan
+  at SS and FF (top-flat-v4), the four-state simulation (both levels;
+  the top on its RTL and synthesized netlist at `8bbcfab`, four-state-d),
+  the floorplan check on both placed levels (top-floorplan-v4), the scan
   shift simulation (bank, four chains; top, all 24 chains on the final
-  netlist of top-final-v2), and the top's IR drop with each bank's
-  current fed along its straps (`make ir-spread`, within 1.5% on every
-  rail).
+  netlist of top-final-v4, top-scan-v4), and the top's IR drop with each
+  bank's current fed along its straps (`make ir-spread` on top-final-v2,
+  within 1.5% on every rail).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
