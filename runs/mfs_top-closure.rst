@@ -448,3 +448,22 @@ The project's scripts on top-final-v4
   chains at the top, the sensor's keep-out and routing blockage in place.
 * ``make four-state LEVEL=mfs_top``: 12 passed, 0 failed, on the RTL
   and the synthesized netlist of ``8bbcfab``.
+
+The same run's clocks check, which ended after the slack and electrical
+checks:
+
+::
+
+   FAIL  clocks       16 of 17 items passed, 2723 s
+           fail pending/*: nothing fails under the pending row mfs_top:clocks: remove the row
+   pass slew/func/TT 34.806 ps (at most 60), u_return.bank[0].core[3].entry[1].payload_q[70]$_DFF_P_/CLK; 0 of 10032 pins over
+   pass port_skew/func/SS/clk 0.027404 ns (at most 0.04715), u_return.core[3].payload_q[18]$_DFFE_PP_/CLK at 0.6188, mean 0.6462; 0 of 3001 port registers over
+
+The clock-pin slew that top-final-v2 missed (117 and 106 ps at TT) is at
+most 34.8 ps after the ECO stage's leaf buffer, and the port registers
+lie within 27.4 ps of the mean at every corner, so the
+``mfs_top:clocks`` row is removed. The run's verdict line reads
+``SIGNOFF FAIL``, from the two stale rows; slack stays open.
+
+The top's hand-off views (``make top-views``: LEF, and Liberty for each
+corner in a session of its own) were written from top-final-v4.

@@ -78,7 +78,7 @@ top-final-v4,mfs_top,detailed route,8007652,,,,0,0,,,0 violations after the 7th 
 top-final-v4,mfs_top,eco,8007652,,,,,0,,,first ECO run: route ended with 0 violations after 5 passes (33 min) but the stage's supply check failed on the 15 hold buffers (30 pins); no database
 top-final-v4,mfs_top,eco,9041825,-126.6,-69204.6,0.4,,0,,,extracted: before -126.7 ps setup SS and -13.8 ps hold FF; after +22.5 ps hold SS; 1 clock leaf buffer (clock pins over 55 ps at SS from 1 to 0); 15 hold buffers; 32 nets routed again
 top-final-v4,mfs_top,final,9041825,-126.6,-69204.6,0.4,0,0,59785,10322.9,extracted with the flow constraints; hold +22.5 ps at SS; GDS with the bank's layout merged; about three hours from synthesis to GDS without the two stopped runs
-top-signoff-v4-timing,mfs_top,sign-off,9041825,-96.6,-36120.0,-14.0,,,59785,10322.9,--only slack electrical clocks on top-final-v4: electrical all limits met (fails only on its stale pending row; removed); slack open: setup 1113 of 22432 endpoints; hold -16.0 ps SS and -9.0 ps TT at input ports
+top-signoff-v4-timing,mfs_top,sign-off,9041825,-96.6,-36120.0,-14.0,,,59785,10322.9,--only slack electrical clocks on top-final-v4: electrical and clocks meet every limit (each fails only on its stale pending row; both removed); clock-pin slew 34.8 ps at TT; port skew 27.4 ps; slack open: setup 1113 of 22432 endpoints; hold -16.0 ps SS and -9.0 ps TT at input ports
 top-flat-v4,mfs_top,flat timing,9041825,-131.4,,0.4,,,,,make flat-timing on top-final-v4: func SS setup -131.4 and FF hold +0.4; shift SS setup +478.1 and FF hold -0.9
 top-scan-v4,mfs_top,scan shift,9041825,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v4: 24 passed and 0 failed
 top-floorplan-v4,both,floorplan check,9041825,,,,,,,,make check-floorplan on bank-final-r and top-final-v4: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 11.1%

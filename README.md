@@ -48,8 +48,10 @@ after the RTL change*). `mfs_top` is routed to GDS on that RTL by `make
 top-final` from an empty build folder, ECO stage included (top-final-v4,
 scripts of `9041825`, run record *Top closure after the RTL change*), and
 misses timing. Sign-off's slack and electrical checks on that layout
-(top-signoff-v4-timing) read -96.6 ps of setup at SS, hold misses of 9
-to 16 ps at input ports, and every slew, load and fanout limit met. The
+(top-signoff-v4-timing) read -96.6 ps of setup at SS and hold misses of 9
+to 16 ps at input ports, and its clocks and electrical checks meet every
+limit (clock-pin slew at most 34.8 ps at TT, port registers within
+27.4 ps of the mean). The
 last whole sign-off run was on the layout before the RTL change
 (top-signoff-c, `runs/mfs_top-signoff.rst`), which read SIGNOFF FAIL
 with IR drop, slack, clocks and electrical open; the whole run on the
@@ -104,7 +106,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   and late derates on the top's 670 to 730 ps of clock latency at SS,
   which follows from balancing the spine against the banks' own trees.
   The setup misses need shorter logic on those paths or less latency;
-  the hold misses a repair with a larger margin at the input ports;
+  the hold misses a repair with a larger margin at the input ports.
+  The clock-pin slew and slew limits that top-final-v2 missed are met on
+  top-final-v4;
 * the IR item is a `tool:` row: sign-off's ir check feeds each bank's
   current into the top's grid in one column at the bank's centre and
   reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals (2.20% and
