@@ -23,14 +23,14 @@ one Liberty view and is an estimate too.
 | target | specification | measured | run, commit |
 |---|---|---|---|
 | core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (SS, `func`, 1,113 of 22,432 endpoints), hold -16.0 ps (SS), -9.0 ps (TT) and -14.0 ps (FF) at input ports in both modes; extracted with the flow constraints: -126.6 ps and +0.4 ps (FF); flat across both levels in `func`: -131.4 ps and +0.4 ps; before the RTL change, sign-off: -116.6 ps setup (2,896 endpoints), -10.5 ps hold (FF) | bank: bank-signoff-i at `6931e55`; top: top-signoff-v4-timing and top-flat-v4 on top-final-v4 (scripts `9041825`); top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
-| sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; top sign-off timing not run | `make early-ci` |
+| sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup met, hold as in `func`; flat in `shift`: +478.1 ps setup (SS), -0.9 ps hold (FF) | bank-signoff-i; top-signoff-v4-timing, top-flat-v4 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-i and top-function-c at `6931e55` |
-| bank partition utilization | 53% | 53.0% at the floorplan, 53.7% placed, 55.2% routed with the tree and repair buffers | `make check-floorplan` at `fac43be`; bank-signoff-f |
-| channels between partitions | at most 12 um | 10.0 um | floorplan check on the stitched placement of top-final-v2 |
+| bank partition utilization | 53% | 53.0% at the floorplan, 53.72% placed, 55.2% routed with the tree and repair buffers | top-floorplan-v4 (`make check-floorplan`); bank-signoff-i |
+| channels between partitions | at most 12 um | 10.008 um | top-floorplan-v4 on the placement of top-final-v4 |
 | SLVT share | at most 32% | bank 10.7%, top 11.1% placed | floorplan check on bank-place; placement of top-final-v4 |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26% (bank-signoff-i); top, sign-off's ir check: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, where its model feeds each bank's current in one column (a `tool:` item); project's check with the current fed along the bank's straps (`make ir-spread`): 0.73% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-f; top-final-v2, runs top-signoff-a and top-ir-spread |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26% (bank-signoff-i); top, sign-off's ir check: 2.25% (VDD) and 2.65% (VSS) at the bank instances' terminals, where its model feeds each bank's current in one column (a `tool:` item); project's check with the current fed along the bank's straps (`make ir-spread`): 0.73% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-i; top-final-v2, runs top-signoff-a and top-ir-spread |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,785 routed | ORFS synthesis; top-final-v4 |
 | DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v4; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v4; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 485 of 485 lines, 174 of 174 branches) | bank-signoff-i and top-function-c at `6931e55` |
