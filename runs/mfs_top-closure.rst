@@ -415,6 +415,11 @@ input budgets' reference register at each corner alone (here a return
 holding entry at 695.2 ps), where the flow's session with both corners
 picks the one nearest the mean at both.
 
+The ready outputs meet setup now (``output_setup/func/SS``: +25.9 ps,
+``u_reset_sync.u_second/QN`` to ``c3_rd_ready``), where top-final-v2
+read -77.2 ps at ``c2_wr_ready``: each core's ready outputs take the
+reset from an inverter of their own since ``1d1f622``.
+
 The hold misses, 9 to 16 ps, are all from input ports: the flow's
 extraction read +0.4 ps at FF after the ECO stage, and sign-off's
 reference register at each corner moves the input paths by more than the
