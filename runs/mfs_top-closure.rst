@@ -472,3 +472,27 @@ lie within 27.4 ps of the mean at every corner, so the
 
 The top's hand-off views (``make top-views``: LEF, and Liberty for each
 corner in a session of its own) were written from top-final-v4.
+
+Other sign-off checks on top-final-v4
+-------------------------------------
+
+``signoff run signoff/mfs_top.toml --only size,structure,equiv,crossings,gatesim,rtl,placement,grid,power,ir,parasitics,corners,lvs,sdc,constrained,exceptions,macros,routing,levels -j 6
+--out build/signoff/top_v4_rest`` (top-signoff-v4-rest, at ``8193d38``)
+had reported these when this record was written:
+
+::
+
+   PASS  size         2 of 2 items passed, 52 s
+   PASS  structure    6 of 6 items passed, 74 s
+   PASS  equiv        6 of 6 items passed, 86 s
+   PASS  gatesim      24 of 24 items passed, 523 s
+   PASS  rtl          7 of 7 items passed, 563 s
+   PASS  lvs          7 of 7 items passed, 1004 s
+   PASS  parasitics   3 of 3 items passed, 1658 s
+   PASS  corners      11 of 11 items passed, 1658 s
+   PASS  placement    4 of 4 items passed, 1665 s
+   PASS  grid         9 of 9 items passed, 2650 s
+
+The DRC check was not run on this layout (on top-final-v2 it took most
+of the whole run's four hours), nor were the function checks, which
+top-function-c ran on the same RTL and bench.

@@ -54,8 +54,11 @@ limit (clock-pin slew at most 34.8 ps at TT, port registers within
 27.4 ps of the mean). The
 last whole sign-off run was on the layout before the RTL change
 (top-signoff-c, `runs/mfs_top-signoff.rst`), which read SIGNOFF FAIL
-with IR drop, slack, clocks and electrical open; the whole run on the
-new layout has not been made.
+with IR drop, slack, clocks and electrical open. On the new layout the
+whole run has not been made as one run; its size, structure,
+equivalence, gate-level simulation, RTL, LVS, parasitics, corners,
+placement and grid checks pass (top-signoff-v4-rest), and DRC was not
+run on it.
 
 Closed:
 
