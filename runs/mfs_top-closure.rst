@@ -477,7 +477,7 @@ Other sign-off checks on top-final-v4
 -------------------------------------
 
 ``signoff run signoff/mfs_top.toml --only size,structure,equiv,crossings,gatesim,rtl,placement,grid,power,ir,parasitics,corners,lvs,sdc,constrained,exceptions,macros,routing,levels -j 6
---out build/signoff/top_v4_rest`` (top-signoff-v4-rest, at ``8193d38``)
+--out build/signoff/top_v4_rest`` (top-signoff-v4-rest, at ``4e86a3b``)
 had reported these when this record was written:
 
 ::
