@@ -492,6 +492,12 @@ had reported these when this record was written:
    PASS  corners      11 of 11 items passed, 1658 s
    PASS  placement    4 of 4 items passed, 1665 s
    PASS  grid         9 of 9 items passed, 2650 s
+   PASS  exceptions   3 of 3 items passed, 3787 s
+   PASS  constrained  19 of 19 items passed, 3787 s
+   PASS  sdc          21 of 21 items passed, 3788 s
+   PASS  crossings    4 of 4 items passed, 3827 s
+   PASS  macros       11 of 11 items passed, 4021 s
+   PASS  power        4 of 4 items passed, 4189 s
 
 The DRC check was not run on this layout (on top-final-v2 it took most
 of the whole run's four hours), nor were the function checks, which
