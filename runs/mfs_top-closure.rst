@@ -498,6 +498,15 @@ had reported these when this record was written:
    PASS  crossings    4 of 4 items passed, 3827 s
    PASS  macros       11 of 11 items passed, 4021 s
    PASS  power        4 of 4 items passed, 4189 s
+   OPEN  ir           1 of 3 items passed, 5001 s
+           fail drop/VDD: 2.2511 % (at most 1.5), 15.8 mV at u_bank0 (73.872, 413.757)
+           fail drop/VSS: 2.6526 % (at most 1.5), 18.6 mV at u_bank3 (291.654, 92.157)
+
+The ir check, tried again on the new layout, reads the figures of
+top-final-v2 at the banks' terminals, where it feeds each bank's current
+at one point; ``VDD_SENSOR`` passes. The ``tool:`` row stays, and the
+project's ``make ir-spread`` stands in (run on top-final-v2, not on this
+layout).
 
 The DRC check was not run on this layout (on top-final-v2 it took most
 of the whole run's four hours), nor were the function checks, which

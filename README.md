@@ -58,7 +58,9 @@ with IR drop, slack, clocks and electrical open. On the new layout the
 whole run has not been made as one run; its size, structure,
 equivalence, gate-level simulation, RTL, LVS, parasitics, corners,
 placement, grid, exceptions, constrained, SDC, crossings, macros and
-power checks pass (top-signoff-v4-rest), and DRC was not run on it.
+power checks pass (top-signoff-v4-rest), the ir check stays open on
+its `tool:` row (2.25% VDD and 2.65% VSS at the banks' terminals), and
+DRC was not run on it.
 
 Closed:
 
@@ -115,7 +117,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
 * the IR item is a `tool:` row: sign-off's ir check feeds each bank's
   current into the top's grid in one column at the bank's centre and
   reads 2.25% (VDD) and 2.65% (VSS) at the banks' terminals (2.20% and
-  2.59% when tried again, top-ir-retry). The project's check (`make
+  2.59% when tried again, top-ir-retry; 2.25% and 2.65% on top-final-v4,
+  top-signoff-v4-rest). The project's check (`make
   ir-spread`, `scripts/ir_spread.tcl`) stands in: with the current fed
   along the bank's straps it reads 0.73% (VDD), 1.20% (VSS) and 0.05%
   (`VDD_SENSOR`), and with the pins whole it gives the sign-off check's
