@@ -478,7 +478,7 @@ Other sign-off checks on top-final-v4
 
 ``signoff run signoff/mfs_top.toml --only size,structure,equiv,crossings,gatesim,rtl,placement,grid,power,ir,parasitics,corners,lvs,sdc,constrained,exceptions,macros,routing,levels -j 6
 --out build/signoff/top_v4_rest`` (top-signoff-v4-rest, at ``4e86a3b``)
-had reported these when this record was written:
+read:
 
 ::
 
@@ -501,6 +501,10 @@ had reported these when this record was written:
    OPEN  ir           1 of 3 items passed, 5001 s
            fail drop/VDD: 2.2511 % (at most 1.5), 15.8 mV at u_bank0 (73.872, 413.757)
            fail drop/VSS: 2.6526 % (at most 1.5), 18.6 mV at u_bank3 (291.654, 92.157)
+
+   PASS  routing      6 of 6 items passed, 5416 s
+   PASS  levels       1 of 1 items passed, 0 s
+   SIGNOFF PARTIAL mfs_top (not signed off): 18 passed; open: ir; not run: lock, design, bench, coverage, mutants, frozen, antenna, drc, slack, clocks, electrical, rebuilt, goals, faults, record
 
 The ir check, tried again on the new layout, reads the figures of
 top-final-v2 at the banks' terminals, where it feeds each bank's current

@@ -57,8 +57,8 @@ last whole sign-off run was on the layout before the RTL change
 with IR drop, slack, clocks and electrical open. On the new layout the
 whole run has not been made as one run; its size, structure,
 equivalence, gate-level simulation, RTL, LVS, parasitics, corners,
-placement, grid, exceptions, constrained, SDC, crossings, macros and
-power checks pass (top-signoff-v4-rest), the ir check stays open on
+placement, grid, exceptions, constrained, SDC, crossings, macros,
+power, routing and levels checks pass (top-signoff-v4-rest), the ir check stays open on
 its `tool:` row (2.25% VDD and 2.65% VSS at the banks' terminals), and
 DRC was not run on it.
 
