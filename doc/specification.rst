@@ -109,6 +109,9 @@ commit queue, including the one that the registered message may take, so
 the channel keeps its rate of one message a cycle without a second entry.
 Each head also holds its slot and column as a one-hot entry of the row
 table and its bank as a one-hot select, set when the request is accepted.
+The write head's entry select drives the released-count lookup of all
+four readers in the scoreboard, so it is held in four copies of the
+register, one for each reader's lookup; synthesis keeps the copies apart.
 
 The 128-bit data of the two writes that the write buffer can hold stays in
 two data entries, and a pointer names the head's entry. An entry is written
@@ -178,8 +181,9 @@ registered a cycle ahead, so the 132-bit multiplexer is driven from
 registers. The entry is freed when the return enters the output register.
 The output register's payload loads whenever the output is empty or is
 taken, whether or not a return is granted (with none, the select is clear
-and the payload loads zero), so ``c<k>_ret_ready`` meets one gate in front
-of the 132 bits and not the grant.
+and the payload loads zero). That load is the enable of the payload's own
+clock gate, so ``c<k>_ret_ready`` meets one gate and one clock-gate enable,
+and neither the grant nor a load select on each of the 132 bits.
 
 Bank
 ~~~~
@@ -375,15 +379,15 @@ Clocks and modes
 ``clk`` clocks the spine and the banks. ``sensor_clk`` clocks
 ``mfs_sideband`` and the sensor. The two clocks are asynchronous in both
 modes, and no data passes between their domains, so only the resets need
-synchronizers. Wide registers that load only with a request and whose
-load is known early in the cycle (the banks' queue entries, the return
-path's holding entries) are clocked through ``mfs_clock_gate``, whose test
-enable is ``scan_en`` so that the gated registers shift in ``shift``. The
-ports' skid buffer entries, the return output registers and the broadcast
-write data load through an enable on the free clock instead: the heads'
-load follows from the send decision of the same cycle, which comes too late
-for a gate that is clocked ahead of its registers, and the others follow a
-register or a port (see RTL freeze).
+synchronizers. Wide registers whose load is known early in the cycle (the
+banks' queue entries, the return path's holding entries, and the return
+output payload, whose load follows the ready input through one gate) are
+clocked through ``mfs_clock_gate``, whose test enable is ``scan_en`` so
+that the gated registers shift in ``shift``. The ports' skid buffer
+entries and the broadcast write data load through an enable on the free
+clock instead: the heads' load follows from the send decision of the same
+cycle, which comes too late for a gate that is clocked ahead of its
+registers, and the others follow a register (see RTL freeze).
 
 The inputs of the sensor are registered on the rising edge of
 ``sensor_clk`` and launched to the sensor from the falling edge. The sensor

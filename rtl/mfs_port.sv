@@ -33,7 +33,7 @@ module mfs_port
   input  logic                      read_pass,
 
   output logic [SLOTS-1:0]          write_slot,
-  output logic [SLOTS*COLUMNS-1:0]  write_select,
+  output logic [CORES-1:0][SLOTS*COLUMNS-1:0] write_select,
   output logic [ROW_BITS-1:0]       write_row,
   input  logic                      write_pass,
 
@@ -80,7 +80,6 @@ module mfs_port
     logic [ADDR_BITS-1:0]     addr;
     logic [BANKS-1:0]         bank;
     logic [SLOTS-1:0]         slot;
-    logic [SLOTS*COLUMNS-1:0] select;
     logic [ROW_BITS-1:0]      row;
   } write_head_t;
 
@@ -128,6 +127,7 @@ module mfs_port
   logic [1:0][DATA_BITS-1:0] write_data_q;
   logic         write_in_pointer;
   logic         write_out_pointer;
+  logic [CORES-1:0][SLOTS*COLUMNS-1:0] write_select_q;
 
   read_entry_t  read_arriving;
   read_entry_t  read_moving;
@@ -182,8 +182,19 @@ module mfs_port
       write_head.addr <= write_moving.addr;
       write_head.bank <= BANKS'(1) << write_moving.addr[1:0];
       write_head.slot <= write_moving.slot;
-      write_head.select <= entry_select(write_moving.slot, write_moving.column);
       write_head.row <= write_moving.row;
+    end
+  end
+
+  // the head's select drives the released-count lookup of every reader,
+  // 36 loads a bit, in front of the send decision; each reader's lookup has
+  // its own copy of the register, and keep stops synthesis from merging the
+  // copies again
+  for (genvar j = 0; j < CORES; j++) begin : write_select_copy
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (write_head_load)
+        write_select_q[j] <= entry_select(write_moving.slot, write_moving.column);
     end
   end
 
@@ -247,7 +258,7 @@ module mfs_port
   assign drop_second_same_bank = write_second_valid && (write_second.addr[1:0] == write_head.addr[1:0]);
 
   assign write_slot = write_head.slot;
-  assign write_select = write_head.select;
+  assign write_select = write_select_q;
   assign write_row = write_head.row;
 
   // read buffer

@@ -136,6 +136,7 @@ module mfs_return
     logic                               output_valid;
     logic                               output_load;
     logic                               payload_load;
+    logic                               payload_clock;
     logic [PAYLOAD_BITS-1:0]            output_next;
     logic [PAYLOAD_BITS-1:0]            payload_q;
 
@@ -192,13 +193,20 @@ module mfs_return
     end
 
     // the payload loads whenever the output is free or taken, found or not
-    // (with nothing found the select is clear and it loads zero), so the
-    // ready input meets only this one gate in front of the register
+    // (with nothing found the select is clear and it loads zero); the load
+    // is the enable of the payload's own clock gate, so the ready input
+    // meets one gate and not a load select on each of the 132 bits
     assign payload_load = !output_valid || ret_ready[k];
 
-    always_ff @(posedge clk) begin
-      if (payload_load)
-        payload_q <= output_next;
+    mfs_clock_gate u_payload_gate (
+      .clk(clk),
+      .enable(payload_load),
+      .test_enable(scan_en),
+      .gated_clk(payload_clock)
+    );
+
+    always_ff @(posedge payload_clock) begin
+      payload_q <= output_next;
     end
 
     always_ff @(posedge clk) begin

@@ -9,7 +9,7 @@ module mfs_scoreboard
   output logic [CORES-1:0]                        read_pass,
 
   input  logic [CORES-1:0][SLOTS-1:0]             write_slot,
-  input  logic [CORES-1:0][SLOTS*COLUMNS-1:0]     write_select,
+  input  logic [CORES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_select,
   input  logic [CORES-1:0][ROW_BITS-1:0]          write_row,
   output logic [CORES-1:0]                        write_pass,
 
@@ -171,7 +171,7 @@ module mfs_scoreboard
       always_comb begin
         write_released[j] = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-          if (write_select[k][e])
+          if (write_select[k][j][e])
             write_released[j] = write_released[j] | released[j][e];
         end
       end

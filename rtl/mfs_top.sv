@@ -152,7 +152,7 @@ module mfs_top
   logic [CORES-1:0][ROW_BITS-1:0]          read_row;
   logic [CORES-1:0]                        read_pass;
   logic [CORES-1:0][SLOTS-1:0]             write_slot;
-  logic [CORES-1:0][SLOTS*COLUMNS-1:0]     write_select;
+  logic [CORES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_select;
   logic [CORES-1:0][ROW_BITS-1:0]          write_row;
   logic [CORES-1:0]                        write_pass;
   logic [CORES-1:0]                        write_accept;
