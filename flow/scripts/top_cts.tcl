@@ -136,6 +136,7 @@ foreach bank $banks {
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 estimate_parasitics -placement
+align_port_budgets
 
 # clock arrival and delay stages
 # A clock arrival is taken as the mean of the early and late arrival at a
@@ -340,6 +341,9 @@ foreach inst [$block getInsts] {
   }
 }
 estimate_parasitics -placement
+# the port budgets count from the mean clock arrival as sign-off reads it
+# (flow.sdc), on the finished tree
+align_port_budgets
 
 # timing repair
 # Setup is repaired first, on the worst tenth of the failing endpoints and

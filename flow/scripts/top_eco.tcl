@@ -103,6 +103,9 @@ proc release_nets {nets} {
 # route of 107 nets rerouted the whole top (774,751 violations at 10% of its
 # first pass, against 106 with the parasitics read from a file).
 read_spef_for_corners ${report_prefix}_before.spef
+# the port budgets count from the mean clock arrival as sign-off reads it
+# (flow.sdc), on the extracted layout
+align_port_budgets
 set before [slack_line "before"]
 puts $before
 
@@ -260,6 +263,7 @@ define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef ${report_prefix}_after.spef
 read_spef_for_corners ${report_prefix}_after.spef
+align_port_budgets
 set after [slack_line "after"]
 puts $after
 set over_after [llength [slow_slews_over 55.0 $clock_pins]]

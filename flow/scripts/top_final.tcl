@@ -82,6 +82,9 @@ write_spef ${final}.spef
 foreach corner {slow fast} {
   read_spef -corner $corner ${final}.spef
 }
+# the port budgets count from the mean clock arrival as sign-off reads it
+# (flow.sdc), once the layout's parasitics are read
+align_port_budgets
 
 # reports
 foreach corner {slow fast} {

@@ -79,6 +79,9 @@ set_global_routing_layer_adjustment M4-M7 0.2
 pin_access
 global_route -congestion_report_file ${report_prefix}_congestion.rpt -verbose
 estimate_parasitics -global_routing
+# the port budgets count from the mean clock arrival as sign-off reads it
+# (flow.sdc), once the nets have parasitics
+align_port_budgets
 report_worst_slack -max
 report_worst_slack -min
 report_tns
@@ -99,6 +102,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion_repaired.rpt
 estimate_parasitics -global_routing
+align_port_budgets
 
 # second round
 # The first hold repair reads placement estimates on the nets that it and
@@ -115,6 +119,7 @@ global_route -start_incremental
 detailed_placement
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion_repaired.rpt
 estimate_parasitics -global_routing
+align_port_budgets
 
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
 set summary [open ${report_prefix}_grt_summary.txt w]

@@ -26,6 +26,9 @@ set view_sdc $::env(VIEWS_DIR)/mfs_top_views.sdc
 # and kept without the driving cells of clk and sensor_clk.
 if {$step eq "constraints"} {
   file mkdir $::env(VIEWS_DIR)
+  # the port budgets' reference register is chosen on the extracted layout,
+  # at the slow corner, as sign-off chooses it
+  read_spef $::env(TOP_SPEF)
   set ::clock_tree_built 1
   source $::env(TOP_SDC)
   write_sdc -no_timestamp $view_sdc.full
