@@ -84,3 +84,4 @@ top-scan-v4,mfs_top,scan shift,9041825,,,,,,,,make scan-shift LEVEL=mfs_top on t
 top-floorplan-v4,both,floorplan check,9041825,,,,,,,,make check-floorplan on bank-final-r and top-final-v4: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 11.1%
 four-state-d,mfs_top,four-state,9041825,,,,,,,,make four-state LEVEL=mfs_top: 12 passed and 0 failed on the RTL and synthesized netlist of 8bbcfab
 top-signoff-v4-rest,mfs_top,sign-off,4e86a3b,,,,,,,,--only the layout logic and timing-audit checks but drc on top-final-v4: size structure equiv gatesim rtl lvs parasitics corners placement grid exceptions constrained sdc crossings macros power pass; ir open on its tool: row at 2.2511% (VDD; u_bank0) and 2.6526% (VSS; u_bank3), VDD_SENSOR passes; routing and levels pass; SIGNOFF PARTIAL with 18 passed; 1 h 30 min
+top-ir-retry-d,mfs_top,sign-off,304431c,,,,,,,,signoff 1.6d --only ir on top-final-v4 (scratch out folder): pass; VDD 0.70157% (clkbuf_6_13_0_clk_regs) VSS 1.146% (output49820) VDD_SENSOR 0.045429% against 1.5%; 1474 s; the mfs_top:ir tool: row is removed
