@@ -646,6 +646,26 @@ RTL freeze
 The RTL was frozen at commit ``ae7f8e7``. From then on, an RTL change needs
 a reason from a report, a review or a failing test.
 
+The change at ``35837d5`` came from the sign-off command's slack report on
+the top's layout top-final-v4 (run top-signoff-v4-timing, recorded in the
+run record *Top closure after the RTL change*, section Sign-off timing on
+top-final-v4), read endpoint by endpoint in a timing session on that run's
+netlist, parasitics and constraints at SS. Of the 1,113 endpoints that
+missed setup, 368 were return output payload bits behind
+``c<k>_ret_ready`` (-90 ps), whose load reached the 132 registers of a
+core through six buffers and a load select on each; and about 400 were
+registers behind the send decision (the broadcast valid and address
+registers, the ports' heads; -70 to -100 ps), whose worst path starts at
+the write head's entry select, 36 loads a bit reached through four
+buffers (168 ps). The return payload is now clocked through a clock gate
+whose enable is that load, and the write head's select is held in one
+copy for each reader's lookup (sections Port, Return path and Clocks and
+modes). The interface and its cycle timing are unchanged. Sign-off's
+lock, design, bench, coverage and mutant checks pass on it at the top:
+lines 487 of 487, branches 174 of 174, mutants 30 of 30 and control
+mutants 20 of 20, 4.00 accesses per cycle, read latency 8 (run
+top-function-d).
+
 The change at ``1d1f622`` came from the sign-off command's slack report on
 the routed top (run top-signoff-c, recorded in the run record *Top
 sign-off*, section Setup): of the 2,896 endpoints that missed setup at SS,
