@@ -86,3 +86,5 @@ four-state-d,mfs_top,four-state,9041825,,,,,,,,make four-state LEVEL=mfs_top: 12
 top-signoff-v4-rest,mfs_top,sign-off,4e86a3b,,,,,,,,--only the layout logic and timing-audit checks but drc on top-final-v4: size structure equiv gatesim rtl lvs parasitics corners placement grid exceptions constrained sdc crossings macros power pass; ir open on its tool: row at 2.2511% (VDD; u_bank0) and 2.6526% (VSS; u_bank3), VDD_SENSOR passes; routing and levels pass; SIGNOFF PARTIAL with 18 passed; 1 h 30 min
 top-ir-retry-d,mfs_top,sign-off,304431c,,,,,,,,signoff 1.6d --only ir on top-final-v4 (scratch out folder): pass; VDD 0.70157% (clkbuf_6_13_0_clk_regs) VSS 1.146% (output49820) VDD_SENSOR 0.045429% against 1.5%; 1474 s; the mfs_top:ir tool: row is removed
 top-function-d,mfs_top,function,35837d5,,,,,,,,sign-off --only lock design bench coverage mutants: all pass; 487 of 487 lines and 174 of 174 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
+bank-final-s,mfs_bank,final,4fe9b87,-11.8,-40.5,10.3,0,0,16239,2941.4,core sized for 53% of the placed design: die 149.688 x 184.68 um; 53.04% placed; GRT +0.7 ps; extracted -11.8 ps setup SS (u_queue3.stored_q to u_sram0 wd_in through two hold buffers) and +10.3 ps hold FF; not taken: the bank keeps bank-final-r (reverted at c25bc9f)
+bank-signoff-j,mfs_bank,sign-off,c25bc9f,5.2,,12.3,,,15801,2905.3,whole sign-off run on bank-final-r's layout with the RTL and bench of 35837d5: SIGNOFF PASS 27 passed; 17 min

@@ -1,0 +1,184 @@
+Top layout v5: return payload gate, port budgets, bank resize tried
+===================================================================
+
+This record covers the runs after *Top closure after the RTL change*: the
+sign-off ir check tried again, a reading of the 1,113 setup misses of
+top-signoff-v4-timing, the RTL change that followed (``35837d5``), the
+flow's port budgets (``2067c9f``), a bank outline resized to 53% placed
+(tried and not taken), and the top's layout top-final-v5 on that RTL.
+The figures of each run are in ``runs/runs.csv`` under the run's name.
+
+IR drop, tried again at 1.6d
+----------------------------
+
+``signoff run signoff/mfs_top.toml --only ir -j 3`` on the layout of
+top-final-v4, in a scratch out folder (top-ir-retry-d, sign-off 1.6d):
+
+::
+
+   PASS  ir           3 of 3 items passed, 1474 s
+           note: static, with ideal supplies: VDD at the 544 points of power.sources; VSS at the 456 points of power.sources; VDD_SENSOR at the 12 points of power.sources
+           note: nothing fails under the pending row mfs_top:ir in signoff 1.6d: remove the row if its fault is mended
+
+   drop/VDD         0.70157 % (at most 1.5), 4.91 mV at clkbuf_6_13_0_clk_regs (155.952, 29.16)
+   drop/VSS         1.146 % (at most 1.5), 8.02 mV at output49820 (0.513, 85.59)
+   drop/VDD_SENSOR  0.045429 % (at most 1.5), 0.318 mV at u_sensor (156.112, 12.27)
+
+The same layout read 2.25% (VDD) and 2.65% (VSS) at the banks' terminals
+in top-signoff-v4-rest, with the banks' current fed at one column each.
+The figures now lie near those of the project's check with the current
+fed along the banks' straps (``make ir-spread``: 0.73% and 1.20%). The
+``mfs_top:ir`` row is removed from ``signoff/pending``.
+
+The setup misses of top-signoff-v4-timing
+------------------------------------------
+
+Sign-off's report lists the five worst paths of each group. To see every
+miss, a timing session (OpenSTA, outside the repository) read that run's
+own netlist (``layout/final.v``), its SS parasitics and its effective
+constraints for ``func`` at SS, with the bank's slow view; it found the
+same 1,113 failing endpoints and the same worst slack, -96.6 ps. Grouped
+by register family (worst slack, 10 ps steps):
+
+.. list-table::
+   :header-rows: 1
+
+   * - endpoints
+     - family
+     - worst
+   * - 368
+     - ``u_return.core[k].payload_q``, behind ``c<k>_ret_ready``
+     - -90 ps
+   * - 32, 16, 4, 2
+     - ``u_return.core[k]`` select, grant, last, output valid
+     - -90 ps
+   * - 13, 24, 9
+     - broadcast valid and address registers, port write slot
+     - -100 ps
+   * - 111, 43, 27, 64, 100, 26
+     - the ports' write and read heads (select, fields, row)
+     - -70 to -90 ps
+   * - 48
+     - broadcast return counters, behind ``c<k>_ret_ready``
+     - -70 to -80 ps
+
+The payload path from ``c3_ret_ready`` took 210 ps from the input buffer
+to the register: six buffers carry the load to the 132 payload registers
+of the core (121 ps), and the load select of each register is merged
+into an OR5 that drives 18.5 fF (71 ps) and an OA21 (86 ps). The worst
+register path starts at ``core[2].u_port.write_select[20]``, whose
+clock-to-output meets four buffers (168 ps) before the first gate: each
+select bit of the write head has 36 loads in the released-count lookups
+of the four readers.
+
+The same session showed the registers' clock arrivals balanced: the
+5,744 return holding entries, behind their clock gates, average 651.7 ps
+at SS, the 4,271 other spine registers 638.8 ps, all of them between 600
+and 700 ps but one. The input paths lose about 117 ps between the
+budget's reference (late arrival 695 ps) and the capturing register
+(early arrival 578 ps), most of it the 5% derates on about 640 ps of
+latency, which no common path credits for a port.
+
+RTL change
+----------
+
+Commit ``35837d5``: the return payload register takes its load as the
+enable of a clock gate of its own (``u_payload_gate``), so the ready
+input meets one gate; and the write head's select is held in four copies,
+one for each reader's lookup, kept apart in synthesis (``keep``). The
+specification's section RTL freeze gives the reason and the sections
+that changed. The top's synthesized netlist holds the 128 select
+registers of each port and the four payload gates (top-final-v5).
+
+``signoff run signoff/mfs_top.toml --only lock,design,bench,coverage,mutants
+-j 4`` (top-function-d, at ``35837d5``):
+
+::
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  design       14 of 14 items passed, 71 s
+   PASS  bench        16 of 16 items passed, 359 s
+   PASS  coverage     3 of 3 items passed, 364 s
+   PASS  mutants      2 of 2 items passed, 687 s
+   figures: bench_accesses_per_cycle=4 bench_read_latency_cycles=8
+
+   lines      100 % (at least 90), 487 of 487 covered
+   branches   100 % (at least 90), 174 of 174 covered
+   all        100 % (at least 85), 30 of 30 caught (0 others proved equivalent, 1 set aside)
+   control    100 % (at least 70), 20 of 20 caught (1 others proved equivalent)
+
+Port budgets in the flow
+------------------------
+
+The same session, reading the flow's constraints (``flow.sdc``) on the
+layout of top-final-v4 with both corners, showed where the flow and
+sign-off part. The budgets count from the register that
+``at_mean_arrival`` picks, nearest the mean clock arrival. The flow's
+stages read the constraints before the parasitics, so the register was
+chosen on unloaded wires (``u_scoreboard.core[0].queue_remaining[21]``);
+with the layout's parasitics read it lies 37.7 ps after the mean at SS
+and 33.4 ps at FF, while sign-off, reading the parasitics first, picks a
+register at the mean (a return holding entry at 646.2 ps, SS). The flow
+therefore read every input path 34 to 38 ps later than sign-off: the
+return ready paths 36 ps worse in setup, and the input ports' hold that
+much better, which left -14.0 ps (FF) and -16.0 ps (SS) at sign-off
+after a hold repair that read +0.4 ps.
+
+Commit ``2067c9f`` adds ``align_port_budgets`` to ``flow.sdc``; the
+stages after the tree call it once their parasitics are read, and it
+sets the budgets of ``func.sdc`` again, moved by the register's offset
+from the mean (the smaller or larger offset of the two corners, whichever
+is pessimistic for the check). On the layout of top-final-v4 the session
+then read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - flow constraints as read before
+     - with align_port_budgets
+     - sign-off (top-signoff-v4-timing)
+   * - worst setup, SS
+     - -126.6 ps (return payload)
+     - -96.6 ps (write select to broadcast valid)
+     - -96.6 ps
+   * - hold ``c3_msg_type[1]``, FF
+     - +17.8 ps
+     - -19.8 ps
+     - -14.0 ps
+   * - hold ``scan_in[3]`` into ``u_bank0``, SS
+     - +22.5 ps
+     - -15.1 ps
+     - -16.0 ps
+
+The top's views now read the SPEF before the constraints as well.
+
+Bank outline at 53% placed, tried
+---------------------------------
+
+The bank's core had been sized for 53% of the synthesized cells, and
+placement left 53.72% (bank-final-r). Commit ``4fe9b87`` sized it for the
+placed cell area (standard cells other than taps grow by 1.083 from
+synthesis to placement): core 145.368 x 180.36 um, die 149.688 x
+184.68 um. The bank rebuilt from that floorplan (bank-final-s, 6 threads)
+placed at 53.04% and routed without a violation, but its extraction read
+-11.8 ps of setup at SS (``6_final_summary.txt``):
+
+::
+
+   worst_setup_slack_slow_ps -11.8
+   worst_hold_slack_slow_ps 20.8
+   worst_setup_slack_fast_ps 237.9
+   worst_hold_slack_fast_ps 10.3
+   total_negative_slack_ps -40.5
+
+The worst path runs from ``u_queue3.stored_q`` to ``u_sram0.u_ram/wd_in[84]``
+through the route stage's hold buffers, one of which (``hold8749``,
+BUFx2) drives 20.2 fF at 163.5 ps of slew. The signed-off layout meets
+setup by 5.2 ps on the same scripts. A top started on this bank would
+have carried a bank that misses timing, so the resize was reverted
+(``c25bc9f``) and the bank's signed-off layout restored: the rebuilt
+floorplan is byte-identical to that of bank-final-r, and no later bank
+stage ran again. The resize stays open; it needs the route stage's hold
+repair on the SRAM data pins to keep its buffers' slew, or a bank ECO
+stage, and a new top.
