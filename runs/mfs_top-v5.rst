@@ -182,3 +182,58 @@ floorplan is byte-identical to that of bank-final-r, and no later bank
 stage ran again. The resize stays open; it needs the route stage's hold
 repair on the SRAM data pins to keep its buffers' slew, or a bank ECO
 stage, and a new top.
+
+Top layout v5
+-------------
+
+``make top-cts NUM_CORES=10`` and then ``make top-final NUM_CORES=14``
+from the RTL of ``35837d5``, the flow of ``2067c9f`` (the ECO stage's
+setup repair joined later, before that stage started) and the signed-off
+bank (top-final-v5). Synthesis kept the 128 write select registers of
+each port and the four payload clock gates. Placement (10 threads, 1 h
+35 min; most of it in the timing repair after global placement), from
+``3_place_summary.txt``, with estimated parasitics and ideal clocks:
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - top-final-v4 (RTL ``8bbcfab``)
+     - top-final-v5 (RTL ``35837d5``)
+   * - worst setup
+     - -68.7 ps
+     - -67.5 ps
+   * - total negative slack
+     - -31.2 ns
+     - -13.6 ns
+   * - cells, cell area
+     - 53,471; 9,773.3 um2
+     - 52,026; 9,549.1 um2
+   * - SLVT share
+     - 11.1%
+     - 15.5%
+
+The tree stage read the budgets' reference register within 1 ps of the
+mean at both corners once ``align_port_budgets`` ran, and balanced the
+banks within 15 ps of the spine at SS. Its setup repair took about 19 s
+a move, against a few seconds on v4, and had reached -80.9 ps after 210
+of its 400 moves 40 minutes in.
+
+ECO stage with a setup repair, probed on v4
+-------------------------------------------
+
+The ECO stage ran on a copy of top-final-v4's routed database in a
+scratch folder (5 threads), with the aligned budgets and a setup repair
+added before its hold repair. It read ``eco: before setup -96.4 ps (SS)
+107.3 ps (FF), hold -15.6 ps (SS) -19.6 ps (FF)``, the sign-off figures
+within 2 ps and 6 ps. The first probe stopped in the setup repair with
+``[ERROR GRT-0703] No segment was found in the routing that connects to
+the pin position``: a pin swap moves a routed net to another pin while
+the incremental global route is open. Without pin swaps, gate cloning and
+buffer removal the repair ran: -96.4 ps became -73.1 ps after 103 moves
+(88 resized cells, 19 buffers) and -73.4 ps after 300 (607 resized, 48
+buffers), the rest going to total slack. The 1,614 nets that 300 moves
+touched left 3,973 router markers after the first detailed-route pass,
+and the probe was stopped there, 20 minutes into the route, to free the
+machine for top-final-v5. The stage keeps the repair at 120 moves, which
+gave nearly all of the worst-slack gain with a fifth of the changes.

@@ -88,3 +88,4 @@ top-ir-retry-d,mfs_top,sign-off,304431c,,,,,,,,signoff 1.6d --only ir on top-fin
 top-function-d,mfs_top,function,35837d5,,,,,,,,sign-off --only lock design bench coverage mutants: all pass; 487 of 487 lines and 174 of 174 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
 bank-final-s,mfs_bank,final,4fe9b87,-11.8,-40.5,10.3,0,0,16239,2941.4,core sized for 53% of the placed design: die 149.688 x 184.68 um; 53.04% placed; GRT +0.7 ps; extracted -11.8 ps setup SS (u_queue3.stored_q to u_sram0 wd_in through two hold buffers) and +10.3 ps hold FF; not taken: the bank keeps bank-final-r (reverted at c25bc9f)
 bank-signoff-j,mfs_bank,sign-off,c25bc9f,5.2,,12.3,,,15801,2905.3,whole sign-off run on bank-final-r's layout with the RTL and bench of 35837d5: SIGNOFF PASS 27 passed; 17 min
+top-place-v5,mfs_top,place,2067c9f,-67.5,-13648.3,-108.9,,,52026,9549.1,RTL 35837d5; 10 threads 1 h 35 min; SLVT 15.5%; estimated parasitics and ideal clocks
