@@ -193,11 +193,11 @@ release_nets $held
 # setup
 # The route stage repairs setup on global-route parasitics and stops after
 # 100 moves. Here the worst fifth of the failing endpoints are repaired on
-# the extracted layout, by sizing and buffering, for at most 300 moves, so
+# the extracted layout, by sizing and buffering, for at most 120 moves, so
 # that the ECO route stays small; hold is repaired after it.
 if {[sta::worst_slack -corner slow -max] < 0} {
   set held [hold_nets_into_held_cells]
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 300 -skip_gate_cloning -verbose
+  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 120 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
   release_nets $held
 }
 repair_timing -hold -hold_margin 5 -verbose
