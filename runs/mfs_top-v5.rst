@@ -217,7 +217,15 @@ The tree stage read the budgets' reference register within 1 ps of the
 mean at both corners once ``align_port_budgets`` ran, and balanced the
 banks within 15 ps of the spine at SS. Its setup repair took about 19 s
 a move, against a few seconds on v4, and had reached -80.9 ps after 210
-of its 400 moves 40 minutes in.
+of its 400 moves 40 minutes in. The stage took 2 h 48 min at 10 threads
+and ended at -63.9 ps (SS) and -24.3 ns of total negative slack, hold
++4.1 ps (SS) and -12.8 ps (FF), with 1,724 clock and 2,669 hold buffers
+in 58,568 cells (``4_cts_summary.txt``). The route stage's global route
+and repair read -76.5 ps, hold +17.5 ps (SS) and +4.8 ps (FF), and no
+congestion marker (``5_route_grt_summary.txt``, 1 h 25 min at 14
+threads). The session that ran it stopped during detailed routing, and
+``make top-final NUM_CORES=14`` ran the route stage again from the
+tree's database.
 
 ECO stage with a setup repair, probed on v4
 -------------------------------------------

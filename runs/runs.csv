@@ -89,3 +89,5 @@ top-function-d,mfs_top,function,35837d5,,,,,,,,sign-off --only lock design bench
 bank-final-s,mfs_bank,final,4fe9b87,-11.8,-40.5,10.3,0,0,16239,2941.4,core sized for 53% of the placed design: die 149.688 x 184.68 um; 53.04% placed; GRT +0.7 ps; extracted -11.8 ps setup SS (u_queue3.stored_q to u_sram0 wd_in through two hold buffers) and +10.3 ps hold FF; not taken: the bank keeps bank-final-r (reverted at c25bc9f)
 bank-signoff-j,mfs_bank,sign-off,c25bc9f,5.2,,12.3,,,15801,2905.3,whole sign-off run on bank-final-r's layout with the RTL and bench of 35837d5: SIGNOFF PASS 27 passed; 17 min
 top-place-v5,mfs_top,place,2067c9f,-67.5,-13648.3,-108.9,,,52026,9549.1,RTL 35837d5; 10 threads 1 h 35 min; SLVT 15.5%; estimated parasitics and ideal clocks
+top-final-v5,mfs_top,cts,2067c9f,-63.9,-24335.2,-12.8,,,58568,,RTL 35837d5; 10 threads 2 h 48 min; hold +4.1 ps SS; 1724 clock and 2669 hold buffers; budgets' reference register within 1 ps of the mean; banks within 15.4 ps of the spine at SS and 27.9 ps at FF
+top-final-v5,mfs_top,global route,3461c8f,-76.5,-25057.3,4.8,0,,,,14 threads 1 h 25 min; hold +17.5 ps SS; the session stopped in detailed route and the stage ran again from 4_cts.odb

@@ -54,8 +54,10 @@ but DRC passes on that layout (top-signoff-v4-rest, and sign-off 1.6d's
 ir check, top-ir-retry-d). The top's layout on the RTL of `35837d5` and
 the flow of this commit (top-final-v5) is being built: its placement
 reads -67.5 ps and -13.6 ns of total negative slack against -68.7 ps and
--31.2 ns on v4 (run record *Top layout v5*); its later stages have not
-finished, so none of its figures below placement exist yet. The last
+-31.2 ns on v4 (run record *Top layout v5*), its clock tree stage
+-63.9 ps and its global route -76.5 ps (estimated, both corners, no
+overflow); its detailed route, ECO and final stages have not finished,
+so no extracted or sign-off figure of v5 exists yet. The last
 whole top sign-off run was on an older layout (top-signoff-c,
 `runs/mfs_top-signoff.rst`).
 
