@@ -91,3 +91,5 @@ bank-signoff-j,mfs_bank,sign-off,c25bc9f,5.2,,12.3,,,15801,2905.3,whole sign-off
 top-place-v5,mfs_top,place,2067c9f,-67.5,-13648.3,-108.9,,,52026,9549.1,RTL 35837d5; 10 threads 1 h 35 min; SLVT 15.5%; estimated parasitics and ideal clocks
 top-final-v5,mfs_top,cts,2067c9f,-63.9,-24335.2,-12.8,,,58568,,RTL 35837d5; 10 threads 2 h 48 min; hold +4.1 ps SS; 1724 clock and 2669 hold buffers; budgets' reference register within 1 ps of the mean; banks within 15.4 ps of the spine at SS and 27.9 ps at FF
 top-final-v5,mfs_top,global route,3461c8f,-76.5,-25057.3,4.8,0,,,,14 threads 1 h 25 min; hold +17.5 ps SS; the session stopped in detailed route and the stage ran again from 4_cts.odb
+top-final-v5,mfs_top,detailed route,3461c8f,,,,0,0,,,0 violations after the 6th pass; about an hour at 14 threads
+top-final-v5,mfs_top,eco,3461c8f,-78.5,-21546.4,-9.1,,,,,extracted before: setup -78.5 ps SS, +116.9 FF, hold +1.6 ps SS and -9.1 ps FF; 0 of 10416 clock pins over 55 ps; the setup repair stopped with RSZ-0074 (a buffering move found net37947's global routes short of its pins); no database

@@ -195,9 +195,15 @@ release_nets $held
 # 100 moves. Here the worst fifth of the failing endpoints are repaired on
 # the extracted layout, by sizing and buffering, for at most 120 moves, so
 # that the ECO route stays small; hold is repaired after it.
+# Sizing only: a buffering move builds its tree from the global routes,
+# and on top-final-v5 one net's routes did not reach its pins (RSZ-0074
+# at fanout37947), which stopped the stage. Should the repair stop all
+# the same, the stage goes on from where it stopped and says so.
 if {[sta::worst_slack -corner slow -max] < 0} {
   set held [hold_nets_into_held_cells]
-  repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 120 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -verbose
+  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 120 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose} message]} {
+    puts "eco: setup repair stopped: $message"
+  }
   release_nets $held
 }
 repair_timing -hold -hold_margin 5 -verbose
