@@ -225,7 +225,25 @@ and repair read -76.5 ps, hold +17.5 ps (SS) and +4.8 ps (FF), and no
 congestion marker (``5_route_grt_summary.txt``, 1 h 25 min at 14
 threads). The session that ran it stopped during detailed routing, and
 ``make top-final NUM_CORES=14`` ran the route stage again from the
-tree's database.
+tree's database; it gave the same global-route figures, and detailed
+routing ended with no violation after its sixth pass.
+
+The ECO stage's extraction read, before any repair (``5_1_eco.log``)::
+
+   eco: before setup -78.5 ps (SS) 116.9 ps (FF), hold 1.6 ps (SS) -9.1 ps (FF), TNS -21546.4 ps
+   eco: 0 of 10416 clock pins over 55 ps at SS, worst 42.953793 ps
+
+against -126.7 ps and -13.8 ps on v4 in the same stage. Its setup repair
+stopped at its first buffering move::
+
+   [WARNING RSZ-0075] makeBufferedNet failed for driver wire37954/Y
+   [ERROR RSZ-0074] Failed to build tree from global routes for pin 'fanout37947/Y' and net 'net37947' at grid (58995, 46455): found route to 1 pins, expected 3
+
+Commit ``e4de70f`` keeps the repair to sizing (``-skip_buffering``) and
+lets the stage go on should the repair stop. Run again, sizing took the
+worst slack from -78.5 ps to -62.4 ps in its first twenty moves and then
+worked down the total. The stage had not finished when this record
+landed.
 
 ECO stage with a setup repair, probed on v4
 -------------------------------------------

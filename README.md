@@ -56,8 +56,12 @@ the flow of this commit (top-final-v5) is being built: its placement
 reads -67.5 ps and -13.6 ns of total negative slack against -68.7 ps and
 -31.2 ns on v4 (run record *Top layout v5*), its clock tree stage
 -63.9 ps and its global route -76.5 ps (estimated, both corners, no
-overflow); its detailed route, ECO and final stages have not finished,
-so no extracted or sign-off figure of v5 exists yet. The last
+overflow); its detailed route ended with no violation, and its extracted
+layout before the ECO stage reads -78.5 ps of setup at SS and -9.1 ps of
+hold at FF with the flow's constraints (v4: -126.7 ps and -13.8 ps).
+The ECO stage on it (setup by sizing, hold, ECO route) and the final
+stage had not finished when this commit landed, so no sign-off figure of
+v5 exists yet; the top's sign-off figures below are v4's. The last
 whole top sign-off run was on an older layout (top-signoff-c,
 `runs/mfs_top-signoff.rst`).
 
@@ -108,9 +112,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the send decision, which the RTL change at `35837d5` addresses, and
   the input hold, which the aligned port budgets address. Whether they
   close is known only once top-final-v5 is routed and signed off;
-* top-final-v5: routing, the ECO stage (now with a setup repair on the
-  extracted layout), final, views, sign-off and the project's scripts on
-  it have not run to the end in this pass;
+* top-final-v5: the ECO stage (now with a setup repair on the extracted
+  layout, by sizing only since a buffering move stopped it with
+  RSZ-0074), final, views, sign-off and the project's scripts on it have
+  not run to the end in this pass;
 * the bank's outline stands at 53.72% placed: a core sized for 53% placed
   (bank-final-s, 53.04%) missed setup by 11.8 ps at SS through the
   route stage's hold buffers on the SRAM write data, so the signed-off
