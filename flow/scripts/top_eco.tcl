@@ -260,8 +260,39 @@ foreach net [$block getNets] {
 puts "eco: $changed nets routed again"
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
 set violations 0
+# The router can stop on a pin without an access point (DRT-1231) on a
+# net that was not touched, next to a changed cell, as on top-final-v5:
+# that net loses its wire too and routing starts again, at most four
+# times; the error stands if it comes back.
 if {$changed > 0} {
-  detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
+  set tries 0
+  while {[catch {detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
+    incr tries
+    # the error's text names only its number; the pin is in the log
+    set log_text ""
+    if {[file readable $::env(TOP_BUILD)/logs/5_1_eco.log]} {
+      set stream [open $::env(TOP_BUILD)/logs/5_1_eco.log]
+      set log_text [read $stream]
+      close $stream
+    }
+    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$log_text\n$message"]
+    if {$tries > 4 || [string first DRT-1231 $message] < 0 || [llength $found] == 0} {
+      error $message
+    }
+    set pin_name [lindex $found end]
+    set pin_name [string map {\\ {}} $pin_name]
+    set iterm [$block findITerm $pin_name]
+    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
+      error $message
+    }
+    set net [$iterm getNet]
+    puts "eco: no access point at $pin_name; net [$net getName] routed again"
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+    }
+    incr changed
+  }
   set violations [count_markers ${report_prefix}_drc.rpt]
 }
 if {$violations > 0} {
