@@ -242,8 +242,16 @@ stopped at its first buffering move::
 Commit ``e4de70f`` keeps the repair to sizing (``-skip_buffering``) and
 lets the stage go on should the repair stop. Run again, sizing took the
 worst slack from -78.5 ps to -62.4 ps in its first twenty moves and then
-worked down the total. The stage had not finished when this record
-landed.
+worked down the total (460 cells resized, 337 of them Vt swaps, in about
+45 minutes); hold repair added 10 buffers, and 1,303 nets lost their
+wires. The ECO route then stopped 3.5 minutes in::
+
+   [ERROR DRT-1231] Pin core\[3\].u_port.read_select\[23\]$_DFFE_PP_/SE does not have access point
+
+on a scan-enable net that the stage had not touched. Commit ``a3b49c3``
+lets the stage take such a pin's net off its wires and start the router
+again, at most four times. The stage ran again from its extraction; it
+had not finished when this record landed.
 
 ECO stage with a setup repair, probed on v4
 -------------------------------------------
