@@ -250,8 +250,18 @@ wires. The ECO route then stopped 3.5 minutes in::
 
 on a scan-enable net that the stage had not touched. Commit ``a3b49c3``
 lets the stage take such a pin's net off its wires and start the router
-again, at most four times. The stage ran again from its extraction; it
-had not finished when this record landed.
+again, at most four times. The stage ran again from its extraction,
+made the same repairs, and stopped at the same pin: the retry takes the
+pin's name from the stage's own log, which had not been written out when
+the error came, so it found none and passed the error on (no database).
+The layout of v5 therefore ends at its routed database
+(``5_route.odb``, no router violation) and its extraction before the
+ECO stage (-78.5 ps setup at SS, -9.1 ps hold at FF with the flow's
+constraints). Not run on v5: the ECO route, the final stage and GDS, the
+views, sign-off, flat timing and the project's scripts. Next: take the
+pin from the router's own report or capture the logger's text in the
+session, save the database before the ECO route so that a retry does
+not repeat the 45 minutes of repair, then run the stage again.
 
 ECO stage with a setup repair, probed on v4
 -------------------------------------------

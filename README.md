@@ -59,9 +59,12 @@ reads -67.5 ps and -13.6 ns of total negative slack against -68.7 ps and
 overflow); its detailed route ended with no violation, and its extracted
 layout before the ECO stage reads -78.5 ps of setup at SS and -9.1 ps of
 hold at FF with the flow's constraints (v4: -126.7 ps and -13.8 ps).
-The ECO stage on it (setup by sizing, hold, ECO route) and the final
-stage had not finished when this commit landed, so no sign-off figure of
-v5 exists yet; the top's sign-off figures below are v4's. The last
+The ECO stage on it repaired setup by sizing to -62.4 ps (estimated on
+the extracted layout) and added 10 hold buffers, but its ECO route
+stopped twice with DRT-1231 at a scan-enable pin that the stage had not
+touched, and its retry for that error did not find the pin's name (run
+record *Top layout v5*). So v5 has no final database, GDS or sign-off
+figure; the top's sign-off figures below are v4's. The last
 whole top sign-off run was on an older layout (top-signoff-c,
 `runs/mfs_top-signoff.rst`).
 
@@ -112,10 +115,11 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the send decision, which the RTL change at `35837d5` addresses, and
   the input hold, which the aligned port budgets address. Whether they
   close is known only once top-final-v5 is routed and signed off;
-* top-final-v5: the ECO stage (now with a setup repair on the extracted
-  layout, by sizing only since a buffering move stopped it with
-  RSZ-0074), final, views, sign-off and the project's scripts on it have
-  not run to the end in this pass;
+* top-final-v5: the ECO stage's route stops with DRT-1231 (a pin without
+  access point on an untouched scan-enable net), and the stage's retry
+  for it takes the pin's name from a log that is not yet written out, so
+  it does not work as committed; final, GDS, views, sign-off, flat timing
+  and the project's scripts have not run on v5;
 * the bank's outline stands at 53.72% placed: a core sized for 53% placed
   (bank-final-s, 53.04%) missed setup by 11.8 ps at SS through the
   route stage's hold buffers on the SRAM write data, so the signed-off
