@@ -254,13 +254,18 @@ again, at most four times. The stage ran again from its extraction,
 made the same repairs, and stopped at the same pin: the retry takes the
 pin's name from the stage's own log, which had not been written out when
 the error came, so it found none and passed the error on (no database).
+The same expression finds the pin in the finished log, and a one-off
+OpenROAD session that raised a logger error found its line in its own log
+at once; the router's message, by contrast, reached the log only after
+the error had returned to the script, which points at the router's own
+output buffering (a reading, not a measurement of the router's code).
 The layout of v5 therefore ends at its routed database
 (``5_route.odb``, no router violation) and its extraction before the
 ECO stage (-78.5 ps setup at SS, -9.1 ps hold at FF with the flow's
 constraints). Not run on v5: the ECO route, the final stage and GDS, the
-views, sign-off, flat timing and the project's scripts. Next: take the
-pin from the router's own report or capture the logger's text in the
-session, save the database before the ECO route so that a retry does
+views, sign-off, flat timing and the project's scripts. Next: find pins
+without access point before the ECO route by the router's pin access
+step, or take the wires off every net at the changed cells' neighbours, save the database before the ECO route so that a retry does
 not repeat the 45 minutes of repair, then run the stage again.
 
 ECO stage with a setup repair, probed on v4
