@@ -122,8 +122,8 @@ $(BANK_BUILD)/final.stamp: $(BANK_BUILD)/5_route.odb $(BANK_SDC_INPUTS) \
     flow/scripts/bank_final.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
-$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds &: $(BANK_BUILD)/final.stamp
-	rm -f $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds
+$(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.spef &: $(BANK_BUILD)/final.stamp
+	rm -f $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.def $(BANK_BUILD)/6_final.gds $(BANK_BUILD)/6_final.spef
 	mkdir -p $(BANK_BUILD)/logs
 	$(BANK_OPENROAD) flow/scripts/bank_final.tcl > $(BANK_BUILD)/logs/6_final.log 2>&1 \
 	  || { rm -f $(BANK_BUILD)/6_final.odb $(BANK_BUILD)/6_final.gds; \

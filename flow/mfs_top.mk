@@ -168,19 +168,30 @@ $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 # clock-pin slew, slew, load and hold repaired on the extracted routed
 # layout, and the changed nets routed again
 # The layout is extracted in a session of its own, since the router of a
-# session that has extracted reroutes every net.
-$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) \
+# session that has extracted reroutes every net. The repaired database is
+# kept, and the ECO route starts from it.
+$(TOP_BUILD)/eco_repair.stamp: $(TOP_BUILD)/5_route.odb $(TOP_SDC_INPUTS) \
     flow/scripts/top_eco_extract.tcl flow/scripts/top_eco.tcl flow/scripts/bank_view_kind.tcl \
     flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
-$(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
+$(TOP_BUILD)/5_1_eco_repair.odb: $(TOP_BUILD)/eco_repair.stamp
 	rm -f $@ $(TOP_BUILD)/5_1_eco_before.spef
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) flow/scripts/top_eco_extract.tcl > $(TOP_BUILD)/logs/5_1_eco_extract.log 2>&1 \
 	  || { grep "ERROR\|Error" $(TOP_BUILD)/logs/5_1_eco_extract.log | tail -30; exit 1; }
 	$(TOP_OPENROAD) flow/scripts/top_eco.tcl > $(TOP_BUILD)/logs/5_1_eco.log 2>&1 \
 	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_1_eco.log | tail -30; exit 1; }
+	cat $(TOP_BUILD)/5_1_eco_repair_summary.txt
+
+$(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_1_eco_repair.odb $(TOP_SDC_INPUTS) \
+    flow/scripts/top_eco_route.sh flow/scripts/top_eco_route.tcl flow/scripts/top_eco_unroute.tcl \
+    flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
+	$(call content_stamp,)
+
+$(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
+	ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(abspath $(TOP_SDC)) \
+	  NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen flow/scripts/top_eco_route.sh
 	cat $(TOP_BUILD)/5_1_eco_summary.txt
 
 # fill, final database, DEF, netlist, GDS with the bank's layout, and

@@ -344,6 +344,7 @@ estimate_parasitics -placement
 # the port budgets count from the mean clock arrival as sign-off reads it
 # (flow.sdc), on the finished tree
 align_port_budgets
+write_db $::env(TOP_BUILD)/4_cts_tree.odb
 
 # timing repair
 # Setup is repaired first, on the worst tenth of the failing endpoints and

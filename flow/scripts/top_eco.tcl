@@ -24,17 +24,6 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set report_prefix $::env(TOP_BUILD)/5_1_eco
 
-# markers in a router's report, none when it wrote no report
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
-}
-
 proc read_spef_for_corners {spef} {
   foreach corner {slow fast} {
     read_spef -corner $corner $spef
@@ -259,69 +248,14 @@ foreach net [$block getNets] {
 }
 puts "eco: $changed nets routed again"
 global_route -end_incremental -congestion_report_file ${report_prefix}_congestion.rpt
-set violations 0
-# The router can stop on a pin without an access point (DRT-1231) on a
-# net that was not touched, next to a changed cell, as on top-final-v5:
-# that net loses its wire too and routing starts again, at most four
-# times; the error stands if it comes back.
-if {$changed > 0} {
-  set tries 0
-  while {[catch {detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1} message]} {
-    incr tries
-    # the error's text names only its number; the pin is in the log
-    set log_text ""
-    if {[file readable $::env(TOP_BUILD)/logs/5_1_eco.log]} {
-      set stream [open $::env(TOP_BUILD)/logs/5_1_eco.log]
-      set log_text [read $stream]
-      close $stream
-    }
-    set found [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} "$log_text\n$message"]
-    if {$tries > 4 || [string first DRT-1231 $message] < 0 || [llength $found] == 0} {
-      error $message
-    }
-    set pin_name [lindex $found end]
-    set pin_name [string map {\\ {}} $pin_name]
-    set iterm [$block findITerm $pin_name]
-    if {$iterm eq "NULL" || [$iterm getNet] eq "NULL"} {
-      error $message
-    }
-    set net [$iterm getNet]
-    puts "eco: no access point at $pin_name; net [$net getName] routed again"
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-    }
-    incr changed
-  }
-  set violations [count_markers ${report_prefix}_drc.rpt]
-}
-if {$violations > 0} {
-  puts "eco: detailed routing leaves $violations violations"
-}
-if {![design_is_routed]} {
-  flow_fail "some nets are not routed"
-}
-check_legal_placement ${report_prefix}_placement.rpt
 check_supplies
-flow_checks_finish eco
-write_db ${report_prefix}.odb
+flow_checks_finish eco_repair
 
-# the repaired layout as extracted, after the database is written
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef ${report_prefix}_after.spef
-read_spef_for_corners ${report_prefix}_after.spef
-align_port_budgets
-set after [slack_line "after"]
-puts $after
-set over_after [llength [slow_slews_over 55.0 $clock_pins]]
-
-set summary [open ${report_prefix}_summary.txt w]
+# The router runs in sessions of its own (top_eco_route.sh), so that a stop
+# in it leaves its whole log and does not repeat the repair.
+write_db ${report_prefix}_repair.odb
+set summary [open ${report_prefix}_repair_summary.txt w]
 puts $summary $before
-puts $summary $after
-puts $summary "eco: $leaf_count clock leaf buffers, $over_after clock pins still over 55 ps at SS"
-puts $summary "eco: $changed nets routed again, $violations router markers"
+puts $summary "eco: $leaf_count clock leaf buffers"
+puts $summary "eco: $changed nets routed again"
 close $summary
-report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold_fast.rpt
-report_checks -corner slow -path_delay max -group_path_count 40 -format end > ${report_prefix}_setup_ends.rpt
-report_check_types -max_slew -max_capacitance -violators > ${report_prefix}_electrical.rpt

@@ -1,0 +1,35 @@
+#!/bin/bash
+# ECO route of the repaired top, in a session of its own for each start
+set -u
+build=$TOP_BUILD
+input=$build/5_1_eco_repair.odb
+retry=$build/5_1_eco_retry.odb
+log=$build/logs/5_1_eco_route.log
+max_starts=6
+
+rm -f "$build/5_1_eco.odb" "$retry" "$log".*
+for start in $(seq 1 $max_starts); do
+  ECO_ROUTE_DB=$input ECO_ROUTE_TRIES=$start openroad -no_init -exit flow/scripts/top_eco_route.tcl > "$log.$start" 2>&1
+  status=$?
+  grep "FLOW-CHECK\|^eco:" "$log.$start"
+  if [ $status -eq 0 ] && [ -f "$build/5_1_eco.odb" ]; then
+    exit 0
+  fi
+
+  # The router stops at the first pin without access point, and names it
+  # only in its log.
+  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log.$start" | tail -1 | tr -d '\\')
+  if [ -z "$pin" ]; then
+    grep "ERROR\|Error" "$log.$start" | tail -30
+    echo "eco route: start $start stopped, and not at a pin without access point"
+    exit 1
+  fi
+  echo "eco route: start $start stopped at $pin without access point"
+  ECO_ROUTE_DB=$input ECO_RETRY_DB=$retry.new ECO_PIN=$pin \
+    openroad -no_init -exit flow/scripts/top_eco_unroute.tcl > "$log.$start.unroute" 2>&1 \
+    || { tail -20 "$log.$start.unroute"; exit 1; }
+  mv "$retry.new" "$retry"
+  input=$retry
+done
+echo "eco route: no route after $max_starts starts"
+exit 1
