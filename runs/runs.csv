@@ -95,3 +95,5 @@ top-final-v5,mfs_top,detailed route,3461c8f,,,,0,0,,,0 violations after the 6th 
 top-final-v5,mfs_top,eco,3461c8f,-78.5,-21546.4,-9.1,,,,,extracted before: setup -78.5 ps SS, +116.9 FF, hold +1.6 ps SS and -9.1 ps FF; 0 of 10416 clock pins over 55 ps; the setup repair stopped with RSZ-0074 (a buffering move found net37947's global routes short of its pins); no database
 top-final-v5,mfs_top,eco,e4de70f,-62.4,,,,,,,setup repair by sizing: -78.5 to -62.4 ps in the first 20 moves, 460 cells resized (337 Vt swaps); 10 hold buffers; 1303 nets routed again; the router stopped 3.5 min in with DRT-1231 (core[3].u_port.read_select[23] SE without access point); no database
 top-final-v5,mfs_top,eco,a3b49c3,-62.4,,,,,,,second ECO run: the same repairs (460 resized, 10 hold buffers, 1303 nets); the router stopped again with DRT-1231 at the same pin; the retry found no pin name, since the log had not been written out when the stage read it; no database
+bank-final-t,mfs_bank,final,b71e9df,5.2,0.0,12.6,0,0,15801,2905.3,third machine: make bank-final bank-views from an empty build folder at six threads in 40 min; the figures of bank-final-r (GRT +9.4 ps and +16.0 ps; 53.72% placed)
+bank-signoff-k,mfs_bank,sign-off,b71e9df,5.2,,12.3,,0,15801,2905.3,whole sign-off run (-j 4) on bank-final-t: SIGNOFF PASS (28 passed) in 23 min; the figures of runs/signoff.csv
