@@ -29,7 +29,7 @@ TOP_OPENROAD = ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -exit
 
-.PHONY: bank-views top-synth top-floorplan top-place top-scan top-cts top-route top-eco top-final
+.PHONY: bank-views top-synth top-floorplan top-place top-scan top-cts top-grt top-route top-eco top-final
 
 bank-views: $(BANK_VIEW_FILES) $(BANK_IDEAL_VIEW_FILES)
 top-synth: $(TOP_BUILD)/1_synth.v
@@ -37,6 +37,7 @@ top-floorplan: $(TOP_BUILD)/2_floorplan.odb
 top-place: $(TOP_BUILD)/3_place.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
+top-grt: $(TOP_BUILD)/5_route_grt.odb
 top-route: $(TOP_BUILD)/5_route.odb
 top-eco: $(TOP_BUILD)/5_1_eco.odb
 top-final: $(TOP_BUILD)/6_final.gds
@@ -152,18 +153,29 @@ $(TOP_BUILD)/4_cts.odb: $(TOP_BUILD)/cts.stamp
 	grep "^cts:\|FLOW-CHECK" $(TOP_BUILD)/logs/4_cts.log
 	cat $(TOP_BUILD)/4_cts_summary.txt
 
-# global route, repair and detailed route
-$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_SDC_INPUTS) \
+# global route and repair, then detailed route in a session of its own,
+# which can start again from the saved global route
+$(TOP_BUILD)/route_grt.stamp: $(TOP_BUILD)/4_cts.odb $(TOP_SDC_INPUTS) \
     flow/scripts/top_route.tcl flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
+	$(call content_stamp,)
+
+$(TOP_BUILD)/5_route_grt.odb: $(TOP_BUILD)/route_grt.stamp
+	rm -f $@
+	mkdir -p $(TOP_BUILD)/logs
+	$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_BUILD)/logs/5_route_grt.log 2>&1 \
+	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_route_grt.log | tail -30; exit 1; }
+	grep "FLOW-CHECK\|^route:" $(TOP_BUILD)/logs/5_route_grt.log
+	cat $(TOP_BUILD)/5_route_grt_summary.txt
+
+$(TOP_BUILD)/route.stamp: $(TOP_BUILD)/5_route_grt.odb flow/scripts/top_droute.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/5_route.odb: $(TOP_BUILD)/route.stamp
 	rm -f $@
 	mkdir -p $(TOP_BUILD)/logs
-	$(TOP_OPENROAD) flow/scripts/top_route.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1 \
+	$(TOP_OPENROAD) flow/scripts/top_droute.tcl > $(TOP_BUILD)/logs/5_route.log 2>&1 \
 	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/5_route.log | tail -30; exit 1; }
 	grep "FLOW-CHECK\|^route:" $(TOP_BUILD)/logs/5_route.log
-	cat $(TOP_BUILD)/5_route_grt_summary.txt
 
 # clock-pin slew, slew, load and hold repaired on the extracted routed
 # layout, and the changed nets routed again
