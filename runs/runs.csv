@@ -97,3 +97,6 @@ top-final-v5,mfs_top,eco,e4de70f,-62.4,,,,,,,setup repair by sizing: -78.5 to -6
 top-final-v5,mfs_top,eco,a3b49c3,-62.4,,,,,,,second ECO run: the same repairs (460 resized, 10 hold buffers, 1303 nets); the router stopped again with DRT-1231 at the same pin; the retry found no pin name, since the log had not been written out when the stage read it; no database
 bank-final-t,mfs_bank,final,b71e9df,5.2,0.0,12.6,0,0,15801,2905.3,third machine: make bank-final bank-views from an empty build folder at six threads in 40 min; the figures of bank-final-r (GRT +9.4 ps and +16.0 ps; 53.72% placed)
 bank-signoff-k,mfs_bank,sign-off,b71e9df,5.2,,12.3,,0,15801,2905.3,whole sign-off run (-j 4) on bank-final-t: SIGNOFF PASS (28 passed) in 23 min; the figures of runs/signoff.csv
+bank-final-u,mfs_bank,final,b71e9df,-4.3,-8.5,9.8,0,0,16255,2942.6,scratch checkout (not committed): floorplan of 4fe9b87 (53.04% placed) and setup margin 25 ps in the route stage's repairs; GRT +21.1 ps; extracted -4.3 ps SS through hold8757 (BUFx2 at 154 ps slew) into u_sram0 wd_in[84]; not taken
+bank-eco-probe-a,mfs_bank,eco probe,b71e9df,19.8,0.0,9.8,,,,,sizing-only setup repair on bank-final-u's extracted parasitics in a probe session: one cell resized; -4.3 to +19.8 ps at SS; not routed
+eco-route-probe-a,mfs_bank,eco probe,1de967a,,,,,0,,,22 nets of bank-final-t's routed database unrouted in an incremental global route; the database written; a new session's detailed_route read the guides from it and ended with 0 violations in 29 min at 4 threads

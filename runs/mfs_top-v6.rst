@@ -1,0 +1,113 @@
+Third machine: rebuild, ECO route in sessions of its own, bank at 53% again
+==========================================================================
+
+The build folder of *Top layout v5* was lost with its machine. This record
+covers the rebuild from committed files on a new machine (bank-final-t,
+bank-signoff-k, top-final-v6), the flow changes made while it ran, and a
+second try at the bank's 53% outline. The figures of each run are in
+``runs/runs.csv`` under the run's name.
+
+The bank rebuilt
+----------------
+
+``make bank-final bank-views NUM_CORES=6`` from an empty build folder at
+``b71e9df`` took 40 minutes and gave bank-final-r's figures to the last
+digit (bank-final-t): 53.72% placed, +9.4 ps setup and +16.0 ps hold at
+global route, and from ``6_final_summary.txt``:
+
+::
+
+   worst_setup_slack_slow_ps 5.2
+   worst_hold_slack_fast_ps 12.6
+   cells 15801
+   cell_area_um2 2905.3
+
+``signoff run signoff/mfs_bank.toml -j 4`` on it (bank-signoff-k, 23
+minutes) read ``SIGNOFF PASS mfs_bank: 28 passed``, with the figures of
+``runs/signoff.csv`` (setup +5.16 ps, hold +12.3 ps, 58.2 mW). The top's
+sign-off reads this verdict from the run's default folder.
+
+ECO route in sessions of its own
+--------------------------------
+
+On v5 the ECO stage's router stopped with DRT-1231 at a pin that the
+repair had not touched, and the retry could not read the pin's name,
+because the router's message reached the log only after the error had
+returned to the script. Commit ``1de967a`` splits the stage. The repair
+session writes ``5_1_eco_repair.odb``, with the changed nets' wires
+removed and their new global routes saved as guides, and
+``flow/scripts/top_eco_route.sh`` runs the router on it in a session of
+its own. When that session stops at a pin without access point, the
+script reads the pin from the finished log, takes the wires off every net
+of the pin's cell (``top_eco_unroute.tcl``) and starts the router again,
+at most six times. A retry no longer repeats the 45 minutes of repair.
+
+The split rests on the router reading the guides from the database. A
+probe on the bank's routed database checked it: 22 nets lost their wires
+inside an incremental global route, the database was written, and a new
+session ran ``detailed_route`` on it.
+
+::
+
+   have_routes 1
+   [INFO DRT-0199]   Number of violations = 166.
+   ...
+   [INFO DRT-0199]   Number of violations = 0.
+   routed 1
+
+The router's first pass still visits the whole die (13 minutes of the 29
+at four threads on the bank), so an ECO route costs about as much as a
+full one. The detailed route of the route stage was split the same way
+(``c5ef6e7``): it starts from ``5_route_grt.odb``, and a stop during it
+no longer repeats the global route and its repair.
+
+Bank outline at 53%, second try
+-------------------------------
+
+The first try (bank-final-s, *Top layout v5*, section Bank outline)
+missed setup by 11.8 ps at SS, where global route had read +0.7 ps. The
+second (bank-final-u, scratch checkout, not committed) used the same
+floorplan and raised the setup margin of the route stage's setup and hold
+repairs from 10 to 25 ps, to cover that 12.5 ps gap between the global
+route's estimate and the extraction.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure
+     - bank-final-s (margin 10 ps)
+     - bank-final-u (margin 25 ps)
+   * - placed utilization
+     - 53.04%
+     - 53.04%
+   * - setup at global route, SS
+     - +0.7 ps
+     - +21.1 ps
+   * - setup extracted, SS
+     - -11.8 ps
+     - -4.3 ps (2 endpoints, -8.5 ps in all)
+   * - hold extracted, FF
+     - +10.3 ps
+     - +9.8 ps
+   * - cells
+     - 16,239
+     - 16,255
+
+The worst path is the same: ``u_queue3.stored_q`` into ``wd_in[84]`` of
+``u_sram0`` and ``u_sram1``, through two hold buffers of the route stage.
+The second, ``hold8757`` (``BUFx2``), drives 19.0 fF of wire at 154.1 ps
+of slew, which costs it 84.1 ps and the ``BUFx16f`` after it 87.9 ps.
+The gap between global route and extraction grew to 25.4 ps, so a larger
+margin does not close it. A sizing-only setup repair on the extracted
+parasitics (a probe session, not routed) resized one cell and read
++19.8 ps at SS with hold unchanged (+9.8 ps at FF):
+
+::
+
+          0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.313 | ...
+       final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   19.834 | ...
+
+A bank ECO stage of that kind, as the top has, would close the outline.
+It was not added. The bank's layout is the top's input, and a new bank
+starts the top again from synthesis, about six hours of its flow, which
+was then running on the signed-off bank.
