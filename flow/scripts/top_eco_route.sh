@@ -18,7 +18,7 @@ for start in $(seq 1 $max_starts); do
 
   # The router stops at the first pin without access point, and names it
   # only in its log.
-  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log.$start" | tail -1 | tr -d '\\')
+  pin=$(sed -n 's/.*\[ERROR DRT-1231\] Pin \(.*\) does not have access point.*/\1/p' "$log.$start" | tail -1)
   if [ -z "$pin" ]; then
     grep "ERROR\|Error" "$log.$start" | tail -30
     echo "eco route: start $start stopped, and not at a pin without access point"
