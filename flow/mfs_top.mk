@@ -197,13 +197,13 @@ $(TOP_BUILD)/5_1_eco_repair.odb: $(TOP_BUILD)/eco_repair.stamp
 	cat $(TOP_BUILD)/5_1_eco_repair_summary.txt
 
 $(TOP_BUILD)/eco.stamp: $(TOP_BUILD)/5_1_eco_repair.odb $(TOP_SDC_INPUTS) \
-    flow/scripts/top_eco_route.sh flow/scripts/top_eco_route.tcl flow/scripts/top_eco_unroute.tcl \
+    flow/scripts/eco_route.sh flow/scripts/top_eco_route.tcl flow/scripts/eco_unroute.tcl \
     flow/scripts/bank_view_kind.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 
 $(TOP_BUILD)/5_1_eco.odb: $(TOP_BUILD)/eco.stamp
 	ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl TOP_BUILD=$(TOP_BUILD) TOP_SDC=$(abspath $(TOP_SDC)) \
-	  NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen flow/scripts/top_eco_route.sh
+	  NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen flow/scripts/eco_route.sh $(TOP_BUILD) flow/scripts/top_eco_route.tcl
 	cat $(TOP_BUILD)/5_1_eco_summary.txt
 
 # fill, final database, DEF, netlist, GDS with the bank's layout, and

@@ -251,7 +251,7 @@ global_route -end_incremental -congestion_report_file ${report_prefix}_congestio
 check_supplies
 flow_checks_finish eco_repair
 
-# The router runs in sessions of its own (top_eco_route.sh), so that a stop
+# The router runs in sessions of its own (eco_route.sh), so that a stop
 # in it leaves its whole log and does not repeat the repair.
 write_db ${report_prefix}_repair.odb
 set summary [open ${report_prefix}_repair_summary.txt w]

@@ -1,7 +1,9 @@
 #!/bin/bash
-# ECO route of the repaired top, in a session of its own for each start
+# ECO route of a level's repaired layout, in a session of its own for each
+# start: eco_route.sh BUILD_FOLDER ROUTE_SCRIPT
 set -u
-build=$TOP_BUILD
+build=$1
+route_script=$2
 input=$build/5_1_eco_repair.odb
 retry=$build/5_1_eco_retry.odb
 log=$build/logs/5_1_eco_route.log
@@ -9,7 +11,7 @@ max_starts=6
 
 rm -f "$build/5_1_eco.odb" "$retry" "$log".*
 for start in $(seq 1 $max_starts); do
-  ECO_ROUTE_DB=$input ECO_ROUTE_TRIES=$start openroad -no_init -exit flow/scripts/top_eco_route.tcl > "$log.$start" 2>&1
+  ECO_ROUTE_DB=$input ECO_ROUTE_TRIES=$start openroad -no_init -exit "$route_script" > "$log.$start" 2>&1
   status=$?
   grep "FLOW-CHECK\|^eco:" "$log.$start"
   if [ $status -eq 0 ] && [ -f "$build/5_1_eco.odb" ]; then
@@ -26,7 +28,7 @@ for start in $(seq 1 $max_starts); do
   fi
   echo "eco route: start $start stopped at $pin without access point"
   ECO_ROUTE_DB=$input ECO_RETRY_DB=$retry.new ECO_PIN=$pin \
-    openroad -no_init -exit flow/scripts/top_eco_unroute.tcl > "$log.$start.unroute" 2>&1 \
+    openroad -no_init -exit flow/scripts/eco_unroute.tcl > "$log.$start.unroute" 2>&1 \
     || { tail -20 "$log.$start.unroute"; exit 1; }
   mv "$retry.new" "$retry"
   input=$retry
