@@ -107,7 +107,50 @@ parasitics (a probe session, not routed) resized one cell and read
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.313 | ...
        final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   19.834 | ...
 
-A bank ECO stage of that kind, as the top has, would close the outline.
-It was not added. The bank's layout is the top's input, and a new bank
-starts the top again from synthesis, about six hours of its flow, which
-was then running on the signed-off bank.
+A bank ECO stage was then written in the scratch checkout, like the
+top's: extraction in a session of its own, sizing-only setup repair and
+hold repair on the extracted parasitics, legalization with the unchanged
+cells locked, and the ECO route in a session of its own. It resized one
+cell and routed two nets again. Its router stopped in its second pass::
+
+   [ERROR DRT-1231] Pin u_queue3.gen_entry\[4\].entry_q\[71\]$_DFF_P_/SE does not have access point
+
+again at the scan enable of a flop that the repair had not touched. The
+retry of ``eco_route.sh`` first found no cell for that name, because it
+took the backslashes out, and the layout's names keep them (fixed in
+``5820b4c``). With the pin's net alone taken off its wire, the second
+start ended with no violation (125, 119, 119, 2 and 0 markers over its
+passes, 25 minutes at five threads). The router reads 119 to 166 markers
+on M1 and M2 in its first passes of every ECO route on the bank, where
+the route stage had left none, and clears them from its fourth pass on.
+From ``6_final_summary.txt`` of that bank (bank-final-v):
+
+::
+
+   worst_setup_slack_slow_ps 19.8
+   worst_hold_slack_slow_ps 24.7
+   worst_setup_slack_fast_ps 237.1
+   worst_hold_slack_fast_ps 10.0
+   total_negative_slack_ps 0.0
+
+``signoff run signoff/mfs_bank.toml -j 4`` on that layout, from the
+scratch checkout with an out folder of its own (bank-signoff-l, 24
+minutes), passed::
+
+   SIGNOFF PASS mfs_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +19.8 ps, hold +5.6 ps, die 27,644 um2 and 58.3 mW. The lock
+check did not apply there, because the scratch checkout lies outside the
+project's folder; the locked limits are the same files. The hold slack is
+half that of the signed-off bank (+12.3 ps), and flat timing at the top
+has read hold inside a bank a few picoseconds worse than the bank alone,
+so this bank's hold needs a look in flat timing before it is taken.
+
+The scripts are on the branch ``bank-53`` (``dc41d05``), where the ECO
+route runs through ``eco_route.sh``; that form of the make rule has not
+run end to end, its parts have (the scratch build above).
+
+The bank's ECO stage and the 53% outline are not in the main line. The
+bank's layout is the top's input, and a new bank starts the top again
+from synthesis (about nine hours of its flow), which was then running on
+the signed-off bank at 53.72%.

@@ -100,3 +100,5 @@ bank-signoff-k,mfs_bank,sign-off,b71e9df,5.2,,12.3,,0,15801,2905.3,whole sign-of
 bank-final-u,mfs_bank,final,b71e9df,-4.3,-8.5,9.8,0,0,16255,2942.6,scratch checkout (not committed): floorplan of 4fe9b87 (53.04% placed) and setup margin 25 ps in the route stage's repairs; GRT +21.1 ps; extracted -4.3 ps SS through hold8757 (BUFx2 at 154 ps slew) into u_sram0 wd_in[84]; not taken
 bank-eco-probe-a,mfs_bank,eco probe,b71e9df,19.8,0.0,9.8,,,,,sizing-only setup repair on bank-final-u's extracted parasitics in a probe session: one cell resized; -4.3 to +19.8 ps at SS; not routed
 eco-route-probe-a,mfs_bank,eco probe,1de967a,,,,,0,,,22 nets of bank-final-t's routed database unrouted in an incremental global route; the database written; a new session's detailed_route read the guides from it and ended with 0 violations in 29 min at 4 threads
+bank-final-v,mfs_bank,final,dc41d05,19.8,0.0,10.0,0,0,16255,2942.6,bank-final-u with a bank ECO stage (scratch checkout; scripts on branch bank-53): one cell resized and two nets routed again; the ECO route stopped with DRT-1231 at an untouched SE pin in its second pass and ended with 0 violations after that pin's net was unrouted; 53.04% placed; die 149.688 x 184.68 um
+bank-signoff-l,mfs_bank,sign-off,dc41d05,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-v from the scratch checkout: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 24 min; die 27644 um2; 58.3 mW
