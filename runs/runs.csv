@@ -102,3 +102,4 @@ bank-eco-probe-a,mfs_bank,eco probe,b71e9df,19.8,0.0,9.8,,,,,sizing-only setup r
 eco-route-probe-a,mfs_bank,eco probe,1de967a,,,,,0,,,22 nets of bank-final-t's routed database unrouted in an incremental global route; the database written; a new session's detailed_route read the guides from it and ended with 0 violations in 29 min at 4 threads
 bank-final-v,mfs_bank,final,dc41d05,19.8,0.0,10.0,0,0,16255,2942.6,bank-final-u with a bank ECO stage (scratch checkout; scripts on branch bank-53): one cell resized and two nets routed again; the ECO route stopped with DRT-1231 at an untouched SE pin in its second pass and ended with 0 violations after that pin's net was unrouted; 53.04% placed; die 149.688 x 184.68 um
 bank-signoff-l,mfs_bank,sign-off,dc41d05,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-v from the scratch checkout: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 24 min; die 27644 um2; 58.3 mW
+top-final-v6,mfs_top,place,1de967a,-67.5,-13648.3,,,,52026,9549.1,third machine: make top-cts NUM_CORES=10 from synthesis on bank-final-t; RTL 35837d5; the placement figures of top-final-v5 to the digit (SLVT 15.5%; 67.74% of the core); 1 h 10 min from synthesis

@@ -27,7 +27,7 @@ one Liberty view and is an estimate too.
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup met, hold as in `func`; flat in `shift`: +478.1 ps setup (SS), -0.9 ps hold (FF) | bank-signoff-i; top-signoff-v4-timing, top-flat-v4 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) missed setup by 11.8 ps and was not taken | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-s |
+| bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) passes sign-off with a bank ECO stage, on the branch `bank-53` and not in the main line | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-v and bank-signoff-l (`dc41d05`) |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v4 on the placement of top-final-v4 |
 | SLVT share | at most 32% | bank 10.7%, top 11.1% placed | floorplan check on bank-place; placement of top-final-v4 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -46,27 +46,24 @@ change and why. `mfs_bank` has a SIGNOFF PASS from a whole sign-off run
 (both modes, every corner, DRC and LVS) on its layout rebuilt from an
 empty build folder by the scripts of `6931e55` (bank-signoff-i), passed
 again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
-`runs/signoff.csv`). `mfs_top` was routed to GDS on the RTL of `8bbcfab`
-by `make top-final` (top-final-v4, scripts of `9041825`) and misses
-timing there: sign-off reads -96.6 ps of setup at SS and hold misses of
-9 to 16 ps at input ports (top-signoff-v4-timing), and every other check
-but DRC passes on that layout (top-signoff-v4-rest, and sign-off 1.6d's
-ir check, top-ir-retry-d). The top's layout on the RTL of `35837d5` and
-the flow of this commit (top-final-v5) is being built: its placement
-reads -67.5 ps and -13.6 ns of total negative slack against -68.7 ps and
--31.2 ns on v4 (run record *Top layout v5*), its clock tree stage
--63.9 ps and its global route -76.5 ps (estimated, both corners, no
-overflow); its detailed route ended with no violation, and its extracted
-layout before the ECO stage reads -78.5 ps of setup at SS and -9.1 ps of
-hold at FF with the flow's constraints (v4: -126.7 ps and -13.8 ps).
-The ECO stage on it repaired setup by sizing to -62.4 ps (estimated on
-the extracted layout) and added 10 hold buffers, but its ECO route
-stopped twice with DRT-1231 at a scan-enable pin that the stage had not
-touched, and its retry for that error did not find the pin's name (run
-record *Top layout v5*). So v5 has no final database, GDS or sign-off
-figure; the top's sign-off figures below are v4's. The last
-whole top sign-off run was on an older layout (top-signoff-c,
-`runs/mfs_top-signoff.rst`).
+`runs/signoff.csv`), and once more on a third machine, where the bank
+was rebuilt from an empty build folder with the same figures
+(bank-final-t, bank-signoff-k). `mfs_top` was routed to GDS on the RTL
+of `8bbcfab` by `make top-final` (top-final-v4, scripts of `9041825`) and
+misses timing there: sign-off reads -96.6 ps of setup at SS and hold
+misses of 9 to 16 ps at input ports (top-signoff-v4-timing), and every
+other check but DRC passes on that layout (top-signoff-v4-rest, and
+sign-off 1.6d's ir check, top-ir-retry-d). The layout on the RTL of
+`35837d5` (top-final-v5) reached its routed database, -78.5 ps of setup
+at SS and -9.1 ps of hold at FF extracted before the ECO stage, and was
+lost with its machine before that stage could route. It is being rebuilt
+on the third machine (top-final-v6) by the flow of this commit, whose ECO
+route now runs in sessions of its own and starts again past a pin without
+access point (run record *Third machine*). Its placement gave v5's figures to the digit (-67.5 ps, -13.6 ns
+of total negative slack, 52,026 cells), and its clock tree stage was
+running at this commit. The top's
+sign-off figures below are v4's. The last whole top sign-off run was on
+an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`).
 
 Closed:
 
@@ -114,16 +111,18 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the return payload behind the ready inputs and the registers behind
   the send decision, which the RTL change at `35837d5` addresses, and
   the input hold, which the aligned port budgets address. Whether they
-  close is known only once top-final-v5 is routed and signed off;
-* top-final-v5: the ECO stage's route stops with DRT-1231 (a pin without
-  access point on an untouched scan-enable net), and the stage's retry
-  for it takes the pin's name from a log that is not yet written out, so
-  it does not work as committed; final, GDS, views, sign-off, flat timing
-  and the project's scripts have not run on v5;
-* the bank's outline stands at 53.72% placed: a core sized for 53% placed
-  (bank-final-s, 53.04%) missed setup by 11.8 ps at SS through the
-  route stage's hold buffers on the SRAM write data, so the signed-off
-  layout was kept (run record *Top layout v5*, section Bank outline);
+  close is known only once top-final-v6 is routed and signed off;
+* top-final-v6: at this commit it has reached its clock tree stage; global
+  and detailed route, the ECO stage, final, GDS, views, sign-off, flat
+  timing and the project's scripts have not run on it. The ECO route's
+  retry past DRT-1231 has run on the bank only (run record *Third
+  machine*, section Bank outline);
+* the bank's outline stands at 53.72% placed in the main line. A core
+  sized for 53% placed (53.04%, die 149.688 x 184.68 um) with a 25 ps
+  setup margin in the route stage and an ECO stage on the extracted bank
+  passes sign-off (+19.8 ps setup, +5.6 ps hold; bank-final-v,
+  bank-signoff-l), and waits on the branch `bank-53`, because a new bank
+  starts the top again from synthesis;
 * the top's DRC has not run on a layout since top-final-v2.
 
 ## Tools
@@ -149,7 +148,8 @@ files) and `rumur` (the protocol models).
 | `make ir-spread` | the top's static IR drop with each bank's current fed along its supply straps, from the power table of the top's whole sign-off run |
 | `make model` | the two Murphi models of the row-progress protocol (outside CI) |
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
-| `make top-eco` | the top's clock-pin slew, slew, setup and hold repair on its extracted routed layout and an ECO route of the changed nets; `make top-final` runs it before the final stage |
+| `make top-grt`, `make top-route` | the top's global route and repair, then its detailed route from the saved global route |
+| `make top-eco` | the top's clock-pin slew, slew, setup and hold repair on its extracted routed layout, then the ECO route of the changed nets in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
