@@ -27,6 +27,37 @@ minutes) read ``SIGNOFF PASS mfs_bank: 28 passed``, with the figures of
 ``runs/signoff.csv`` (setup +5.16 ps, hold +12.3 ps, 58.2 mW). The top's
 sign-off reads this verdict from the run's default folder.
 
+Top layout v6
+-------------
+
+``make top-cts NUM_CORES=10`` from synthesis on bank-final-t's views, at
+the RTL of ``35837d5``, then ``make top-final NUM_CORES=14``. Placement
+(1 h 10 min from synthesis) and the tree stage (2 h 34 min) gave the
+figures of top-final-v5 to the digit, since the scripts of those stages
+did not change but for the database that the tree stage now saves before
+its repair (``4_cts_tree.odb``). From ``4_cts_summary.txt``::
+
+   worst_setup_slack_slow_ps -63.9
+   worst_hold_slack_fast_ps -12.8
+   total_negative_slack_ps -24335.2
+   cells 58568
+   clock_buffers 1724
+   hold_buffers 2669
+
+The tree stage's setup repair started at -190.2 ps on 1,546 failing
+endpoints and worked on a tenth of them. Its move counter passed the
+script's ``-max_iterations 400`` and reached over 500 before the repair
+ended, at 13 to 30 s a move: -88.7 ps after 130 moves, -67.5 ps after
+456, -67.3 ps after 518. This repair and the hold repair after it take
+nearly all of the stage's time. v5's stage moved at about 19 s a move
+with another run beside it, and this one at much the same rate with
+little beside it, so the time is not contention. Two probe sessions on
+the tree's database, one with the port budgets as the flow sets them and
+one with them set without their reference pin, moved at the same rate
+as each other.
+
+The route stage's global route was running when this record was written.
+
 ECO route in sessions of its own
 --------------------------------
 

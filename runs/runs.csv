@@ -103,3 +103,4 @@ eco-route-probe-a,mfs_bank,eco probe,1de967a,,,,,0,,,22 nets of bank-final-t's r
 bank-final-v,mfs_bank,final,dc41d05,19.8,0.0,10.0,0,0,16255,2942.6,bank-final-u with a bank ECO stage (scratch checkout; scripts on branch bank-53): one cell resized and two nets routed again; the ECO route stopped with DRT-1231 at an untouched SE pin in its second pass and ended with 0 violations after that pin's net was unrouted; 53.04% placed; die 149.688 x 184.68 um
 bank-signoff-l,mfs_bank,sign-off,dc41d05,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-v from the scratch checkout: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 24 min; die 27644 um2; 58.3 mW
 top-final-v6,mfs_top,place,1de967a,-67.5,-13648.3,,,,52026,9549.1,third machine: make top-cts NUM_CORES=10 from synthesis on bank-final-t; RTL 35837d5; the placement figures of top-final-v5 to the digit (SLVT 15.5%; 67.74% of the core); 1 h 10 min from synthesis
+top-final-v6,mfs_top,cts,1de967a,-63.9,-24335.2,-12.8,,,58568,,third machine at 10 threads in 2 h 34 min: the figures of top-final-v5's tree stage to the digit (hold +4.1 ps SS; 1724 clock and 2669 hold buffers; banks within 15.4 ps of the spine at SS and 27.9 ps at FF); the setup repair ran past its 400 iterations (about 13 to 30 s a move)

@@ -59,9 +59,10 @@ at SS and -9.1 ps of hold at FF extracted before the ECO stage, and was
 lost with its machine before that stage could route. It is being rebuilt
 on the third machine (top-final-v6) by the flow of this commit, whose ECO
 route now runs in sessions of its own and starts again past a pin without
-access point (run record *Third machine*). Its placement gave v5's figures to the digit (-67.5 ps, -13.6 ns
-of total negative slack, 52,026 cells), and its clock tree stage was
-running at this commit. The top's
+access point (run record *Third machine*). Its placement and clock tree stage gave v5's figures to the digit
+(placement -67.5 ps and -13.6 ns of total negative slack; after the tree
+-63.9 ps setup at SS and -12.8 ps hold at FF, 58,568 cells, all
+estimated), and its global route was running at this commit. The top's
 sign-off figures below are v4's. The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`).
 
@@ -112,8 +113,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the send decision, which the RTL change at `35837d5` addresses, and
   the input hold, which the aligned port budgets address. Whether they
   close is known only once top-final-v6 is routed and signed off;
-* top-final-v6: at this commit it has reached its clock tree stage; global
-  and detailed route, the ECO stage, final, GDS, views, sign-off, flat
+* top-final-v6: at this commit it has passed its clock tree stage and its
+  global route is running; detailed route, the ECO stage, final, GDS, views, sign-off, flat
   timing and the project's scripts have not run on it. The ECO route's
   retry past DRT-1231 has run on the bank only (run record *Third
   machine*, section Bank outline);
