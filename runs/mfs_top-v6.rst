@@ -185,3 +185,14 @@ The bank's ECO stage and the 53% outline are not in the main line. The
 bank's layout is the top's input, and a new bank starts the top again
 from synthesis (about nine hours of its flow), which was then running on
 the signed-off bank at 53.72%.
+
+Checks on the flow changes
+--------------------------
+
+``.ci/run`` passed on a clean clone of ``4a71964`` with an empty HOME
+(test, ci-bank, early, check-floorplan and mutants). The ``duplicates``
+tool, run over the changes since ``b71e9df``, lists the router-marker
+count and the corner set-up as repeated in the new route scripts
+(``top_droute.tcl``, ``top_eco_route.tcl``) and the older stages. Moving
+them into ``flow_checks.tcl`` would change an input of every top stage
+and start the running build again, so they stay repeated for now.
