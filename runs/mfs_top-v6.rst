@@ -56,7 +56,53 @@ the tree's database, one with the port budgets as the flow sets them and
 one with them set without their reference pin, moved at the same rate
 as each other.
 
-The route stage's global route was running when this record was written.
+The first start of the route stage was stopped with the machine in its
+setup repair. ``make top-final`` started it again from ``4_cts.odb`` (the
+stage's stamp had not changed), at 10 threads this time, so that four
+cores were left for the bank below. Its setup repair asked for 100
+iterations and went on for 215 moves, from -93.5 ps after the first global
+route to -77.5 ps, 784 cells resized (711 of them to a faster Vt) and 22
+buffers. The stage took 2 h 06 min. From ``5_route_grt_summary.txt``::
+
+   worst_setup_slack_slow_ps -77.0
+   worst_hold_slack_slow_ps 16.4
+   worst_setup_slack_fast_ps 128.3
+   worst_hold_slack_fast_ps 9.2
+   total_negative_slack_ps -23382.7
+   congestion_markers 0
+
+v5's route stage had read -76.5 ps and +4.8 ps of hold at FF at 14
+threads.
+
+Detailed route and ECO stage on v6
+----------------------------------
+
+Detailed route (``make top-route NUM_CORES=14``) took 1 h 06 min from
+``5_route_grt.odb`` and ended with no router marker after its eighth pass
+(29.7 GB peak). The ECO stage (``NUM_CORES=10``) read the extracted layout::
+
+   eco: before setup -79.7 ps (SS) 123.3 ps (FF), hold -17.1 ps (SS) -22.3 ps (FF), TNS -20638.3 ps
+   eco: 0 of 10416 clock pins over 55 ps at SS, worst 41.684837 ps
+
+v5 had read -78.5 ps and -9.1 ps here. Setup is within 3 ps of the route
+stage's estimate, but hold at FF is 31 ps worse than global route read
+(+9.2 ps). The sizing-only setup repair took the worst slack from -79.7 ps
+to -62.1 ps (404 cells resized, 327 of them to a faster Vt, total negative
+slack from -20.6 ns to -13.7 ns), most of it in its first 44 moves; it
+went on for over 160 moves without gain. The hold repair inserted 130
+buffers, and 1,449 nets lost their wires for the ECO route. The repair
+session took 1 h 01 min.
+
+The ECO route (``eco_route.sh``, 14 threads) stopped 25 minutes into its
+first start::
+
+   [ERROR DRT-1231] Pin u_return.bank\[2\].core\[3\].entry\[0\].payload_q\[18\]$_DFF_P_/D does not have access point
+   eco_unroute: net44574 loses its wire
+
+and the script started it again past that pin, as on the bank. The second
+start read 3,438 markers after its first pass and 349 after its second,
+each pass about a quarter of an hour, and was in its third pass at this
+commit.
 
 ECO route in sessions of its own
 --------------------------------
@@ -67,11 +113,10 @@ because the router's message reached the log only after the error had
 returned to the script. Commit ``1de967a`` splits the stage. The repair
 session writes ``5_1_eco_repair.odb``, with the changed nets' wires
 removed and their new global routes saved as guides, and
-``flow/scripts/top_eco_route.sh`` runs the router on it in a session of
-its own. When that session stops at a pin without access point, the
-script reads the pin from the finished log, takes the wires off every net
-of the pin's cell (``top_eco_unroute.tcl``) and starts the router again,
-at most six times. A retry no longer repeats the 45 minutes of repair.
+``flow/scripts/eco_route.sh`` runs the router on it in a session of its
+own. When that session stops at a pin without access point, the script
+reads the pin from the finished log, takes the wire off that pin's net
+(``eco_unroute.tcl``) and starts the router again, at most six times. A retry no longer repeats the 45 minutes of repair.
 
 The split rests on the router reading the guides from the database. A
 probe on the bank's routed database checked it: 22 nets lost their wires
@@ -185,6 +230,50 @@ The bank's ECO stage and the 53% outline are not in the main line. The
 bank's layout is the top's input, and a new bank starts the top again
 from synthesis (about nine hours of its flow), which was then running on
 the signed-off bank at 53.72%.
+
+The bank at 53% built by make
+-----------------------------
+
+``make bank-final bank-views`` on the branch ``bank-53`` found the route
+stage's stamp changed and started the bank's route again: the committed
+``bank_route.tcl`` of ``dc41d05`` is not the one that routed bank-final-v
+in the scratch checkout, whose stamp was overwritten, so the change cannot
+be named. bank-final-v's figures therefore stand for a route script that
+is not in the repository, and the bank is built again on that branch by
+``make`` from committed files (bank-final-w).
+
+Two flow changes were made on the branch first, since they start every
+stage again and the top starts from synthesis on this bank anyway:
+
+* The content stamps list the files of the checkout by their path within
+  it (``ede3538``), where they had listed absolute paths, so a build folder
+  moved to another checkout keeps its stamps. A stamp whose input is
+  missing still stops the stage (seen on a scratch makefile, with a
+  stamp's input removed: ``No rule to make target``).
+* The corner libraries, the router's marker count, the corner reports,
+  the summary's slack lines and the guard on nets into held cells are
+  procs in ``flow_checks.tcl`` (``c651f11``, ``5522cda``), in place of a
+  copy in every stage. The ``duplicates`` tool then lists 37 pairs in
+  ``flow/`` where it had listed 53. A session that read each level's
+  libraries through the new proc loaded 32 libraries for the bank and 34
+  for the top, as the stages had, and the marker count gave 0 for a
+  missing report and 2 for a report with two markers.
+
+With the new scripts the bank was 53.04% placed, read +38.6 ps setup and
++9.0 ps hold at FF after the tree and +21.1 ps (as bank-final-u) and
++16.0 ps after global route, and detailed route
+ended with no marker (48 min at four threads, 12.0 GB peak). Its ECO
+stage, final stage, views and sign-off run wait for the top's ECO route
+and final (memory), and had not run at this commit.
+
+``.ci/run`` passed on a clean clone of ``5522cda`` with an empty HOME::
+
+   PASS  test
+   PASS  ci-bank
+   PASS  early
+   PASS  check-floorplan
+   PASS  mutants
+   5 passed, 0 failed
 
 Checks on the flow changes
 --------------------------

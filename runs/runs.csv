@@ -104,3 +104,7 @@ bank-final-v,mfs_bank,final,dc41d05,19.8,0.0,10.0,0,0,16255,2942.6,bank-final-u 
 bank-signoff-l,mfs_bank,sign-off,dc41d05,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-v from the scratch checkout: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 24 min; die 27644 um2; 58.3 mW
 top-final-v6,mfs_top,place,1de967a,-67.5,-13648.3,,,,52026,9549.1,third machine: make top-cts NUM_CORES=10 from synthesis on bank-final-t; RTL 35837d5; the placement figures of top-final-v5 to the digit (SLVT 15.5%; 67.74% of the core); 1 h 10 min from synthesis
 top-final-v6,mfs_top,cts,1de967a,-63.9,-24335.2,-12.8,,,58568,,third machine at 10 threads in 2 h 34 min: the figures of top-final-v5's tree stage to the digit (hold +4.1 ps SS; 1724 clock and 2669 hold buffers; banks within 15.4 ps of the spine at SS and 27.9 ps at FF); the setup repair ran past its 400 iterations (about 13 to 30 s a move)
+top-final-v6,mfs_top,global route,df6fd29,-77.0,-23382.7,9.2,0,,,,the stage started again from 4_cts.odb at 10 threads after its first start was stopped with the machine; 2 h 06 min; setup repair went on for 215 moves past its 100 iterations from -93.5 ps (784 resized of which 711 Vt swaps; 22 buffers); hold +16.4 ps SS; second round 433 slew and 244 hold buffers
+top-final-v6,mfs_top,detailed route,df6fd29,,,,0,0,,,0 violations after the 8th pass; 1 h 06 min at 14 threads; 29.7 GB peak
+top-final-v6,mfs_top,eco,df6fd29,-62.1,-13695.8,,,,,,ECO repair at 10 threads in 1 h 01 min: extracted before -79.7 ps setup SS and -17.1 ps SS / -22.3 ps FF hold; sizing-only setup repair to -62.1 ps (404 resized of which 327 Vt swaps); 130 hold buffers; 1449 nets unrouted for the ECO route
+bank-final-w,mfs_bank,global route,5522cda,21.1,0.0,16.0,0,0,,,make bank-final on branch bank-53 with relative stamps and the shared flow procs; 53.04% placed; after the tree +38.6 ps SS and +9.0 ps hold FF (14896 cells); detailed route 0 violations in 48 min at 4 threads (12.0 GB peak); ECO and final not run at this commit

@@ -22,12 +22,12 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (SS, `func`, 1,113 of 22,432 endpoints), hold -16.0 ps (SS), -9.0 ps (TT) and -14.0 ps (FF) at input ports in both modes; extracted with the flow constraints: -126.6 ps and +0.4 ps (FF); flat across both levels in `func`: -131.4 ps and +0.4 ps; before the RTL change, sign-off: -116.6 ps setup (2,896 endpoints), -10.5 ps hold (FF) | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v4-timing and top-flat-v4 on top-final-v4 (scripts `9041825`); top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (SS, `func`, 1,113 of 22,432 endpoints), hold -16.0 ps (SS), -9.0 ps (TT) and -14.0 ps (FF) at input ports in both modes; extracted with the flow constraints: -126.6 ps and +0.4 ps (FF); flat across both levels in `func`: -131.4 ps and +0.4 ps; top on the RTL at `35837d5`, extracted with the flow constraints before the ECO stage: -79.7 ps setup (SS), -22.3 ps hold (FF), and -62.1 ps setup after the stage's sizing repair, estimated before its ECO route; before the RTL change, sign-off: -116.6 ps setup (2,896 endpoints), -10.5 ps hold (FF) | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v4-timing and top-flat-v4 on top-final-v4 (scripts `9041825`); top-final-v6 (scripts `df6fd29`); top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup met, hold as in `func`; flat in `shift`: +478.1 ps setup (SS), -0.9 ps hold (FF) | bank-signoff-i; top-signoff-v4-timing, top-flat-v4 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) passes sign-off with a bank ECO stage, on the branch `bank-53` and not in the main line | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-v and bank-signoff-l (`dc41d05`) |
+| bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) passes sign-off with a bank ECO stage, on the branch `bank-53` and not in the main line, and is built again there by `make` (53.04% placed, +21.1 ps setup and +16.0 ps hold at global route, no router marker) | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-v and bank-signoff-l (`dc41d05`); bank-final-w (`5522cda`) |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v4 on the placement of top-final-v4 |
 | SLVT share | at most 32% | bank 10.7%, top 11.1% placed | floorplan check on bank-place; placement of top-final-v4 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -56,13 +56,17 @@ other check but DRC passes on that layout (top-signoff-v4-rest, and
 sign-off 1.6d's ir check, top-ir-retry-d). The layout on the RTL of
 `35837d5` (top-final-v5) reached its routed database, -78.5 ps of setup
 at SS and -9.1 ps of hold at FF extracted before the ECO stage, and was
-lost with its machine before that stage could route. It is being rebuilt
-on the third machine (top-final-v6) by the flow of this commit, whose ECO
-route now runs in sessions of its own and starts again past a pin without
-access point (run record *Third machine*). Its placement and clock tree stage gave v5's figures to the digit
-(placement -67.5 ps and -13.6 ns of total negative slack; after the tree
--63.9 ps setup at SS and -12.8 ps hold at FF, 58,568 cells, all
-estimated), and its global route was running at this commit. The top's
+lost with its machine before that stage could route. It was rebuilt on
+the third machine (top-final-v6) by the flow of `df6fd29`, whose ECO route
+runs in sessions of its own and starts again past a pin without access
+point (run record *Third machine*). Its placement and clock tree stage gave
+v5's figures to the digit (after the tree -63.9 ps setup at SS and
+-12.8 ps hold at FF, estimated). Global route read -77.0 ps, detailed
+route left no marker, and the extracted layout read -79.7 ps of setup at
+SS and -22.3 ps of hold at FF before the ECO stage, whose sizing repair
+took setup to -62.1 ps and whose hold repair added 130 buffers. At this
+commit its ECO route was running; it stopped once at a pin without access
+point and started again past it, as the retry intends. The top's
 sign-off figures below are v4's. The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`).
 
@@ -113,17 +117,17 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the send decision, which the RTL change at `35837d5` addresses, and
   the input hold, which the aligned port budgets address. Whether they
   close is known only once top-final-v6 is routed and signed off;
-* top-final-v6: at this commit it has passed its clock tree stage and its
-  global route is running; detailed route, the ECO stage, final, GDS, views, sign-off, flat
-  timing and the project's scripts have not run on it. The ECO route's
-  retry past DRT-1231 has run on the bank only (run record *Third
-  machine*, section Bank outline);
+* top-final-v6: at this commit it has passed detailed route and the ECO
+  stage's repair, and its ECO route is running; final, GDS, views,
+  sign-off, flat timing and the project's scripts have not run on it;
 * the bank's outline stands at 53.72% placed in the main line. A core
   sized for 53% placed (53.04%, die 149.688 x 184.68 um) with a 25 ps
   setup margin in the route stage and an ECO stage on the extracted bank
   passes sign-off (+19.8 ps setup, +5.6 ps hold; bank-final-v,
   bank-signoff-l), and waits on the branch `bank-53`, because a new bank
-  starts the top again from synthesis;
+  starts the top again from synthesis. There it is being built again by
+  `make` (bank-final-w, at `5522cda`), since the route stage of
+  bank-final-v came from a route script other than the committed one;
 * the top's DRC has not run on a layout since top-final-v2.
 
 ## Tools
