@@ -101,8 +101,110 @@ first start::
 
 and the script started it again past that pin, as on the bank. The second
 start read 3,438 markers after its first pass and 349 after its second,
-each pass about a quarter of an hour, and was in its third pass at this
-commit.
+about ten minutes a pass, and stopped in its third at another pin that no
+repair had touched::
+
+   [ERROR DRT-1231] Pin u_return.bank\[3\].core\[1\].entry\[1\].payload_q\[23\]$_DFF_P_/SE does not have access point
+
+The third start ended with no marker after 41 minutes (30.6 GB peak), and
+the whole ECO route took 1 h 31 min. Both pins lie on return payload
+registers, which the hold repair had not touched either. The final stage
+(fill, GDS with the banks' layout, extraction) followed. From
+``5_1_eco_summary.txt``::
+
+   eco: before setup -79.7 ps (SS) 123.3 ps (FF), hold -17.1 ps (SS) -22.3 ps (FF), TNS -20638.3 ps
+   eco: after setup -60.7 ps (SS) 129.2 ps (FF), hold 9.9 ps (SS) 2.9 ps (FF), TNS -14355.2 ps
+   eco: 3 router starts, 0 router markers
+
+and from ``6_final_summary.txt``: 59,778 cells, 10,290.3 um2 of cell area.
+These are the flow's figures, with the flow's constraints and the port
+budgets aligned as sign-off reads them. The layout picture is
+``runs/mfs_top-final-v6.png``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - figure (extracted, flow constraints)
+     - top-final-v4
+     - top-final-v6
+   * - setup, SS
+     - -126.6 ps
+     - -60.7 ps
+   * - hold, FF
+     - +0.4 ps
+     - +2.9 ps
+   * - total negative slack
+     - -69.2 ns
+     - -14.4 ns
+   * - cells
+     - 59,785
+     - 59,778
+
+Sign-off timing and the project's scripts on v6
+-----------------------------------------------
+
+``signoff run signoff/mfs_top.toml --only slack,electrical,clocks -j 5
+--out build/signoff/top_v6_timing`` (top-signoff-v6-timing, the pending
+rows of v4 in place)::
+
+   PASS  electrical   13 of 13 items passed, 1159 s
+   OPEN  slack        34 of 36 items passed, 1159 s
+           fail setup/func/SS: -0.058148 ns (at least 0), u_scoreboard.entry[26].core[3].released_q[4]$_SDFFE_PP0P_/QN to core[0].u_port.write_select[21]$_DFFE_PP_/D; 621 of 23204 endpoints miss, by 12.18 ns in all
+           fail output_setup/func/SS: -0.01049 ns (at least 0), u_reset_sync.u_second/QN to c3_ret_valid; 2 of 571 endpoints miss, by 0.01174 ns in all
+
+Hold is met in both modes at SS, TT and FF, where v4 missed it at input
+ports by 9 to 16 ps: the aligned port budgets and the ECO stage's hold
+repair on the extracted layout close it. Setup is 38.5 ps better than
+v4's and the failing endpoints fell from 1,113 to 621, the RTL change of
+``35837d5`` having taken the return payload and the broadcast valid out
+of the worst paths. The worst path now starts at a released count of the
+scoreboard, runs through the write check's lookup and compare, the send
+decision and the head load, and ends at a write select register; the
+flow's own estimate (-60.7 ps) is within 3 ps of it. The two output
+misses are the return valid of core 3, behind the reset synchronizer.
+
+.. list-table::
+   :header-rows: 1
+
+   * - sign-off, ``func``
+     - top-final-v4
+     - top-final-v6
+   * - setup, SS
+     - -96.6 ps (1,113 endpoints, 36.1 ns)
+     - -58.1 ps (621 endpoints, 12.2 ns)
+   * - output setup, SS
+     - met (+25.9 ps)
+     - -10.5 ps (2 outputs)
+   * - hold, SS / TT / FF
+     - -16.0 / -9.0 / -14.0 ps
+     - met
+
+``make flat-timing`` (top-flat-v6, both netlists with each bank copy's
+SPEF, one corner a session) read::
+
+   flat: func slow setup -101.4 ps hold 23.4 ps
+   flat: func fast setup 105.3 ps hold -9.5 ps
+   flat: shift slow setup 549.1 ps hold 23.4 ps
+   flat: shift fast setup 691.8 ps hold -9.5 ps
+
+Flat setup is 43 ps worse than sign-off's. Its worst paths start at the
+input ``c3_wr_valid`` and end at write select registers of port 3. The
+flat script keeps the port budgets of ``func.sdc`` as written, counted
+from the register that the SDC names, where sign-off and the flow count
+them from the mean clock arrival; how much of the 43 ps that accounts for
+was not measured in this pass. The hold miss
+lies inside bank 3: the spine's broadcast valid into
+``u_bank3/u_queue1.input_valid_q`` (-9.5 ps, three endpoints at FF),
+which the bank's timing view meets at the top. It is the kind of miss
+that *signoff help closing* foresees at 4 to 6 ps, larger here; bank 3's
+clock pin is reached 21.5 ps after the mean at FF (``4_cts_summary.txt``).
+
+The scan shift simulation passed through all 24 chains (top-scan-v6), the
+four-state simulation passed on the RTL and the synthesized netlist
+(four-state-e), and the floorplan check passed on both placed levels
+(top-floorplan-v6). ``make top-views`` wrote the top's views. The
+``clocks`` check of the same sign-off run and a DRC run (``--only drc``,
+its own out folder) were still running at this commit.
 
 ECO route in sessions of its own
 --------------------------------

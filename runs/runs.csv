@@ -108,3 +108,10 @@ top-final-v6,mfs_top,global route,df6fd29,-77.0,-23382.7,9.2,0,,,,the stage star
 top-final-v6,mfs_top,detailed route,df6fd29,,,,0,0,,,0 violations after the 8th pass; 1 h 06 min at 14 threads; 29.7 GB peak
 top-final-v6,mfs_top,eco,df6fd29,-62.1,-13695.8,,,,,,ECO repair at 10 threads in 1 h 01 min: extracted before -79.7 ps setup SS and -17.1 ps SS / -22.3 ps FF hold; sizing-only setup repair to -62.1 ps (404 resized of which 327 Vt swaps); 130 hold buffers; 1449 nets unrouted for the ECO route
 bank-final-w,mfs_bank,global route,5522cda,21.1,0.0,16.0,0,0,,,make bank-final on branch bank-53 with relative stamps and the shared flow procs; 53.04% placed; after the tree +38.6 ps SS and +9.0 ps hold FF (14896 cells); detailed route 0 violations in 48 min at 4 threads (12.0 GB peak); ECO and final not run at this commit
+top-final-v6,mfs_top,eco route,df6fd29,,,,,0,,,eco_route.sh at 14 threads in 1 h 31 min: start 1 stopped with DRT-1231 at u_return.bank[2].core[3].entry[0].payload_q[18] D and start 2 at u_return.bank[3].core[1].entry[1].payload_q[23] SE (neither touched by the repair); each retry took that pin's net off its wire; start 3 ended with 0 violations (30.6 GB peak)
+top-final-v6,mfs_top,final,df6fd29,-60.7,-14355.2,2.9,0,0,59778,10290.3,extracted with the flow constraints after the ECO route: hold +9.9 ps SS; GDS with the banks' layout merged; 0 clock pins over 55 ps at SS
+top-signoff-v6-timing,mfs_top,sign-off,df6fd29,-58.1,-12180.0,,,,59778,10290.3,signoff run --only slack electrical clocks -j 5 on top-final-v6: electrical passes 13 of 13; slack 34 of 36: setup func SS -58.1 ps (released_q to core[0].u_port.write_select[21]; 621 of 23204 endpoints) and output setup func SS -10.5 ps (u_reset_sync.u_second to c3_ret_valid; 2 of 571); hold met in both modes at SS TT and FF; 19 min for those two checks
+top-flat-v6,mfs_top,flat timing,df6fd29,-101.4,,-9.5,,,,,make flat-timing on top-final-v6: func SS setup -101.4 (core[3].u_port.write_select[44]) and FF hold -9.5 (u_broadcast.core[1].bank[3].valid_q into u_bank3/u_queue1.input_valid_q; 3 endpoints); shift SS setup +549.1 and FF hold -9.5
+top-scan-v6,mfs_top,scan shift,df6fd29,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v6: 24 passed and 0 failed
+four-state-e,mfs_top,four-state,df6fd29,,,,,,,,make four-state LEVEL=mfs_top on the RTL and the synthesized netlist of top-final-v6 (RTL 35837d5): 12 passed and 0 failed
+top-floorplan-v6,both,floorplan check,df6fd29,,,,,,,,make check-floorplan on bank-final-t and top-final-v6: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 15.5%

@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top routed (top-final-v4): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v4.png)
+![mfs_top routed (top-final-v6): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v6.png)
 
 ## Targets and measured results
 
@@ -22,17 +22,17 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (SS, `func`, 1,113 of 22,432 endpoints), hold -16.0 ps (SS), -9.0 ps (TT) and -14.0 ps (FF) at input ports in both modes; extracted with the flow constraints: -126.6 ps and +0.4 ps (FF); flat across both levels in `func`: -131.4 ps and +0.4 ps; top on the RTL at `35837d5`, extracted with the flow constraints before the ECO stage: -79.7 ps setup (SS), -22.3 ps hold (FF), and -62.1 ps setup after the stage's sizing repair, estimated before its ECO route; before the RTL change, sign-off: -116.6 ps setup (2,896 endpoints), -10.5 ps hold (FF) | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v4-timing and top-flat-v4 on top-final-v4 (scripts `9041825`); top-final-v6 (scripts `df6fd29`); top-final-v2 (RTL `ae7f8e7`, scripts `c7b6523`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup met, hold as in `func`; flat in `shift`: +478.1 ps setup (SS), -0.9 ps hold (FF) | bank-signoff-i; top-signoff-v4-timing, top-flat-v4 |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) passes sign-off with a bank ECO stage, on the branch `bank-53` and not in the main line, and is built again there by `make` (53.04% placed, +21.1 ps setup and +16.0 ps hold at global route, no router marker) | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-v and bank-signoff-l (`dc41d05`); bank-final-w (`5522cda`) |
-| channels between partitions | at most 12 um | 10.008 um | top-floorplan-v4 on the placement of top-final-v4 |
-| SLVT share | at most 32% | bank 10.7%, top 11.1% placed | floorplan check on bank-place; placement of top-final-v4 |
+| channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
+| SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,785 routed | ORFS synthesis; top-final-v4 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v4; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v4; top-signoff-c |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,778 routed | ORFS synthesis; top-final-v6 |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v6; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 487 of 487 lines, 174 of 174 branches) | bank-signoff-j and top-function-d at `35837d5` |
 
 ## Status
@@ -48,27 +48,21 @@ empty build folder by the scripts of `6931e55` (bank-signoff-i), passed
 again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
 `runs/signoff.csv`), and once more on a third machine, where the bank
 was rebuilt from an empty build folder with the same figures
-(bank-final-t, bank-signoff-k). `mfs_top` was routed to GDS on the RTL
-of `8bbcfab` by `make top-final` (top-final-v4, scripts of `9041825`) and
-misses timing there: sign-off reads -96.6 ps of setup at SS and hold
-misses of 9 to 16 ps at input ports (top-signoff-v4-timing), and every
-other check but DRC passes on that layout (top-signoff-v4-rest, and
-sign-off 1.6d's ir check, top-ir-retry-d). The layout on the RTL of
-`35837d5` (top-final-v5) reached its routed database, -78.5 ps of setup
-at SS and -9.1 ps of hold at FF extracted before the ECO stage, and was
-lost with its machine before that stage could route. It was rebuilt on
-the third machine (top-final-v6) by the flow of `df6fd29`, whose ECO route
-runs in sessions of its own and starts again past a pin without access
-point (run record *Third machine*). Its placement and clock tree stage gave
-v5's figures to the digit (after the tree -63.9 ps setup at SS and
--12.8 ps hold at FF, estimated). Global route read -77.0 ps, detailed
-route left no marker, and the extracted layout read -79.7 ps of setup at
-SS and -22.3 ps of hold at FF before the ECO stage, whose sizing repair
-took setup to -62.1 ps and whose hold repair added 130 buffers. At this
-commit its ECO route was running; it stopped once at a pin without access
-point and started again past it, as the retry intends. The top's
-sign-off figures below are v4's. The last whole top sign-off run was on
-an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`).
+(bank-final-t, bank-signoff-k). `mfs_top` on the RTL of `35837d5` was
+routed to GDS by `make top-final` with the flow of `df6fd29`
+(top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
+`func` on 621 endpoints and -10.5 ps at two return valid outputs, while
+hold is met in both modes at every corner and every slew, load and fanout
+limit holds (top-signoff-v6-timing). The earlier layout on the RTL of
+`8bbcfab` (top-final-v4) had read -96.6 ps of setup and hold misses of 9
+to 16 ps at input ports, and every other check but DRC passed on it
+(top-signoff-v4-rest, and sign-off 1.6d's ir check, top-ir-retry-d).
+Flat timing on v6 reads -101.4 ps of setup and -9.5 ps of hold into bank
+3's input registers (top-flat-v6). The figures of v6 are from the build
+of this machine; the run record *Third machine* gives the stages, and
+the layout picture above is v6's. The last whole top sign-off run was on
+an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`), and the
+top's DRC on v6 had not finished at this commit.
 
 Closed:
 
@@ -101,25 +95,25 @@ Closed:
   sign-off's -96.6 ps of setup, where it had read -126.6 ps, and its
   input hold within 6 ps of sign-off's, where it had read 30 to 38 ps
   better;
-* on top-final-v4: flat timing across both levels with extracted
-  parasitics in both modes at SS and FF (top-flat-v4), the four-state
-  simulation (four-state-d), the floorplan check on both placed levels
-  (top-floorplan-v4), the scan shift simulation through all 24 chains
-  (top-scan-v4).
+* on top-final-v6: flat timing across both levels with extracted
+  parasitics in both modes at SS and FF (top-flat-v6, misses as below),
+  the four-state simulation (four-state-e), the floorplan check on both
+  placed levels (top-floorplan-v6) and the scan shift simulation through
+  all 24 chains (top-scan-v6), all passed but flat timing.
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's timing: on top-final-v4 sign-off reads -96.6 ps setup at SS
-  in `func` (1,113 endpoints, 36.1 ns in all) and hold misses of 9 to
-  16 ps at input ports in both modes; flat timing reads -131.4 ps. The
-  misses were read endpoint by endpoint (run record *Top layout v5*):
-  the return payload behind the ready inputs and the registers behind
-  the send decision, which the RTL change at `35837d5` addresses, and
-  the input hold, which the aligned port budgets address. Whether they
-  close is known only once top-final-v6 is routed and signed off;
-* top-final-v6: at this commit it has passed detailed route and the ECO
-  stage's repair, and its ECO route is running; final, GDS, views,
-  sign-off, flat timing and the project's scripts have not run on it;
+* the top's timing: on top-final-v6 sign-off reads -58.1 ps of setup at
+  SS in `func` (621 endpoints, 12.2 ns in all), from the scoreboard's
+  released counts through the write check and the send decision into the
+  ports' write select registers, and -10.5 ps at `c3_ret_valid` behind
+  the reset synchronizer; flat timing reads -101.4 ps of setup and
+  -9.5 ps of hold from the broadcast valid into bank 3's input registers
+  (three endpoints at FF), which the bank's timing view meets at the top.
+  Two RTL changes and the aligned port budgets took setup from -116.6 ps
+  to -58.1 ps; what remains is logic depth in one cycle and input paths
+  that lose about 90 ps to the 5% derates on some 650 ps of clock latency
+  (`signoff/pending`);
 * the bank's outline stands at 53.72% placed in the main line. A core
   sized for 53% placed (53.04%, die 149.688 x 184.68 um) with a 25 ps
   setup margin in the route stage and an ECO stage on the extracted bank
@@ -128,7 +122,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   starts the top again from synthesis. There it is being built again by
   `make` (bank-final-w, at `5522cda`), since the route stage of
   bank-final-v came from a route script other than the committed one;
-* the top's DRC has not run on a layout since top-final-v2.
+* the top's DRC on top-final-v6 was running at this commit; it last ran
+  whole on top-final-v2.
 
 ## Tools
 
