@@ -27,7 +27,7 @@ BANK_OPENROAD = ORFS_VARS=$(BANK_BUILD)/orfs_vars.tcl \
   QT_QPA_PLATFORM=offscreen \
   openroad -no_init -exit
 
-.PHONY: bank-synth bank-floorplan bank-place bank-scan bank-cts bank-route bank-final ci-bank
+.PHONY: bank-synth bank-floorplan bank-place bank-scan bank-cts bank-route bank-eco bank-final ci-bank
 
 bank-synth: $(BANK_BUILD)/1_synth.v
 bank-floorplan: $(BANK_BUILD)/2_floorplan.odb
@@ -35,6 +35,7 @@ bank-place: $(BANK_BUILD)/3_place.odb
 bank-scan: $(BANK_BUILD)/3_scan.odb
 bank-cts: $(BANK_BUILD)/4_cts.odb
 bank-route: $(BANK_BUILD)/5_route.odb
+bank-eco: $(BANK_BUILD)/5_1_eco.odb
 bank-final: $(BANK_BUILD)/6_final.gds
 
 ci-bank: $(BANK_BUILD)/3_place.odb
@@ -117,8 +118,26 @@ $(BANK_BUILD)/5_route.odb: $(BANK_BUILD)/route.stamp
 	grep "FLOW-CHECK" $(BANK_BUILD)/logs/5_route.log
 	cat $(BANK_BUILD)/5_route_grt_summary.txt
 
+# setup and hold repaired on the extracted routed bank, and the changed
+# nets routed again in a session of its own
+$(BANK_BUILD)/eco.stamp: $(BANK_BUILD)/5_route.odb $(BANK_SDC_INPUTS) \
+    flow/scripts/bank_eco_extract.tcl flow/scripts/bank_eco.tcl flow/scripts/bank_eco_route.tcl \
+    flow/scripts/eco_route.sh flow/scripts/eco_unroute.tcl flow/scripts/flow_checks.tcl FORCE
+	$(call content_stamp,)
+
+$(BANK_BUILD)/5_1_eco.odb: $(BANK_BUILD)/eco.stamp
+	rm -f $@ $(BANK_BUILD)/5_1_eco_repair.odb
+	mkdir -p $(BANK_BUILD)/logs
+	$(BANK_OPENROAD) flow/scripts/bank_eco_extract.tcl > $(BANK_BUILD)/logs/5_1_eco_extract.log 2>&1 \
+	  || { grep "ERROR\|Error" $(BANK_BUILD)/logs/5_1_eco_extract.log | tail -30; exit 1; }
+	$(BANK_OPENROAD) flow/scripts/bank_eco.tcl > $(BANK_BUILD)/logs/5_1_eco.log 2>&1 \
+	  || { grep "FLOW-CHECK\|ERROR\|Error" $(BANK_BUILD)/logs/5_1_eco.log | tail -30; exit 1; }
+	cat $(BANK_BUILD)/5_1_eco_repair_summary.txt
+	ORFS_VARS=$(BANK_BUILD)/orfs_vars.tcl BANK_BUILD=$(BANK_BUILD) NUM_CORES=$(NUM_CORES) QT_QPA_PLATFORM=offscreen \
+	  flow/scripts/eco_route.sh $(BANK_BUILD) flow/scripts/bank_eco_route.tcl
+
 # fill, final database, DEF, GDS and extracted timing
-$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/5_route.odb $(BANK_SDC_INPUTS) \
+$(BANK_BUILD)/final.stamp: $(BANK_BUILD)/5_1_eco.odb $(BANK_SDC_INPUTS) \
     flow/scripts/bank_final.tcl flow/scripts/flow_checks.tcl FORCE
 	$(call content_stamp,)
 

@@ -2,7 +2,7 @@ source $::env(ORFS_VARS)
 source [file dirname [info script]]/flow_checks.tcl
 set_thread_count $::env(NUM_CORES)
 
-read_db $::env(BANK_BUILD)/5_route.odb
+read_db $::env(BANK_BUILD)/5_1_eco.odb
 
 # slow and fast corners
 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl

@@ -108,16 +108,22 @@ set pin_channel [expr {10 * $dbu}]
 set pair_width [expr {2 * $sram_width + $pin_channel}]
 
 # core width
-# The core is sized for the target utilization of cells, taps and macros.
+# The core is sized for the target utilization of cells, taps and macros,
+# 53% of the placed design. Placement adds buffers and resizes cells: in run
+# bank-final-r the standard cells other than taps grew from 2331.1 um2
+# synthesized to 2525.6 um2 placed (a factor of 1.083), which left 53.72%
+# on a core sized for 53% of the synthesized cells. The core is sized for
+# the placed cell area.
 # Taps are counted in a first pass, then the core is laid out again.
 set utilization 0.53
+set placement_growth 1.083
 set halo_x [expr {10 * $site_pitch}]
 set halo_y [expr {2 * $row_height}]
 set tap_master [$db findMaster $::env(TAP_CELL_NAME)]
 set tap_area 0.0
 
 foreach pass {first final} {
-  set core_area [expr {($cell_area + $macro_area + $tap_area) / $utilization}]
+  set core_area [expr {($placement_growth * $cell_area + $macro_area + $tap_area) / $utilization}]
   set core_width [expr {int(ceil($core_area * $dbu * $dbu / $core_height / $site_pitch)) * $site_pitch}]
 
   foreach inst [$block getInsts] {

@@ -61,16 +61,17 @@ report_tns
 # 214 ps against 324 ps, with a limit of 320 ps), so slew is repaired with a
 # 35% margin. The hold margin covers shift paths between leaves of one gated
 # branch, which lost a few picoseconds more once extracted, and flat timing
-# at the top, which reads a few picoseconds worse. Hold buffers keep clear of
-# paths within 10 ps of a setup miss.
+# at the top, which reads a few picoseconds worse. Setup is repaired, and
+# hold buffers kept clear, to 25 ps, because the SRAM write data behind the
+# hold buffers read 12 to 25 ps slower once extracted than at global route.
 repair_design -slew_margin 35 -cap_margin 25
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 16 -setup_margin 10 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 16 -setup_margin 25 -verbose
 legalize_and_reroute ${report_prefix}_congestion_repaired.rpt
 
 # Legalizing the hold buffers and routing their nets again cost up to 13 ps
 # of hold, so hold is repaired once more on the new routes.
-repair_timing -hold -hold_margin 16 -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 16 -setup_margin 25 -verbose
 legalize_and_reroute ${report_prefix}_congestion_repaired.rpt
 
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
