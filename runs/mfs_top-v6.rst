@@ -27,6 +27,37 @@ minutes) read ``SIGNOFF PASS mfs_bank: 28 passed``, with the figures of
 ``runs/signoff.csv`` (setup +5.16 ps, hold +12.3 ps, 58.2 mW). The top's
 sign-off reads this verdict from the run's default folder.
 
+Top layout v6
+-------------
+
+``make top-cts NUM_CORES=10`` from synthesis on bank-final-t's views, at
+the RTL of ``35837d5``, then ``make top-final NUM_CORES=14``. Placement
+(1 h 10 min from synthesis) and the tree stage (2 h 34 min) gave the
+figures of top-final-v5 to the digit, since the scripts of those stages
+did not change but for the database that the tree stage now saves before
+its repair (``4_cts_tree.odb``). From ``4_cts_summary.txt``::
+
+   worst_setup_slack_slow_ps -63.9
+   worst_hold_slack_fast_ps -12.8
+   total_negative_slack_ps -24335.2
+   cells 58568
+   clock_buffers 1724
+   hold_buffers 2669
+
+The tree stage's setup repair started at -190.2 ps on 1,546 failing
+endpoints and worked on a tenth of them. Its move counter passed the
+script's ``-max_iterations 400`` and reached over 500 before the repair
+ended, at 13 to 30 s a move: -88.7 ps after 130 moves, -67.5 ps after
+456, -67.3 ps after 518. This repair and the hold repair after it take
+nearly all of the stage's time. v5's stage moved at about 19 s a move
+with another run beside it, and this one at much the same rate with
+little beside it, so the time is not contention. Two probe sessions on
+the tree's database, one with the port budgets as the flow sets them and
+one with them set without their reference pin, moved at the same rate
+as each other.
+
+The route stage's global route was running when this record was written.
+
 ECO route in sessions of its own
 --------------------------------
 
@@ -107,7 +138,61 @@ parasitics (a probe session, not routed) resized one cell and read
           0* |       0 |       0 |        0 |      0 |     0 |    +0.0% |   -4.313 | ...
        final |       0 |       1 |        0 |      0 |     0 |    +0.0% |   19.834 | ...
 
-A bank ECO stage of that kind, as the top has, would close the outline.
-It was not added. The bank's layout is the top's input, and a new bank
-starts the top again from synthesis, about six hours of its flow, which
-was then running on the signed-off bank.
+A bank ECO stage was then written in the scratch checkout, like the
+top's: extraction in a session of its own, sizing-only setup repair and
+hold repair on the extracted parasitics, legalization with the unchanged
+cells locked, and the ECO route in a session of its own. It resized one
+cell and routed two nets again. Its router stopped in its second pass::
+
+   [ERROR DRT-1231] Pin u_queue3.gen_entry\[4\].entry_q\[71\]$_DFF_P_/SE does not have access point
+
+again at the scan enable of a flop that the repair had not touched. The
+retry of ``eco_route.sh`` first found no cell for that name, because it
+took the backslashes out, and the layout's names keep them (fixed in
+``5820b4c``). With the pin's net alone taken off its wire, the second
+start ended with no violation (125, 119, 119, 2 and 0 markers over its
+passes, 25 minutes at five threads). The router reads 119 to 166 markers
+on M1 and M2 in its first passes of every ECO route on the bank, where
+the route stage had left none, and clears them from its fourth pass on.
+From ``6_final_summary.txt`` of that bank (bank-final-v):
+
+::
+
+   worst_setup_slack_slow_ps 19.8
+   worst_hold_slack_slow_ps 24.7
+   worst_setup_slack_fast_ps 237.1
+   worst_hold_slack_fast_ps 10.0
+   total_negative_slack_ps 0.0
+
+``signoff run signoff/mfs_bank.toml -j 4`` on that layout, from the
+scratch checkout with an out folder of its own (bank-signoff-l, 24
+minutes), passed::
+
+   SIGNOFF PASS mfs_bank: 27 passed; not applicable: lock, frozen, antenna, rebuilt, levels, goals, faults
+
+with setup +19.8 ps, hold +5.6 ps, die 27,644 um2 and 58.3 mW. The lock
+check did not apply there, because the scratch checkout lies outside the
+project's folder; the locked limits are the same files. The hold slack is
+half that of the signed-off bank (+12.3 ps), and flat timing at the top
+has read hold inside a bank a few picoseconds worse than the bank alone,
+so this bank's hold needs a look in flat timing before it is taken.
+
+The scripts are on the branch ``bank-53`` (``dc41d05``), where the ECO
+route runs through ``eco_route.sh``; that form of the make rule has not
+run end to end, its parts have (the scratch build above).
+
+The bank's ECO stage and the 53% outline are not in the main line. The
+bank's layout is the top's input, and a new bank starts the top again
+from synthesis (about nine hours of its flow), which was then running on
+the signed-off bank at 53.72%.
+
+Checks on the flow changes
+--------------------------
+
+``.ci/run`` passed on a clean clone of ``4a71964`` with an empty HOME
+(test, ci-bank, early, check-floorplan and mutants). The ``duplicates``
+tool, run over the changes since ``b71e9df``, lists the router-marker
+count and the corner set-up as repeated in the new route scripts
+(``top_droute.tcl``, ``top_eco_route.tcl``) and the older stages. Moving
+them into ``flow_checks.tcl`` would change an input of every top stage
+and start the running build again, so they stay repeated for now.
