@@ -4,17 +4,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(BANK_BUILD)/3_scan.odb
 
-# slow and fast corners
-# Hold is repaired at the fast corner. The SRAM has a typical view only, which
-# serves both corners.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_checked_sdc $::env(BANK_SDC)
 
 # The platform estimates clock wires at 51 ohm/um. The tree is routed on M4

@@ -8,13 +8,9 @@ set report_prefix $::env(BANK_BUILD)/5_1_eco
 # ECO route
 file delete ${report_prefix}_drc.rpt
 detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
-if {[file exists ${report_prefix}_drc.rpt]} {
-  set stream [open ${report_prefix}_drc.rpt]
-  set violations [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  if {$violations > 0} {
-    flow_fail "ECO route leaves $violations violations"
-  }
+set violations [count_markers ${report_prefix}_drc.rpt]
+if {$violations > 0} {
+  flow_fail "ECO route leaves $violations violations"
 }
 if {![design_is_routed]} {
   flow_fail "some nets are not routed"

@@ -4,15 +4,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(BANK_BUILD)/4_cts.odb
 
-# slow and fast corners
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 set ::clock_tree_built 1
 read_checked_sdc $::env(BANK_SDC)
 source $::env(SET_RC_TCL)
@@ -28,17 +20,6 @@ proc legalize_and_reroute {report} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
   estimate_parasitics -global_routing
-}
-
-# markers in a router's report, none when it wrote no report
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
 }
 
 # global route

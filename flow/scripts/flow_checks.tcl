@@ -37,6 +37,32 @@ proc read_checked_sdc {path} {
   }
 }
 
+# slow and fast corners
+# The platform's BC files serve the fast corner. A partition or the sensor
+# brings a view for each corner, named alike; the SRAM has a typical view
+# only, which serves both corners.
+proc read_corner_libraries {} {
+  uplevel #0 source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
+  define_corners slow fast
+  foreach lib $::env(LIB_FILES) {
+    read_liberty -corner slow $lib
+  }
+  foreach lib [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
+    read_liberty -corner fast $lib
+  }
+}
+
+# markers in a router's report, none when it wrote no report
+proc count_markers {report} {
+  if {![file exists $report]} {
+    return 0
+  }
+  set stream [open $report]
+  set count [regexp -all -line {^violation type} [read $stream]]
+  close $stream
+  return $count
+}
+
 proc check_constraints {} {
   set status [captured setup_log {check_setup -verbose}]
   puts $setup_log

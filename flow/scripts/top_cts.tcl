@@ -6,16 +6,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/3_scan.odb
 
-# slow and fast corners
-# The bank and the sensor bring a view for each corner, named alike.
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 read_checked_sdc $::env(TOP_SDC)
 
 # The tree is routed on M4 to M7, so it is estimated as M5 (19 ohm/um)

@@ -5,16 +5,6 @@ set_thread_count $::env(NUM_CORES)
 read_db $::env(TOP_BUILD)/5_route_grt.odb
 set report_prefix $::env(TOP_BUILD)/5_route
 
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
-}
-
 # detailed route
 # ASAP7 has no antenna rules, so the routed nets need no repair.
 detailed_route -output_drc ${report_prefix}_drc.rpt \

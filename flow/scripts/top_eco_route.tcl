@@ -6,30 +6,12 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(ECO_ROUTE_DB)
 
-# slow and fast corners
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 
 set block [ord::get_db_block]
 set report_prefix $::env(TOP_BUILD)/5_1_eco
-
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
-}
 
 # ECO route
 # The repair session left the changed nets without wires and with new

@@ -6,15 +6,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/5_1_eco.odb
 
-# slow and fast corners
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 

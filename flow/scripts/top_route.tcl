@@ -6,15 +6,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(TOP_BUILD)/4_cts.odb
 
-# slow and fast corners
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) [string map {_slow.lib _fast.lib} $::env(ADDITIONAL_LIBS)]] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 set ::clock_tree_built 1
 read_checked_sdc $::env(TOP_SDC)
 source $::env(SET_RC_TCL)
@@ -23,17 +15,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 
 set block [ord::get_db_block]
 set report_prefix $::env(TOP_BUILD)/5_route
-
-# markers in a router's report, none when it wrote no report
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
-}
 
 # nets into held cells
 # The tree's clock gates and buffers are held (dont-touch). repair_design
