@@ -142,11 +142,7 @@ estimate_parasitics -placement
 
 # reports
 set report_prefix $::env(BANK_BUILD)/4_cts
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > ${report_prefix}_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold_$corner.rpt
-}
+report_corner_paths ${report_prefix}
 report_clock_latency -include_internal_latency > ${report_prefix}_latency.rpt
 
 set cell_count 0
@@ -166,11 +162,7 @@ foreach inst [$block getInsts] {
   }
 }
 set summary [open ${report_prefix}_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 puts $summary [format "mean_clock_arrival_slow_ps %.1f" [mean_clock_arrival clk slow]]
 puts $summary [format "mean_clock_arrival_fast_ps %.1f" [mean_clock_arrival clk fast]]
 puts $summary "cells $cell_count"

@@ -55,11 +55,7 @@ foreach corner {slow fast} {
 }
 
 # reports
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > ${final}_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > ${final}_hold_$corner.rpt
-}
+report_corner_paths ${final}
 report_check_types -max_slew -max_capacitance -max_fanout -violators > ${final}_electrical.rpt
 
 set dbu [$block getDbUnitsPerMicron]
@@ -74,11 +70,7 @@ foreach inst [$block getInsts] {
   set cell_area [expr {$cell_area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
 set summary [open ${final}_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 puts $summary "cells $cell_count"
 puts $summary [format "cell_area_um2 %.1f" $cell_area]
 close $summary

@@ -57,11 +57,7 @@ legalize_and_reroute ${report_prefix}_congestion_repaired.rpt
 
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
 set summary [open ${report_prefix}_grt_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 puts $summary "congestion_markers $overflow"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_prefix}_grt_setup.rpt

@@ -63,6 +63,57 @@ proc count_markers {report} {
   return $count
 }
 
+# worst paths of each corner
+proc report_corner_paths {prefix} {
+  foreach corner {slow fast} {
+    report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
+      > ${prefix}_setup_$corner.rpt
+    report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > ${prefix}_hold_$corner.rpt
+  }
+}
+
+# slack lines of a stage summary
+proc write_slack_summary {stream} {
+  foreach corner {slow fast} {
+    puts $stream [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
+    puts $stream [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
+  }
+  puts $stream [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+}
+
+# nets into held cells
+# The tree's clock gates and buffers are held (dont-touch). repair_design
+# stops with RSZ-3006 when it would buffer in front of a held load, as it
+# did at the top at the enable of a return holding entry's clock gate
+# (top-final-v4), so the nets that drive a held cell's signal input are held
+# too while it runs, and released after.
+proc hold_nets_into_held_cells {} {
+  set nets {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {![$inst isDoNotTouch]} {
+      continue
+    }
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
+        continue
+      }
+      $net setDoNotTouch 1
+      lappend nets $net
+    }
+  }
+  puts "held: [llength $nets] nets into held cells held for repair_design"
+  return $nets
+}
+proc release_nets {nets} {
+  foreach net $nets {
+    $net setDoNotTouch 0
+  }
+}
+
 proc check_constraints {} {
   set status [captured setup_log {check_setup -verbose}]
   puts $setup_log

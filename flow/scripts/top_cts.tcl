@@ -352,11 +352,7 @@ estimate_parasitics -placement
 
 # reports
 set report_prefix $::env(TOP_BUILD)/4_cts
-foreach corner {slow fast} {
-  report_checks -corner $corner -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 \
-    > ${report_prefix}_setup_$corner.rpt
-  report_checks -corner $corner -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold_$corner.rpt
-}
+report_corner_paths ${report_prefix}
 report_checks -corner slow -path_delay max -group_path_count 40 -format end > ${report_prefix}_setup_ends.rpt
 report_clock_latency -include_internal_latency > ${report_prefix}_latency.rpt
 
@@ -377,11 +373,7 @@ foreach inst [$block getInsts] {
   }
 }
 set summary [open ${report_prefix}_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 foreach corner {slow fast} {
   puts $summary [format "mean_clock_arrival_%s_ps %.1f" $corner [mean_clock_arrival clk $corner]]
 }

@@ -42,38 +42,6 @@ proc slow_slews_over {limit pins} {
   return $over
 }
 
-# nets into held cells
-# The tree's clock gates and buffers are held (dont-touch). repair_design
-# stops with RSZ-3006 when it would buffer in front of a held load, as it
-# did in the route stage's second round of top-final-v4, so the nets that drive a held cell's signal input
-# are held too while it runs, and released after.
-proc hold_nets_into_held_cells {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isDoNotTouch]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
-        continue
-      }
-      $net setDoNotTouch 1
-      lappend nets $net
-    }
-  }
-  puts "held: [llength $nets] nets into held cells held for repair_design"
-  return $nets
-}
-proc release_nets {nets} {
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-}
-
 # the routed layout as extracted
 # The route stage repairs on global-route parasitics. Extracted, long nets
 # and clock wires come out slower, and top-final-v2 read -9.8 ps of hold at

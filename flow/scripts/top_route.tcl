@@ -16,39 +16,6 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set block [ord::get_db_block]
 set report_prefix $::env(TOP_BUILD)/5_route
 
-# nets into held cells
-# The tree's clock gates and buffers are held (dont-touch). repair_design
-# stops with RSZ-3006 when it would buffer in front of a held load, as it
-# did at the enable of a return holding entry's clock gate in the second
-# round of top-final-v4, so the nets that drive a held cell's signal input
-# are held too while it runs, and released after.
-proc hold_nets_into_held_cells {} {
-  set nets {}
-  foreach inst [[ord::get_db_block] getInsts] {
-    if {![$inst isDoNotTouch]} {
-      continue
-    }
-    foreach iterm [$inst getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
-      }
-      set net [$iterm getNet]
-      if {$net eq "NULL" || [$net isSpecial] || [$net isDoNotTouch]} {
-        continue
-      }
-      $net setDoNotTouch 1
-      lappend nets $net
-    }
-  }
-  puts "held: [llength $nets] nets into held cells held for repair_design"
-  return $nets
-}
-proc release_nets {nets} {
-  foreach net $nets {
-    $net setDoNotTouch 0
-  }
-}
-
 # global route
 # Signals route on M2 to M7, with M1 for pin access only, and M8 and M9
 # carry only the power grid. M2 and M3 give up more of their tracks because
@@ -71,9 +38,10 @@ report_tns
 # Long nets read about a quarter slower once extracted than on global-route
 # parasitics (seen on the bank), and the request buses run several hundred
 # microns, so slew and load are repaired with that margin. Setup repair is
-# bounded to 100 moves, because the clock-gate enables that remain after the
+# given 100 iterations, because the clock-gate enables that remain after the
 # tree are limited by the RTL (top-cts-c), and a scratch run at global route
-# gained 17 ps in its first 40 moves and little after.
+# gained 17 ps in its first 40 moves and little after. The bound does not
+# count every move: top-final-v6 made 215 moves in 2 h at 10 threads.
 set held [hold_nets_into_held_cells]
 repair_design -slew_margin 25 -cap_margin 25
 release_nets $held
@@ -104,11 +72,7 @@ align_port_budgets
 
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
 set summary [open ${report_prefix}_grt_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 puts $summary "congestion_markers $overflow"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_prefix}_grt_setup.rpt
