@@ -105,10 +105,13 @@ the M4 track grid (offset 0.012 um, pitch 0.048 um) unless the core height is
 an odd multiple of 0.024 um, so the height is stepped by rows until it is.
 This gives 180.36 um (668 rows) and a gap of 12.36 um.
 
-The core width is set for a utilization of 53%, counting the cells after
-the scan swap, the taps and the SRAMs over the core area. The script counts
-the taps of a first layout and then lays the core out again. With the netlist
-at ``QUEUE_DEPTH`` 6 this gives the figures below.
+The core width is set for a utilization of 53% of the placed design,
+counting the standard cells, the taps and the SRAMs over the core area.
+Placement adds buffers and resizes cells, so the cell area after the scan
+swap is scaled by 1.083, the growth from the scan netlist to the placed
+bank in run bank-final-r. The script counts the taps of a first layout and
+then lays the core out again. With the netlist at ``QUEUE_DEPTH`` 6 this
+gives the figures below.
 
 .. list-table:: Core sizing at ``QUEUE_DEPTH`` 6
    :header-rows: 1
@@ -117,18 +120,21 @@ at ``QUEUE_DEPTH`` 6 this gives the figures below.
      - area (um2)
    * - standard cells after the scan swap
      - 2,331
+   * - the same cells as placed, estimated (x 1.083)
+     - 2,525
    * - taps
      - 134
    * - SRAMs (8)
      - 11,236
-   * - core, 143.424 x 180.36 um
-     - 25,868
+   * - core, 145.368 x 180.36 um
+     - 26,219
 
-The strip east of the SRAMs is 56.5 um wide. The SRAMs take 45% of the core,
-so the free area for the logic is about six times its cell area, and
-placement keeps the logic close to its pins rather than spreading it.
+Placed, the bank fills 53.04% of this core (run bank-final-w). The strip
+east of the SRAMs is 58.5 um wide. The SRAMs take 43% of the core, so the
+free area for the logic is about six times its cell area, and placement
+keeps the logic close to its pins rather than spreading it.
 
-The die extends the core by 2.16 um on every side, to 147.744 x 184.68 um.
+The die extends the core by 2.16 um on every side, to 149.688 x 184.68 um.
 This is the smallest margin that is a whole number of rows (0.27 um), of site
 pairs (0.108 um) and of M4 tracks, so rows, pins and SRAMs keep their
 alignment. Without a margin the rails along the die edge lose their vias
@@ -311,11 +317,11 @@ here follow from the sizes below.
 Outline and margins
 ~~~~~~~~~~~~~~~~~~~
 
-The bank abstract is 147.744 x 184.68 um at ``QUEUE_DEPTH`` 6. The outline
+The bank abstract is 149.688 x 184.68 um at ``QUEUE_DEPTH`` 6. The outline
 is derived from it as follows.
 
-* The width is two banks and the 70 um spine, 365.488 um, rounded up to
-  whole sites (0.054 um) to 365.526 um. The spine is then 70.038 um wide.
+* The width is two banks and the 70 um spine, 369.376 um, rounded up to
+  whole sites (0.054 um) to 369.414 um. The spine is then 70.038 um wide.
 * The upper bank of a pair stands a bank height and 10 um above the lower
   one, rounded up to a multiple of 0.192 um, the common step of the M4 and
   M6 tracks. Bank pins on M4 and M6 then land on the top's tracks, and the
@@ -329,13 +335,13 @@ is derived from it as follows.
   the die edge (PDN-0195). The lower banks therefore stand at 0.384 um, the
   first multiple of 0.192 um above the core edge. The die is 506.79 um
   tall.
-* The notch is a fifth of the width, 73.116 um after rounding to sites, and
+* The notch is a fifth of the width, 73.926 um after rounding to sites, and
   starts at the first row boundary above the east pair, 379.89 um. It is
   126.9 um tall, 25.0% of the height.
 
 OpenROAD holds the L outline as a polygon die and core, and rows are cut at
 the notch. The notch is also blocked for routing on every layer, since it
-is no part of the die. The core area is 175,789 um2.
+is no part of the die. The core area is 177,655 um2.
 
 Rows are cut 3 um beside and 5 um above and below every macro. This keeps
 the sensor halo free of cells and leaves no rows in the channels between

@@ -188,9 +188,15 @@ while ``scan_en`` is low.
 Status of the views
 -------------------
 
-The bank's views are built from its signed-off layout. The top has been
-placed, given its clock tree and routed globally, but not yet routed in
-detail, so its GDS, LEF, Liberty, SPEF, IR-drop figures and pin
-coordinates are not available yet. The outline of the first pass is an L of
-365.5 x 506.8 um with the 73.1 x 126.9 um notch. The design is not signed
-off, and its RTL is not frozen.
+The bank's views are built from its layout, which passes sign-off. The
+top has been routed to GDS and its views are built in the same way (LEF,
+Liberty for each corner, netlist and SPEF), but the top misses setup at SS
+and hold at some input ports, so the design is not signed off. The RTL is
+frozen (*Camogli-MFS specification*, section RTL freeze).
+
+The bank's outline is sized for 53% utilization of the placed design, and
+the top's outline follows from it: an L of 369.4 x 506.8 um with a
+73.9 x 126.9 um notch (*Camogli-MFS floorplan*, section Outline and
+margins). The last routed top was laid out around the previous bank
+outline, 1.9 um narrower, in an L of 365.5 x 506.8 um with a 73.1 x
+126.9 um notch; its pin coordinates do not carry over.
