@@ -4,15 +4,7 @@ set_thread_count $::env(NUM_CORES)
 
 read_db $::env(BANK_BUILD)/4_cts.odb
 
-# slow and fast corners
-source $::env(PLATFORM_DIR)/liberty_suppressions.tcl
-define_corners slow fast
-foreach lib $::env(LIB_FILES) {
-  read_liberty -corner slow $lib
-}
-foreach lib [concat $::env(BC_NLDM_LIB_FILES) $::env(ADDITIONAL_LIBS)] {
-  read_liberty -corner fast $lib
-}
+read_corner_libraries
 set ::clock_tree_built 1
 read_checked_sdc $::env(BANK_SDC)
 source $::env(SET_RC_TCL)
@@ -28,17 +20,6 @@ proc legalize_and_reroute {report} {
   detailed_placement
   global_route -end_incremental -congestion_report_file $report
   estimate_parasitics -global_routing
-}
-
-# markers in a router's report, none when it wrote no report
-proc count_markers {report} {
-  if {![file exists $report]} {
-    return 0
-  }
-  set stream [open $report]
-  set count [regexp -all -line {^violation type} [read $stream]]
-  close $stream
-  return $count
 }
 
 # global route
@@ -61,25 +42,22 @@ report_tns
 # 214 ps against 324 ps, with a limit of 320 ps), so slew is repaired with a
 # 35% margin. The hold margin covers shift paths between leaves of one gated
 # branch, which lost a few picoseconds more once extracted, and flat timing
-# at the top, which reads a few picoseconds worse. Hold buffers keep clear of
-# paths within 10 ps of a setup miss.
+# at the top, which reads a few picoseconds worse. Setup is repaired, and
+# hold buffers kept clear, to 25 ps, because the SRAM write data behind the
+# hold buffers read 12 to 25 ps slower once extracted than at global route.
 repair_design -slew_margin 35 -cap_margin 25
-repair_timing -setup -setup_margin 10 -repair_tns 100 -verbose
-repair_timing -hold -hold_margin 16 -setup_margin 10 -verbose
+repair_timing -setup -setup_margin 25 -repair_tns 100 -verbose
+repair_timing -hold -hold_margin 16 -setup_margin 25 -verbose
 legalize_and_reroute ${report_prefix}_congestion_repaired.rpt
 
 # Legalizing the hold buffers and routing their nets again cost up to 13 ps
 # of hold, so hold is repaired once more on the new routes.
-repair_timing -hold -hold_margin 16 -setup_margin 10 -verbose
+repair_timing -hold -hold_margin 16 -setup_margin 25 -verbose
 legalize_and_reroute ${report_prefix}_congestion_repaired.rpt
 
 set overflow [count_markers ${report_prefix}_congestion_repaired.rpt]
 set summary [open ${report_prefix}_grt_summary.txt w]
-foreach corner {slow fast} {
-  puts $summary [format "worst_setup_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -max]]
-  puts $summary [format "worst_hold_slack_%s_ps %.1f" $corner [sta::worst_slack -corner $corner -min]]
-}
-puts $summary [format "total_negative_slack_ps %.1f" [sta::total_negative_slack -max]]
+write_slack_summary $summary
 puts $summary "congestion_markers $overflow"
 close $summary
 report_checks -path_delay max -group_path_count 5 -fields {slew cap fanout} -digits 1 > ${report_prefix}_grt_setup.rpt
