@@ -365,8 +365,10 @@ With the new scripts the bank was 53.04% placed, read +38.6 ps setup and
 +9.0 ps hold at FF after the tree and +21.1 ps (as bank-final-u) and
 +16.0 ps after global route, and detailed route
 ended with no marker (48 min at four threads, 12.0 GB peak). Its ECO
-stage, final stage, views and sign-off run wait for the top's ECO route
-and final (memory), and had not run at this commit.
+stage waited for the top's final stage, since the two routers together
+would not fit in memory, and was running when the branch was merged into
+the main line; its final stage, views and sign-off run follow, and then
+the top from synthesis on this bank.
 
 ``.ci/run`` passed on a clean clone of ``5522cda`` with an empty HOME::
 

@@ -27,7 +27,7 @@ one Liberty view and is an estimate too.
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| bank partition utilization | 53% | 53.72% placed (core sized for 53% of the synthesized cells), 55.2% routed with the tree and repair buffers; a core sized for 53% placed (53.04%) passes sign-off with a bank ECO stage, on the branch `bank-53` and not in the main line, and is built again there by `make` (53.04% placed, +21.1 ps setup and +16.0 ps hold at global route, no router marker) | top-floorplan-v4 (`make check-floorplan`), bank-signoff-j; bank-final-v and bank-signoff-l (`dc41d05`); bank-final-w (`5522cda`) |
+| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed (bank-final-w), and a bank laid out the same way passed sign-off with its ECO stage, +19.8 ps setup and +5.6 ps hold (bank-final-v, bank-signoff-l, from a route script not in the repository); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`); bank-final-v and bank-signoff-l (`dc41d05`); top-floorplan-v6 on bank-final-t |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -48,7 +48,10 @@ empty build folder by the scripts of `6931e55` (bank-signoff-i), passed
 again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
 `runs/signoff.csv`), and once more on a third machine, where the bank
 was rebuilt from an empty build folder with the same figures
-(bank-final-t, bank-signoff-k). `mfs_top` on the RTL of `35837d5` was
+(bank-final-t, bank-signoff-k). That bank fills 53.72% of its core. The
+main line now sizes the core for 53% of the placed design and adds an ECO
+stage on the extracted bank (bank-final-w, 149.688 x 184.68 um); its
+final stage and sign-off run had not ended at this commit. `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
@@ -114,14 +117,17 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   to -58.1 ps; what remains is logic depth in one cycle and input paths
   that lose about 90 ps to the 5% derates on some 650 ps of clock latency
   (`signoff/pending`);
-* the bank's outline stands at 53.72% placed in the main line. A core
-  sized for 53% placed (53.04%, die 149.688 x 184.68 um) with a 25 ps
-  setup margin in the route stage and an ECO stage on the extracted bank
-  passes sign-off (+19.8 ps setup, +5.6 ps hold; bank-final-v,
-  bank-signoff-l), and waits on the branch `bank-53`, because a new bank
-  starts the top again from synthesis. There it is being built again by
-  `make` (bank-final-w, at `5522cda`), since the route stage of
-  bank-final-v came from a route script other than the committed one;
+* the bank at 53% and the top on it: the main line carries the bank's
+  core sized for 53% of the placed design, with the bank's ECO stage,
+  since this commit. Its layout bank-final-w had passed global and
+  detailed route (53.04% placed, +21.1 ps setup and +16.0 ps hold at
+  global route, no router marker), and its ECO stage was running at this
+  commit; its views and a whole sign-off run follow. A bank laid out the
+  same way passed sign-off before (bank-final-v, bank-signoff-l), but its
+  route script is not the committed one. The top starts again from
+  synthesis on this bank (about nine hours of its flow), and its outline,
+  369.414 x 506.79 um by the floorplan's rules, has not been laid out by
+  a run yet;
 * the top's DRC on top-final-v6 was running at this commit; it last ran
   whole on top-final-v2.
 
@@ -148,6 +154,7 @@ files) and `rumur` (the protocol models).
 | `make ir-spread` | the top's static IR drop with each bank's current fed along its supply straps, from the power table of the top's whole sign-off run |
 | `make model` | the two Murphi models of the row-progress protocol (outside CI) |
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
+| `make bank-eco` | the bank's setup sizing and hold repair on its extracted routed layout, then the ECO route of the changed nets; `make bank-final` runs it before the final stage |
 | `make top-grt`, `make top-route` | the top's global route and repair, then its detailed route from the saved global route |
 | `make top-eco` | the top's clock-pin slew, slew, setup and hold repair on its extracted routed layout, then the ECO route of the changed nets in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
