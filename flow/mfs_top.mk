@@ -33,7 +33,7 @@ TOP_OPENROAD = ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
 
 bank-views: $(BANK_VIEW_FILES) $(BANK_IDEAL_VIEW_FILES)
 top-synth: $(TOP_BUILD)/1_synth.v
-top-floorplan: $(TOP_BUILD)/2_floorplan.odb
+top-floorplan: $(TOP_BUILD)/2_floorplan.odb top-power-sources
 top-place: $(TOP_BUILD)/3_place.odb
 top-scan: $(TOP_BUILD)/3_scan.odb
 top-cts: $(TOP_BUILD)/4_cts.odb
@@ -107,16 +107,23 @@ $(TOP_BUILD)/2_floorplan.odb: $(TOP_BUILD)/floorplan.stamp
 	rm -f $@ $(TOP_BUILD)/2_1_floorplan.odb
 	mkdir -p $(TOP_BUILD)/logs
 	$(TOP_OPENROAD) flow/scripts/top_floorplan.tcl > $(TOP_BUILD)/logs/2_1_floorplan.log 2>&1 \
-	  || { grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/2_1_floorplan.log | tail -30; exit 1; }
+	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/2_1_floorplan.log | tail -30; exit 1; }
 	$(TOP_OPENROAD) flow/scripts/top_pdn.tcl > $(TOP_BUILD)/logs/2_2_pdn.log 2>&1 \
-	  || { grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/2_2_pdn.log | tail -30; exit 1; }
+	  || { rm -f $@; grep "FLOW-CHECK\|ERROR\|Error" $(TOP_BUILD)/logs/2_2_pdn.log | tail -30; exit 1; }
 	grep -h "^floorplan:\|^scan_swap:\|^pdn:\|FLOW-CHECK" $(TOP_BUILD)/logs/2_1_floorplan.log $(TOP_BUILD)/logs/2_2_pdn.log
+
+# sign-off's power sources against the bumps of the grid
+# The check runs at every make, ahead of placement, and not only when the
+# floorplan is laid out again, so that an edited or stale copy in
+# signoff/ stops the flow.
+.PHONY: top-power-sources
+top-power-sources: $(TOP_BUILD)/2_floorplan.odb
 	cmp -s $(TOP_BUILD)/power_sources.toml signoff/mfs_top_power.toml \
 	  || { echo "signoff/mfs_top_power.toml differs from the bumps of this grid: copy $(TOP_BUILD)/power_sources.toml over it"; exit 1; }
 
 # pins, global placement, repair and legalization
 $(TOP_BUILD)/place.stamp: $(TOP_BUILD)/2_floorplan.odb $(TOP_SDC_INPUTS) $(BANK_IDEAL_VIEW_FILES) \
-    flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl FORCE
+    flow/scripts/top_place.tcl flow/scripts/flow_checks.tcl FORCE | top-power-sources
 	$(call content_stamp,)
 
 $(TOP_BUILD)/3_place.odb: $(TOP_BUILD)/place.stamp
