@@ -379,6 +379,36 @@ the top from synthesis on this bank.
    PASS  mutants
    5 passed, 0 failed
 
+The top's outline on the 53% bank
+---------------------------------
+
+bank-final-w's ECO stage gave bank-final-v's figures to the digit: -4.3 ps
+before, one cell resized, +19.8 ps setup at SS and +10.0 ps hold at FF
+after, 16,255 cells; its ECO route stopped once with DRT-1231 at the same
+scan enable as before and ended clean on the second start. The route
+script that differed therefore made no difference to the layout's
+figures. The bank's views followed, and ``make top-floorplan`` on them
+laid out the top's outline (top-floorplan-v7)::
+
+   floorplan: die_width_um 369.414
+   floorplan: die_height_um 506.79
+   floorplan: notch_width_um 73.926
+   floorplan: notch_height_um 126.9
+   floorplan: spine_width_um 70.038
+   floorplan: core_area_um2 177654.6
+
+The floorplan stage then stopped at its own check, since the bumps move
+with the wider die::
+
+   signoff/mfs_top_power.toml differs from the bumps of this grid: copy .../power_sources.toml over it
+
+The regenerated file was committed (``87a24d8``). The stage had left its
+database behind, and a second ``make`` accepted it without running the
+check again. The check now runs at every ``make`` ahead of placement
+(``top-power-sources``) and a failed floorplan stage removes its database
+(``c7a10e3``). It passed on the committed file and failed on a copy with
+one line added.
+
 Checks on the flow changes
 --------------------------
 

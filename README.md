@@ -27,7 +27,7 @@ one Liberty view and is an estimate too.
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed (bank-final-w), and a bank laid out the same way passed sign-off with its ECO stage, +19.8 ps setup and +5.6 ps hold (bank-final-v, bank-signoff-l, from a route script not in the repository); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`); bank-final-v and bank-signoff-l (`dc41d05`); top-floorplan-v6 on bank-final-t |
+| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w); a bank laid out the same way passed sign-off (bank-signoff-l); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`); bank-final-v and bank-signoff-l (`dc41d05`); top-floorplan-v6 on bank-final-t |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -50,8 +50,9 @@ again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
 was rebuilt from an empty build folder with the same figures
 (bank-final-t, bank-signoff-k). That bank fills 53.72% of its core. The
 main line now sizes the core for 53% of the placed design and adds an ECO
-stage on the extracted bank (bank-final-w, 149.688 x 184.68 um); its
-final stage and sign-off run had not ended at this commit. `mfs_top` on the RTL of `35837d5` was
+stage on the extracted bank (bank-final-w, 149.688 x 184.68 um, +19.8 ps
+setup at SS and +10.0 ps hold at FF, the figures of bank-final-v); its
+whole sign-off run had not ended at this commit. `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
@@ -117,17 +118,14 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   to -58.1 ps; what remains is logic depth in one cycle and input paths
   that lose about 90 ps to the 5% derates on some 650 ps of clock latency
   (`signoff/pending`);
-* the bank at 53% and the top on it: the main line carries the bank's
-  core sized for 53% of the placed design, with the bank's ECO stage,
-  since this commit. Its layout bank-final-w had passed global and
-  detailed route (53.04% placed, +21.1 ps setup and +16.0 ps hold at
-  global route, no router marker), and its ECO stage was running at this
-  commit; its views and a whole sign-off run follow. A bank laid out the
-  same way passed sign-off before (bank-final-v, bank-signoff-l), but its
-  route script is not the committed one. The top starts again from
-  synthesis on this bank (about nine hours of its flow), and its outline,
-  369.414 x 506.79 um by the floorplan's rules, has not been laid out by
-  a run yet;
+* the top on the 53% bank: the main line carries the bank's core sized
+  for 53% of the placed design, with the bank's ECO stage. Its layout
+  bank-final-w (53.04% placed, +19.8 ps setup and +10.0 ps hold) gave
+  the figures of bank-final-v, which passed sign-off before
+  (bank-signoff-l); its own whole sign-off run was running at this
+  commit. The top's outline on it is 369.414 x 506.79 um
+  (top-floorplan-v7); the top's placement, tree, routing and sign-off on
+  this bank (about nine hours of its flow) have not run;
 * the top's DRC on top-final-v6 was running at this commit; it last ran
   whole on top-final-v2.
 
