@@ -117,3 +117,4 @@ four-state-e,mfs_top,four-state,df6fd29,,,,,,,,make four-state LEVEL=mfs_top on 
 top-floorplan-v6,both,floorplan check,df6fd29,,,,,,,,make check-floorplan on bank-final-t and top-final-v6: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 15.5%
 bank-final-w,mfs_bank,final,5522cda,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views at 4 threads: ECO stage as in bank-final-v (before -4.3 ps SS; one cell resized; 2 nets routed again; ECO route start 1 stopped with DRT-1231 at u_queue3 entry_q[71] SE and start 2 ended clean); the figures of bank-final-v to the digit; die 149.688 x 184.68 um
 top-floorplan-v7,mfs_top,floorplan,c7a10e3,,,,,,,,make top-floorplan on bank-final-w's views: die 369.414 x 506.79 um (notch 73.926 x 126.9 um; spine 70.038 um; core 177654.6 um2); the first start stopped at the power-source check (the bumps move with the die) and the regenerated signoff/mfs_top_power.toml was committed; a rerun had passed without the check, fixed in c7a10e3
+bank-signoff-m,mfs_bank,sign-off,02fa410,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-w from the bank-53 worktree at the main line's scripts: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 22 min; die 27644 um2; core 26219 um2; 58.3 mW

@@ -27,7 +27,7 @@ one Liberty view and is an estimate too.
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w); a bank laid out the same way passed sign-off (bank-signoff-l); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`); bank-final-v and bank-signoff-l (`dc41d05`); top-floorplan-v6 on bank-final-t |
+| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w), SIGNOFF PASS (bank-signoff-m); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`) and bank-signoff-m (`02fa410`); top-floorplan-v6 on bank-final-t |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -51,8 +51,10 @@ was rebuilt from an empty build folder with the same figures
 (bank-final-t, bank-signoff-k). That bank fills 53.72% of its core. The
 main line now sizes the core for 53% of the placed design and adds an ECO
 stage on the extracted bank (bank-final-w, 149.688 x 184.68 um, +19.8 ps
-setup at SS and +10.0 ps hold at FF, the figures of bank-final-v); its
-whole sign-off run had not ended at this commit. `mfs_top` on the RTL of `35837d5` was
+setup at SS and +10.0 ps hold at FF, the figures of bank-final-v), and a
+whole sign-off run passes on it: SIGNOFF PASS, +19.8 ps setup, +5.6 ps
+hold, 27,644 um2 (bank-signoff-m; the lock check does not apply in the
+worktree it ran from, outside the project folder). `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
@@ -121,9 +123,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
 * the top on the 53% bank: the main line carries the bank's core sized
   for 53% of the placed design, with the bank's ECO stage. Its layout
   bank-final-w (53.04% placed, +19.8 ps setup and +10.0 ps hold) gave
-  the figures of bank-final-v, which passed sign-off before
-  (bank-signoff-l); its own whole sign-off run was running at this
-  commit. The top's outline on it is 369.414 x 506.79 um
+  the figures of bank-final-v and passes a whole sign-off run
+  (bank-signoff-m). The top's outline on it is 369.414 x 506.79 um
   (top-floorplan-v7); the top's placement, tree, routing and sign-off on
   this bank (about nine hours of its flow) have not run;
 * the top's DRC on top-final-v6 was running at this commit; it last ran
