@@ -395,9 +395,8 @@ minutes)::
 
 with setup +19.8 ps, hold +5.6 ps, die 27,644 um2, core 26,219 um2 and
 58.3 mW. The lock check does not apply outside the project's folder; the
-locked limits are the same files. On the bank's views,
-``make top-floorplan`` on them
-laid out the top's outline (top-floorplan-v7)::
+locked limits are the same files. ``make top-floorplan`` on the bank's
+views laid out the top's outline (top-floorplan-v7)::
 
    floorplan: die_width_um 369.414
    floorplan: die_height_um 506.79
