@@ -203,8 +203,17 @@ The scan shift simulation passed through all 24 chains (top-scan-v6), the
 four-state simulation passed on the RTL and the synthesized netlist
 (four-state-e), and the floorplan check passed on both placed levels
 (top-floorplan-v6). ``make top-views`` wrote the top's views. The
-``clocks`` check of the same sign-off run and a DRC run (``--only drc``,
-its own out folder) were still running at this commit.
+``clocks`` check of the same sign-off run ended later::
+
+   FAIL  clocks       15 of 16 items passed, 6733 s
+           fail port_skew/func/SS/clk: 0.051478 ns (at most 0.04715), core[0].u_port.write_data_q[118]$_DFFE_PP_/CLK at 0.5811, mean 0.6326; 1 of 3385 port registers over
+
+and a DRC run (``--only drc``, its own out folder) passed::
+
+   PASS  drc          3 of 3 items passed, 3458 s
+
+One port register's leaf lies too early; the fix, a leaf move nearer the
+mean, has not been made.
 
 ECO route in sessions of its own
 --------------------------------

@@ -118,3 +118,5 @@ top-floorplan-v6,both,floorplan check,df6fd29,,,,,,,,make check-floorplan on ban
 bank-final-w,mfs_bank,final,5522cda,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views at 4 threads: ECO stage as in bank-final-v (before -4.3 ps SS; one cell resized; 2 nets routed again; ECO route start 1 stopped with DRT-1231 at u_queue3 entry_q[71] SE and start 2 ended clean); the figures of bank-final-v to the digit; die 149.688 x 184.68 um
 top-floorplan-v7,mfs_top,floorplan,c7a10e3,,,,,,,,make top-floorplan on bank-final-w's views: die 369.414 x 506.79 um (notch 73.926 x 126.9 um; spine 70.038 um; core 177654.6 um2); the first start stopped at the power-source check (the bumps move with the die) and the regenerated signoff/mfs_top_power.toml was committed; a rerun had passed without the check, fixed in c7a10e3
 bank-signoff-m,mfs_bank,sign-off,02fa410,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-w from the bank-53 worktree at the main line's scripts: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 22 min; die 27644 um2; core 26219 um2; 58.3 mW
+top-signoff-v6-clocks,mfs_top,sign-off,df6fd29,,,,,,,,clocks check of top-signoff-v6-timing: 15 of 16 items pass; port skew 51.5 ps at SS (limit 47.15 ps) at core[0].u_port.write_data_q[118] (581.1 ps against a mean of 632.6 ps); 1 of 3385 port registers; 6733 s
+top-signoff-v6-drc,mfs_top,sign-off,df6fd29,,,,,0,,,signoff run --only drc -j 5 on top-final-v6: PASS 3 of 3 in 3458 s; the deck ran on 378 of 1887 windows; markers only in the 16 rules that stock blocks break too

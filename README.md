@@ -68,7 +68,7 @@ Flat timing on v6 reads -101.4 ps of setup and -9.5 ps of hold into bank
 of this machine; the run record *Third machine* gives the stages, and
 the layout picture above is v6's. The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`), and the
-top's DRC on v6 had not finished at this commit.
+top's DRC passes on v6 and its clocks check fails on one port register.
 
 Closed:
 
@@ -127,8 +127,11 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   (bank-signoff-m). The top's outline on it is 369.414 x 506.79 um
   (top-floorplan-v7); the top's placement, tree, routing and sign-off on
   this bank (about nine hours of its flow) have not run;
-* the top's DRC on top-final-v6 was running at this commit; it last ran
-  whole on top-final-v2.
+* the top's clocks: on top-final-v6 one port register of 3,385 is
+  clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
+  (top-signoff-v6-clocks); the top's DRC passes on v6
+  (top-signoff-v6-drc), and a whole top sign-off run last ran on
+  top-final-v2.
 
 ## Tools
 
