@@ -107,20 +107,21 @@ channel has a single register, which the scoreboard empties in the cycle
 after each transfer. Its ``ready`` register counts the free entries of the
 commit queue, including the one that the registered message may take, so
 the channel keeps its rate of one message a cycle without a second entry.
-Each head also holds its slot and column as a one-hot entry of the row
-table and its bank as a one-hot select, set when the request is accepted.
-The write head's entry select drives the released-count lookup of all
-four readers in the scoreboard, so it is held in four copies of the
-register, one for each reader's lookup; synthesis keeps the copies apart.
-
-The 128-bit data of the two writes that the write buffer can hold stays in
-two data entries, and a pointer names the head's entry. An entry is written
-from ``wr_data`` in every cycle in which the buffer has room, since the
-entry under the write pointer then holds no waiting write, so its load
-follows the ``ready`` register alone, and a send moves only the pointer.
-Both second entries load whenever a request is accepted behind a valid
-head, which matters only once they are valid. Neither of these loads waits
-for the send decision.
+Each buffer holds its two requests in two entries, and a pointer names the
+head's entry, so the head is the entry under the out pointer and the second
+request the other one. An entry is written from the channel's inputs in
+every cycle in which the buffer has room, since the entry under the in
+pointer then holds no waiting request, so its load follows the ``ready``
+register alone; a send moves only the out pointer, and no load waits for
+the send decision. Each entry holds its slot and column as a one-hot entry
+of the row table and its bank as a one-hot select, set when the request is
+accepted. The write entries' row table select drives the released-count
+lookup of all four readers in the scoreboard, so it is held in four
+copies, one for each reader's lookup, each with its own copy of the out
+pointer; synthesis keeps the copies apart. The 128-bit data of the two
+writes stays in two data entries under the same pointers. The flags that
+mark a waiting write to be dropped or a waiting read as cleared follow the
+head and the second place, not the entries.
 
 Scoreboard
 ~~~~~~~~~~
@@ -385,9 +386,9 @@ output payload, whose load follows the ready input through one gate) are
 clocked through ``mfs_clock_gate``, whose test enable is ``scan_en`` so
 that the gated registers shift in ``shift``. The ports' skid buffer
 entries and the broadcast write data load through an enable on the free
-clock instead: the heads' load follows from the send decision of the same
-cycle, which comes too late for a gate that is clocked ahead of its
-registers, and the others follow a register (see RTL freeze).
+clock instead: their loads follow a register, and the enable keeps the
+clock tree free of gates whose enable arrives late in the cycle (see RTL
+freeze).
 
 The inputs of the sensor are registered on the rising edge of
 ``sensor_clk`` and launched to the sensor from the falling edge. The sensor

@@ -71,25 +71,10 @@ module mfs_port
   // the counts of its own entry
   typedef struct packed {
     logic [ADDR_BITS-1:0] addr;
+    logic [BANKS-1:0]     bank;
     logic [SLOTS-1:0]     slot;
-    logic [COLUMNS-1:0]   column;
     logic [ROW_BITS-1:0]  row;
   } write_entry_t;
-
-  typedef struct packed {
-    logic [ADDR_BITS-1:0]     addr;
-    logic [BANKS-1:0]         bank;
-    logic [SLOTS-1:0]         slot;
-    logic [ROW_BITS-1:0]      row;
-  } write_head_t;
-
-  typedef struct packed {
-    logic [ADDR_BITS-1:0] addr;
-    logic [TAG_BITS-1:0]  tag;
-    logic [SLOTS-1:0]     slot;
-    logic [COLUMNS-1:0]   column;
-    logic [ROW_BITS-1:0]  row;
-  } read_entry_t;
 
   typedef struct packed {
     logic [ADDR_BITS-1:0]     addr;
@@ -98,7 +83,7 @@ module mfs_port
     logic [SLOTS-1:0]         slot;
     logic [SLOTS*COLUMNS-1:0] select;
     logic [ROW_BITS-1:0]      row;
-  } read_head_t;
+  } read_entry_t;
 
   function automatic logic [SLOTS*COLUMNS-1:0] entry_select(logic [SLOTS-1:0] slot, logic [COLUMNS-1:0] column);
     logic [SLOTS*COLUMNS-1:0] select;
@@ -110,8 +95,7 @@ module mfs_port
   endfunction
 
   write_entry_t write_arriving;
-  write_entry_t write_moving;
-  write_head_t  write_head;
+  write_entry_t write_head;
   write_entry_t write_second;
   logic         write_head_valid;
   logic         write_second_valid;
@@ -124,15 +108,17 @@ module mfs_port
   logic         write_dequeue;
   logic         write_head_load;
   logic         write_second_load;
+  write_entry_t [1:0] write_entry_q;
   logic [1:0][DATA_BITS-1:0] write_data_q;
   logic         write_in_pointer;
   logic         write_out_pointer;
-  logic [CORES-1:0][SLOTS*COLUMNS-1:0] write_select_q;
+  logic [CORES-1:0] write_out_pointer_copy;
+  logic [CORES-1:0][1:0][SLOTS*COLUMNS-1:0] write_select_q;
 
   read_entry_t  read_arriving;
-  read_entry_t  read_moving;
-  read_head_t   read_head;
+  read_entry_t  read_head;
   read_entry_t  read_second;
+  read_entry_t [1:0] read_entry_q;
   logic         read_head_valid;
   logic         read_second_valid;
   logic         read_head_cleared;
@@ -144,6 +130,8 @@ module mfs_port
   logic         read_dequeue;
   logic         read_head_load;
   logic         read_second_load;
+  logic         read_in_pointer;
+  logic         read_out_pointer;
 
   logic         message_ready_q;
 
@@ -160,47 +148,56 @@ module mfs_port
   assign msg_ready = message_ready_q && ready_rst_n;
 
   // write buffer
+  // The two writes that the buffer holds stay in two entries, and the head
+  // is the entry under write_out_pointer, so the send decision moves one
+  // pointer and not the head's registers. An entry is written in every cycle
+  // in which the buffer has room, so its load follows a register alone: with
+  // room, the second entry is empty, and the entry under write_in_pointer
+  // holds no waiting write.
   assign write_arriving.addr = wr_addr;
+  assign write_arriving.bank = BANKS'(1) << wr_addr[1:0];
   assign write_arriving.slot = SLOTS'(1) << wr_slot;
-  assign write_arriving.column = COLUMNS'(1) << wr_column;
   assign write_arriving.row = wr_row;
 
   assign write_enqueue = wr_valid && wr_ready;
   assign write_dequeue = send_write || drop_retire;
+  // the dropped flags follow the head and the second place, not the entries
   assign write_head_load = write_second_valid ? write_dequeue : (write_enqueue && (!write_head_valid || write_dequeue));
-  // the second entry only matters once it is valid, so it also loads when
-  // the head leaves in the same cycle, and its load waits for no send decision
   assign write_second_load = write_enqueue && write_head_valid;
 
   assign write_head_dropped_now = write_head_dropped || ((write_head.slot & clear_slots) != '0);
   assign write_second_dropped_now = write_second_dropped || ((write_second.slot & clear_slots) != '0);
 
-  assign write_moving = write_second_valid ? write_second : write_arriving;
-
   always_ff @(posedge clk) begin
-    if (write_head_load) begin
-      write_head.addr <= write_moving.addr;
-      write_head.bank <= BANKS'(1) << write_moving.addr[1:0];
-      write_head.slot <= write_moving.slot;
-      write_head.row <= write_moving.row;
+    if (write_ready_q) begin
+      write_entry_q[write_in_pointer] <= write_arriving;
+      write_data_q[write_in_pointer] <= wr_data;
     end
   end
+
+  assign write_head = write_entry_q[write_out_pointer];
+  assign write_second = write_entry_q[!write_out_pointer];
 
   // the head's select drives the released-count lookup of every reader,
   // 36 loads a bit, in front of the send decision; each reader's lookup has
-  // its own copy of the register, and keep stops synthesis from merging the
-  // copies again
+  // its own copy of both entries' selects and of the out pointer, and keep
+  // stops synthesis from merging the copies again
   for (genvar j = 0; j < CORES; j++) begin : write_select_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (write_head_load)
-        write_select_q[j] <= entry_select(write_moving.slot, write_moving.column);
+      if (write_ready_q)
+        write_select_q[j][write_in_pointer] <= entry_select(write_arriving.slot, COLUMNS'(1) << wr_column);
     end
-  end
 
-  always_ff @(posedge clk) begin
-    if (write_second_load)
-      write_second <= write_arriving;
+    (* keep *)
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        write_out_pointer_copy[j] <= 1'b0;
+      else if (write_dequeue)
+        write_out_pointer_copy[j] <= !write_out_pointer_copy[j];
+    end
+
+    assign write_select[j] = write_select_q[j][write_out_pointer_copy[j]];
   end
 
   always_ff @(posedge clk) begin
@@ -227,17 +224,6 @@ module mfs_port
       write_second_dropped <= write_second_dropped_now;
   end
 
-  // write data
-  // the data of the two writes that the buffer holds stays in two entries,
-  // and the head's entry is picked by a pointer, so the send decision moves
-  // one register and not 128; an entry is written in every cycle in which
-  // the buffer has room, so its load follows a register alone (with room,
-  // the entry under write_in_pointer holds no waiting write)
-  always_ff @(posedge clk) begin
-    if (write_ready_q)
-      write_data_q[write_in_pointer] <= wr_data;
-  end
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_in_pointer <= 1'b0;
@@ -258,42 +244,47 @@ module mfs_port
   assign drop_second_same_bank = write_second_valid && (write_second.addr[1:0] == write_head.addr[1:0]);
 
   assign write_slot = write_head.slot;
-  assign write_select = write_select_q;
   assign write_row = write_head.row;
 
   // read buffer
+  // as for writes, the two reads stay in two entries, the head is the entry
+  // under read_out_pointer, and an entry is written in every cycle in which
+  // the buffer has room
   assign read_arriving.addr = rd_addr;
+  assign read_arriving.bank = BANKS'(1) << rd_addr[1:0];
   assign read_arriving.tag = rd_tag;
   assign read_arriving.slot = SLOTS'(1) << rd_slot;
-  assign read_arriving.column = COLUMNS'(1) << rd_column;
+  assign read_arriving.select = entry_select(SLOTS'(1) << rd_slot, COLUMNS'(1) << rd_column);
   assign read_arriving.row = rd_row;
 
   assign read_enqueue = rd_valid && rd_ready;
   assign read_dequeue = send_read;
+  // the cleared flags follow the head and the second place, not the entries
   assign read_head_load = read_second_valid ? read_dequeue : (read_enqueue && (!read_head_valid || read_dequeue));
-  // as for writes, the second entry also loads when the head leaves in the
-  // same cycle, so its load waits for no send decision
   assign read_second_load = read_enqueue && read_head_valid;
 
   assign read_head_cleared_now = read_head_cleared || ((read_head.slot & clear_slots) != '0);
   assign read_second_cleared_now = read_second_cleared || ((read_second.slot & clear_slots) != '0);
 
-  assign read_moving = read_second_valid ? read_second : read_arriving;
-
   always_ff @(posedge clk) begin
-    if (read_head_load) begin
-      read_head.addr <= read_moving.addr;
-      read_head.bank <= BANKS'(1) << read_moving.addr[1:0];
-      read_head.tag <= read_moving.tag;
-      read_head.slot <= read_moving.slot;
-      read_head.select <= entry_select(read_moving.slot, read_moving.column);
-      read_head.row <= read_moving.row;
-    end
+    if (read_ready_q)
+      read_entry_q[read_in_pointer] <= read_arriving;
   end
 
+  assign read_head = read_entry_q[read_out_pointer];
+  assign read_second = read_entry_q[!read_out_pointer];
+
   always_ff @(posedge clk) begin
-    if (read_second_load)
-      read_second <= read_arriving;
+    if (!rst_n) begin
+      read_in_pointer <= 1'b0;
+      read_out_pointer <= 1'b0;
+    end
+    else begin
+      if (read_enqueue)
+        read_in_pointer <= !read_in_pointer;
+      if (read_dequeue)
+        read_out_pointer <= !read_out_pointer;
+    end
   end
 
   always_ff @(posedge clk) begin
@@ -401,6 +392,21 @@ module mfs_port
   // because a channel with room has no second entry waiting.
   read_room_leaves_second_empty: assert property (
     @(posedge clk) disable iff (!rst_n) read_ready_q |-> !read_second_valid
+  );
+
+  // The pointers stand as far apart as the buffer holds entries, so the
+  // head is the entry under the out pointer and the second the other one,
+  // and every copy of the write out pointer equals the pointer.
+  write_pointers_follow_count: assert property (
+    @(posedge clk) disable iff (!rst_n) (write_in_pointer ^ write_out_pointer) == (write_head_valid ^ write_second_valid)
+  );
+
+  read_pointers_follow_count: assert property (
+    @(posedge clk) disable iff (!rst_n) (read_in_pointer ^ read_out_pointer) == (read_head_valid ^ read_second_valid)
+  );
+
+  write_pointer_copies_agree: assert property (
+    @(posedge clk) disable iff (!rst_n) write_out_pointer_copy == {CORES{write_out_pointer}}
   );
 `endif
 
