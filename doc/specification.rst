@@ -118,8 +118,11 @@ of the row table and its bank as a one-hot select, set when the request is
 accepted. The write entries' row table select drives the released-count
 lookup of all four readers in the scoreboard, so it is held in four
 copies, one for each reader's lookup, each with its own copy of the out
-pointer; synthesis keeps the copies apart. The 128-bit data of the two
-writes stays in two data entries under the same pointers. The flags that
+pointer. The 128-bit data of the two writes stays in two data entries
+under the same pointers. The out pointers have further copies, so that the
+head's fields, which lie on the send decision's path, share theirs with no
+wide load: the write data and the read head's entry select each have
+their own. Synthesis keeps every copy apart. The flags that
 mark a waiting write to be dropped or a waiting read as cleared follow the
 head and the second place, not the entries.
 

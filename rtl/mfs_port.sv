@@ -113,6 +113,7 @@ module mfs_port
   logic         write_in_pointer;
   logic         write_out_pointer;
   logic [CORES-1:0] write_out_pointer_copy;
+  logic         write_data_pointer;
   logic [CORES-1:0][1:0][SLOTS*COLUMNS-1:0] write_select_q;
 
   read_entry_t  read_arriving;
@@ -132,6 +133,7 @@ module mfs_port
   logic         read_second_load;
   logic         read_in_pointer;
   logic         read_out_pointer;
+  logic         read_select_pointer;
 
   logic         message_ready_q;
 
@@ -225,16 +227,29 @@ module mfs_port
   end
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       write_in_pointer <= 1'b0;
+    else if (write_enqueue)
+      write_in_pointer <= !write_in_pointer;
+  end
+
+  // the out pointer has a copy for the head's fields, which lie on the send
+  // decision's path, one for the 128-bit data, and one for each reader's
+  // select (above); keep stops synthesis from merging them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       write_out_pointer <= 1'b0;
-    end
-    else begin
-      if (write_enqueue)
-        write_in_pointer <= !write_in_pointer;
-      if (write_dequeue)
-        write_out_pointer <= !write_out_pointer;
-    end
+    else if (write_dequeue)
+      write_out_pointer <= !write_out_pointer;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_data_pointer <= 1'b0;
+    else if (write_dequeue)
+      write_data_pointer <= !write_data_pointer;
   end
 
   assign write_accept = write_enqueue;
@@ -275,16 +290,29 @@ module mfs_port
   assign read_second = read_entry_q[!read_out_pointer];
 
   always_ff @(posedge clk) begin
-    if (!rst_n) begin
+    if (!rst_n)
       read_in_pointer <= 1'b0;
+    else if (read_enqueue)
+      read_in_pointer <= !read_in_pointer;
+  end
+
+  // the out pointer has one copy for the head's fields and one for the
+  // entry select of the committed-count lookup; keep stops synthesis from
+  // merging them
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
       read_out_pointer <= 1'b0;
-    end
-    else begin
-      if (read_enqueue)
-        read_in_pointer <= !read_in_pointer;
-      if (read_dequeue)
-        read_out_pointer <= !read_out_pointer;
-    end
+    else if (read_dequeue)
+      read_out_pointer <= !read_out_pointer;
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      read_select_pointer <= 1'b0;
+    else if (read_dequeue)
+      read_select_pointer <= !read_select_pointer;
   end
 
   always_ff @(posedge clk) begin
@@ -311,7 +339,7 @@ module mfs_port
       read_second_cleared <= read_second_cleared_now;
   end
 
-  assign read_select = read_head.select;
+  assign read_select = read_entry_q[read_select_pointer].select;
   assign read_row = read_head.row;
 
   // message register
@@ -371,7 +399,7 @@ module mfs_port
   assign address_write = turn_read ? !read_ok : write_ok;
   assign send_addr = address_write ? {write_head.addr[12:10], write_head.addr[9:2]} : {read_head.addr[12:10], read_head.addr[9:2]};
   assign send_tag = read_head.tag;
-  assign send_data = write_data_q[write_out_pointer];
+  assign send_data = write_data_q[write_data_pointer];
   assign send_data_valid = write_head_valid;
 
   // Icarus Verilog, which runs the four-state simulation, does not parse
@@ -396,7 +424,7 @@ module mfs_port
 
   // The pointers stand as far apart as the buffer holds entries, so the
   // head is the entry under the out pointer and the second the other one,
-  // and every copy of the write out pointer equals the pointer.
+  // and every copy of an out pointer equals the pointer.
   write_pointers_follow_count: assert property (
     @(posedge clk) disable iff (!rst_n) (write_in_pointer ^ write_out_pointer) == (write_head_valid ^ write_second_valid)
   );
@@ -406,7 +434,11 @@ module mfs_port
   );
 
   write_pointer_copies_agree: assert property (
-    @(posedge clk) disable iff (!rst_n) write_out_pointer_copy == {CORES{write_out_pointer}}
+    @(posedge clk) disable iff (!rst_n) (write_out_pointer_copy == {CORES{write_out_pointer}}) && (write_data_pointer == write_out_pointer)
+  );
+
+  read_pointer_copies_agree: assert property (
+    @(posedge clk) disable iff (!rst_n) read_select_pointer == read_out_pointer
   );
 `endif
 
