@@ -113,12 +113,13 @@ request the other one. An entry is written from the channel's inputs in
 every cycle in which the buffer has room, since the entry under the in
 pointer then holds no waiting request, so its load follows the ``ready``
 register alone; a send moves only the out pointer, and no load waits for
-the send decision. Each entry holds its slot and column as a one-hot entry
-of the row table and its bank as a one-hot select, set when the request is
-accepted. The write entries' row table select drives the released-count
-lookup of all four readers in the scoreboard, so it is held in four
-copies, one for each reader's lookup, each with its own copy of the out
-pointer. The 128-bit data of the two writes stays in two data entries
+the send decision. Each entry holds its slot and column one-hot and its
+bank as a one-hot select, set when the request is accepted; the head's
+row table entry select is the AND of a slot bit and a column bit, formed
+behind the pointer's select. The write head's entry select drives the
+released-count lookup of all four readers in the scoreboard, so the write
+entries' slot and column are held in four copies, one for each reader's
+lookup, each with its own copy of the out pointer. The 128-bit data of the two writes stays in two data entries
 under the same pointers. The out pointers have further copies, so that the
 head's fields, which lie on the send decision's path, share theirs with no
 wide load: the write data and the read head's entry select each have

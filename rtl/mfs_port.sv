@@ -66,9 +66,10 @@ module mfs_port
   output logic                      send_data_valid
 );
 
-  // slot and column are held one-hot, and a head holds its row table entry
-  // one-hot, so the lookups need no decoder and each select bit drives only
-  // the counts of its own entry
+  // slot and column are held one-hot, so a head's row table entry select
+  // is one AND of two bits behind the pointer's select, the lookups need no
+  // decoder, and each select bit drives only the counts of its own entry;
+  // an input bit loads 12 one-hot bits of an entry and not 32
   typedef struct packed {
     logic [ADDR_BITS-1:0] addr;
     logic [BANKS-1:0]     bank;
@@ -81,7 +82,7 @@ module mfs_port
     logic [BANKS-1:0]         bank;
     logic [TAG_BITS-1:0]      tag;
     logic [SLOTS-1:0]         slot;
-    logic [SLOTS*COLUMNS-1:0] select;
+    logic [COLUMNS-1:0]       column;
     logic [ROW_BITS-1:0]      row;
   } read_entry_t;
 
@@ -114,7 +115,8 @@ module mfs_port
   logic         write_out_pointer;
   logic [CORES-1:0] write_out_pointer_copy;
   logic         write_data_pointer;
-  logic [CORES-1:0][1:0][SLOTS*COLUMNS-1:0] write_select_q;
+  logic [CORES-1:0][1:0][SLOTS-1:0] write_slot_copy_q;
+  logic [CORES-1:0][1:0][COLUMNS-1:0] write_column_copy_q;
 
   read_entry_t  read_arriving;
   read_entry_t  read_head;
@@ -182,13 +184,15 @@ module mfs_port
 
   // the head's select drives the released-count lookup of every reader,
   // 36 loads a bit, in front of the send decision; each reader's lookup has
-  // its own copy of both entries' selects and of the out pointer, and keep
-  // stops synthesis from merging the copies again
+  // its own copy of both entries' slot and column and of the out pointer,
+  // and keep stops synthesis from merging the copies again
   for (genvar j = 0; j < CORES; j++) begin : write_select_copy
     (* keep *)
     always_ff @(posedge clk) begin
-      if (write_ready_q)
-        write_select_q[j][write_in_pointer] <= entry_select(write_arriving.slot, COLUMNS'(1) << wr_column);
+      if (write_ready_q) begin
+        write_slot_copy_q[j][write_in_pointer] <= write_arriving.slot;
+        write_column_copy_q[j][write_in_pointer] <= COLUMNS'(1) << wr_column;
+      end
     end
 
     (* keep *)
@@ -199,7 +203,7 @@ module mfs_port
         write_out_pointer_copy[j] <= !write_out_pointer_copy[j];
     end
 
-    assign write_select[j] = write_select_q[j][write_out_pointer_copy[j]];
+    assign write_select[j] = entry_select(write_slot_copy_q[j][write_out_pointer_copy[j]], write_column_copy_q[j][write_out_pointer_copy[j]]);
   end
 
   always_ff @(posedge clk) begin
@@ -269,7 +273,7 @@ module mfs_port
   assign read_arriving.bank = BANKS'(1) << rd_addr[1:0];
   assign read_arriving.tag = rd_tag;
   assign read_arriving.slot = SLOTS'(1) << rd_slot;
-  assign read_arriving.select = entry_select(SLOTS'(1) << rd_slot, COLUMNS'(1) << rd_column);
+  assign read_arriving.column = COLUMNS'(1) << rd_column;
   assign read_arriving.row = rd_row;
 
   assign read_enqueue = rd_valid && rd_ready;
@@ -339,7 +343,7 @@ module mfs_port
       read_second_cleared <= read_second_cleared_now;
   end
 
-  assign read_select = read_entry_q[read_select_pointer].select;
+  assign read_select = entry_select(read_entry_q[read_select_pointer].slot, read_entry_q[read_select_pointer].column);
   assign read_row = read_head.row;
 
   // message register
