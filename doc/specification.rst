@@ -651,6 +651,26 @@ RTL freeze
 The RTL was frozen at commit ``ae7f8e7``. From then on, an RTL change needs
 a reason from a report, a review or a failing test.
 
+The change at ``c52db8c``, ``8c747d1`` and ``56f1519`` came from the
+sign-off command's slack report on the top's layout top-final-v6 (run
+top-signoff-v6-timing, recorded in the run record *Third machine*,
+section Top layout v6): its worst path spends some 330 ps of the cycle in
+the send decision's fanout to the load enables of the write head's
+registers, and most of its 621 failing endpoints end at those registers
+or behind the same enables. Each skid buffer now holds its two requests
+in two entries under pointers, written whenever the buffer has room, so
+that a send moves only the pointers; the pointers have kept copies, and
+the entries hold slot and column one-hot (section Port). The interface
+and its cycle timing are unchanged. The run record *Top on the 53% bank,
+and the port's skid buffers under pointers* gives the three steps and
+their placements: on the same bank and floorplan, the flow's estimate
+after placement went from -61.9 ps and -14.7 ns of total negative slack
+(top-place-v7) to -46.4 ps and -3.9 ns (top-place-v8c). Sign-off's
+design, bench, coverage and mutant checks pass on it at the top: lines
+496 of 496, branches 179 of 179, mutants 30 of 30 and control mutants 20
+of 20, 4.00 accesses per cycle, read latency 8 (run top-function-g). The
+RTL stands at ``56f1519``.
+
 The change at ``35837d5`` came from the sign-off command's slack report on
 the top's layout top-final-v4 (run top-signoff-v4-timing, recorded in the
 run record *Top closure after the RTL change*, section Sign-off timing on
@@ -685,9 +705,8 @@ valid head; the return payload loads whenever the output is free or taken;
 and each core's ready outputs take the reset from an inverter of their own
 (sections Port, Return path and Resets). The interface and its timing are
 unchanged. Commit ``8bbcfab`` then kept the concurrent assertions out of
-Icarus Verilog, which does not parse them, and changed no logic; the RTL
-stands there. Sign-off's lock, design, bench, coverage and mutant checks
-pass on it at the top (scratch runs rtl_try and mutants_new). The one
+Icarus Verilog, which does not parse them, and changed no logic.
+Sign-off's lock, design, bench, coverage and mutant checks pass on it at the top (scratch runs rtl_try and mutants_new). The one
 control mutant that survives, as on the earlier RTL, inverts the return
 output's load in the update of the round-robin pointer, which reorders
 returns between banks. The bench's ``return_order`` run, added after

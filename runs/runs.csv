@@ -120,3 +120,11 @@ top-floorplan-v7,mfs_top,floorplan,c7a10e3,,,,,,,,make top-floorplan on bank-fin
 bank-signoff-m,mfs_bank,sign-off,02fa410,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-w from the bank-53 worktree at the main line's scripts: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 22 min; die 27644 um2; core 26219 um2; 58.3 mW
 top-signoff-v6-clocks,mfs_top,sign-off,df6fd29,,,,,,,,clocks check of top-signoff-v6-timing: 15 of 16 items pass; port skew 51.5 ps at SS (limit 47.15 ps) at core[0].u_port.write_data_q[118] (581.1 ps against a mean of 632.6 ps); 1 of 3385 port registers; 6733 s
 top-signoff-v6-drc,mfs_top,sign-off,df6fd29,,,,,0,,,signoff run --only drc -j 5 on top-final-v6: PASS 3 of 3 in 3458 s; the deck ran on 378 of 1887 windows; markers only in the 16 rules that stock blocks break too
+top-place-v7,mfs_top,place,30fd38c,-61.9,-14707.2,-101.1,,,52008,9552.6,make top-place NUM_CORES=8 on bank-final-w's views (53.04% bank; floorplan of top-floorplan-v7); RTL 35837d5; 52 min; 678 endpoints under zero in the probe (write select copies 153 at -56.5 ps; bank 0 write data 122 at -53.0 ps); 67.84% of the core
+top-function-e,mfs_top,function,c52db8c,,,,,,,,sign-off --only design bench coverage mutants: all pass; 483 of 483 lines and 173 of 173 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8; port skid buffers under pointers
+top-place-v8a,mfs_top,place,c52db8c,-73.2,-6889.8,-99.8,,,54806,9985.5,make top-place NUM_CORES=4 from synthesis beside top-place-v7; 316 endpoints under zero in the probe; worst from the write out pointer (merged by synthesis into a select copy) into u_broadcast.req_addr
+top-function-f,mfs_top,function,8c747d1,,,,,,,,sign-off --only design bench coverage mutants: all pass; 495 of 495 lines and 179 of 179 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
+top-place-v8b,mfs_top,place,8c747d1,-73.4,-10140.2,-101.1,,,55485,10030.8,make top-place NUM_CORES=8; 430 endpoints under zero in the probe; worst from a reader's out-pointer copy (64 select multiplexers) into u_broadcast.req_addr; 160 write select copies behind c2/c3_wr_column at -47.7 ps
+top-function-g,mfs_top,function,56f1519,,,,,,,,sign-off --only design bench coverage mutants: all pass; 496 of 496 lines and 179 of 179 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
+top-place-v8c,mfs_top,place,56f1519,-46.4,-3859.0,-100.9,,,55222,9837.2,make top-place NUM_CORES=12 from synthesis (46 min); entries hold slot and column one-hot; 68.00% of the core; SLVT 15.5%; the tree stage started on it
+test-h,both,test,56f1519,,,,,,,,make test (sign-off --only lock design bench at both levels): lock 2/2 design 14/14 bench 15/15 (bank) and 16/16 (top) pass; 4.00 accesses per cycle; read latency 8

@@ -25,24 +25,32 @@ one Liberty view and is an estimate too.
 | core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
-| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
-| read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j and top-function-d at `35837d5` |
+| sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
+| read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 | bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w), SIGNOFF PASS (bank-signoff-m); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`) and bank-signoff-m (`02fa410`); top-floorplan-v6 on bank-final-t |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,778 routed | ORFS synthesis; top-final-v6 |
 | DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v6; top-signoff-c |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 487 of 487 lines, 174 of 174 branches) | bank-signoff-j and top-function-d at `35837d5` |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 496 of 496 lines, 179 of 179 branches) | bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 
 ## Status
 
 The design is not signed off. Its RTL was frozen at `ae7f8e7` and has
 changed twice since on reasons from the top's sign-off slack reports, at
 `1d1f622` and at `35837d5` (the return payload behind its own clock gate,
-one copy of the write head's select for each reader's lookup); it stands
-at `35837d5`, and the specification's section RTL freeze gives each
-change and why. `mfs_bank` has a SIGNOFF PASS from a whole sign-off run
+one copy of the write head's select for each reader's lookup); it stood
+at `35837d5` for every layout below. A third change, on the same report's
+reason, holds each port skid buffer's two requests in two entries under
+pointers, so that a send moves only the pointers (`c52db8c`, `8c747d1`,
+`56f1519`; run record *Top on the 53% bank, and the port's skid buffers
+under pointers*): the RTL now stands at `56f1519`, where sign-off's
+design, bench, coverage and mutant checks pass at the top
+(top-function-g) and the top's placement on the 53% bank reads -46.4 ps
+and -3.9 ns of total negative slack, against -61.9 ps and -14.7 ns on
+the unchanged RTL (top-place-v8c, top-place-v7). The specification's
+section RTL freeze gives each change and why. `mfs_bank` has a SIGNOFF PASS from a whole sign-off run
 (both modes, every corner, DRC and LVS) on its layout rebuilt from an
 empty build folder by the scripts of `6931e55` (bank-signoff-i), passed
 again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
@@ -78,8 +86,8 @@ Closed:
 * the full RTL at `QUEUE_DEPTH` 6 and the testbench with twelve runs
   against its reference model: sign-off's lock, design, bench, coverage
   and mutant checks pass at both levels on `35837d5` (bank-signoff-j,
-  top-function-d), with every line and branch covered and every mutant
-  caught;
+  top-function-d), and at the top on `56f1519` (top-function-g), with
+  every line and branch covered and every mutant caught;
 * the bank from synthesis to GDS with the team's own stages, signed off
   (`runs/mfs_bank-route.rst`, bank-signoff-i and bank-signoff-j), and its
   hand-off views, each corner in a session of its own, with the bank's
@@ -125,8 +133,11 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   bank-final-w (53.04% placed, +19.8 ps setup and +10.0 ps hold) gave
   the figures of bank-final-v and passes a whole sign-off run
   (bank-signoff-m). The top's outline on it is 369.414 x 506.79 um
-  (top-floorplan-v7); the top's placement, tree, routing and sign-off on
-  this bank (about nine hours of its flow) have not run;
+  (top-floorplan-v7). The top on the RTL of `56f1519` is placed on it
+  (top-place-v8c, -46.4 ps estimated); its tree stage was started, and
+  global and detailed routing, the ECO and final stages and sign-off
+  (about seven hours of its flow) have not run, so no routed layout of the
+  current RTL exists yet and the routed figures above are v6's;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
