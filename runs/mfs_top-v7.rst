@@ -114,12 +114,26 @@ Sign-off's design, bench, coverage and mutant checks pass on
 ``56f1519``: 496 of 496 lines, 179 of 179 branches, 30 of 30 and 20 of
 20 mutants, 4.00 accesses per cycle, read latency 8 (top-function-g).
 
-What follows
-------------
+The tree on the new RTL
+-----------------------
 
-The tree stage (``make top-cts NUM_CORES=14``) was started on
-top-place-v8c; global route, detailed route, the ECO stage, the final
-stage and sign-off follow, each from the database of the stage before.
-Whether the gain at placement holds after the tree and the extraction is
-not known yet; top-final-v6 had read -67.5 ps at placement and -58.1 ps
-at sign-off.
+``make top-cts NUM_CORES=14`` on top-place-v8c (scan stitching and the
+tree stage in 21 minutes; v6's tree stage took 2 h 34 min, nearly all of
+it in setup repair; top-cts-v8c). The stage's setup repair ended at
+-54.3 ps on 309 endpoints, the worst into ``u_broadcast.req_addr``. From
+``4_cts_summary.txt``::
+
+   worst_setup_slack_slow_ps -55.0
+   worst_hold_slack_slow_ps 21.5
+   worst_hold_slack_fast_ps 9.0
+   total_negative_slack_ps -4179.3
+   mean_clock_arrival_slow_ps 656.5
+   cells 61798
+   clock_buffers 1680
+   hold_buffers 2637
+
+v6's tree stage had read -63.9 ps and -24.3 ns. Global route was
+started on this database; detailed route, the ECO stage, the final stage
+and sign-off follow. Whether the gain holds after extraction is not known
+yet; top-final-v6 had read -67.5 ps at placement and -58.1 ps at
+sign-off.

@@ -134,9 +134,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   the figures of bank-final-v and passes a whole sign-off run
   (bank-signoff-m). The top's outline on it is 369.414 x 506.79 um
   (top-floorplan-v7). The top on the RTL of `56f1519` is placed on it
-  (top-place-v8c, -46.4 ps estimated); its tree stage was started, and
-  global and detailed routing, the ECO and final stages and sign-off
-  (about seven hours of its flow) have not run, so no routed layout of the
+  (top-place-v8c, -46.4 ps estimated) and has its clock tree
+  (top-cts-v8c: -55.0 ps setup at SS and -4.2 ns in all, +9.0 ps hold at
+  FF); global and detailed routing, the ECO and final stages and sign-off
+  have not run, so no routed layout of the
   current RTL exists yet and the routed figures above are v6's;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
