@@ -132,8 +132,14 @@ it in setup repair; top-cts-v8c). The stage's setup repair ended at
    clock_buffers 1680
    hold_buffers 2637
 
-v6's tree stage had read -63.9 ps and -24.3 ns. Global route was
-started on this database; detailed route, the ECO stage, the final stage
-and sign-off follow. Whether the gain holds after extraction is not known
+v6's tree stage had read -63.9 ps and -24.3 ns.
+
+``make top-grt NUM_CORES=12`` on it took 25 minutes (v6: 2 h 06 min at
+10 threads) and routed without overflow or congestion marker
+(top-grt-v8c): -61.9 ps setup at SS and -2.9 ns in all, +14.6 ps hold at
+SS and +10.4 ps at FF (v6 at global route: -77.0 ps and -23.4 ns). Its
+worst endpoints are the broadcast address and valid registers behind the
+send decision (``u_broadcast.req_addr[23]``, -61.9 ps). Detailed route
+was started on it; the ECO stage, the final stage and sign-off follow. Whether the gain holds after extraction is not known
 yet; top-final-v6 had read -67.5 ps at placement and -58.1 ps at
 sign-off.
