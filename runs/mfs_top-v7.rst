@@ -139,7 +139,9 @@ v6's tree stage had read -63.9 ps and -24.3 ns.
 (top-grt-v8c): -61.9 ps setup at SS and -2.9 ns in all, +14.6 ps hold at
 SS and +10.4 ps at FF (v6 at global route: -77.0 ps and -23.4 ns). Its
 worst endpoints are the broadcast address and valid registers behind the
-send decision (``u_broadcast.req_addr[23]``, -61.9 ps). Detailed route
-was started on it; the ECO stage, the final stage and sign-off follow. Whether the gain holds after extraction is not known
+send decision (``u_broadcast.req_addr[23]``, -61.9 ps). Detailed route on it
+(``make top-route NUM_CORES=14``, about 65 minutes, 29.0 GB at its peak;
+top-route-v8c) ends with 2 router violations, where v6's ended with none;
+the ECO stage's route, the final stage and sign-off follow. Whether the gain holds after extraction is not known
 yet; top-final-v6 had read -67.5 ps at placement and -58.1 ps at
 sign-off.

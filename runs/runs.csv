@@ -130,3 +130,4 @@ top-place-v8c,mfs_top,place,56f1519,-46.4,-3859.0,-100.9,,,55222,9837.2,make top
 test-h,both,test,56f1519,,,,,,,,make test (sign-off --only lock design bench at both levels): lock 2/2 design 14/14 bench 15/15 (bank) and 16/16 (top) pass; 4.00 accesses per cycle; read latency 8
 top-cts-v8c,mfs_top,cts,56f1519,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v8c: scan and tree stage in 21 min (v6's tree stage 2 h 34 min); setup repair ended at -54.3 ps on 309 endpoints (worst u_broadcast.req_addr); hold +21.5 ps SS and +9.0 ps FF after 125 hold buffers in the stage's last pass; 1680 clock buffers; mean clock arrival 656.5 ps SS
 top-grt-v8c,mfs_top,global route,56f1519,-61.9,-2935.4,10.4,0,,63018,,make top-grt NUM_CORES=12 on top-cts-v8c: 25 min (v6: 2 h 06 min at 10 threads); no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the worst endpoints into u_broadcast.req_addr and valid_q behind the send decision (v6 at global route: -77.0 ps and -23.4 ns)
+top-route-v8c,mfs_top,detailed route,56f1519,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v8c: about 65 min, 29.0 GB peak; the router ends with 2 violations (v6: 0); the ECO stage's route follows
