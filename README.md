@@ -137,7 +137,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   (top-place-v8c, -46.4 ps estimated) and has its clock tree
   (top-cts-v8c: -55.0 ps setup at SS and -4.2 ns in all, +9.0 ps hold at
   FF) and its global route (top-grt-v8c: no overflow, -61.9 ps and
-  -2.9 ns, v6 -77.0 ps and -23.4 ns); detailed routing, the ECO and final
+  -2.9 ns, v6 -77.0 ps and -23.4 ns) and detailed route (top-route-v8c,
+  2 router violations left for the ECO stage's route); the ECO and final
   stages and sign-off have not run, so no routed layout of the
   current RTL exists yet and the routed figures above are v6's;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
