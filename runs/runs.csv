@@ -131,3 +131,6 @@ test-h,both,test,56f1519,,,,,,,,make test (sign-off --only lock design bench at 
 top-cts-v8c,mfs_top,cts,56f1519,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v8c: scan and tree stage in 21 min (v6's tree stage 2 h 34 min); setup repair ended at -54.3 ps on 309 endpoints (worst u_broadcast.req_addr); hold +21.5 ps SS and +9.0 ps FF after 125 hold buffers in the stage's last pass; 1680 clock buffers; mean clock arrival 656.5 ps SS
 top-grt-v8c,mfs_top,global route,56f1519,-61.9,-2935.4,10.4,0,,63018,,make top-grt NUM_CORES=12 on top-cts-v8c: 25 min (v6: 2 h 06 min at 10 threads); no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the worst endpoints into u_broadcast.req_addr and valid_q behind the send decision (v6 at global route: -77.0 ps and -23.4 ns)
 top-route-v8c,mfs_top,detailed route,56f1519,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v8c: about 65 min, 29.0 GB peak; the router ends with 2 violations (v6: 0); the ECO stage's route follows
+bank-final-x,mfs_bank,final,54e94c7,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views NUM_CORES=4 from an empty build folder on a fourth machine: 2 h 03 min (synthesis to the tree 13 min; detailed route 46 min at 12.0 GB peak; ECO route 57 min in two starts; the first stopped with DRT-1231 at u_queue3 entry_q[71] SE as in bank-final-w); after the tree +38.6 ps SS and +9.0 ps hold FF (14896 cells); ECO before -4.3 ps SS; the figures of bank-final-w to the digit
+bank-signoff-n,mfs_bank,sign-off,54e94c7,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3) on bank-final-x from the project folder: SIGNOFF PASS (28 passed; lock 2 of 2) in 26 min; die 27644 um2; core 26219 um2; 58.3 mW; figures not written to runs/signoff.csv (run without --record)
+top-place-v9,mfs_top,place,54e94c7,-46.4,-3859.0,-100.9,,,55222,9837.2,make top-place NUM_CORES=12 on bank-final-x's views from an empty top build folder (RTL 56f1519): 51 min with synthesis and floorplan; the figures of top-place-v8c to the digit; floorplan as top-floorplan-v7 (369.414 x 506.79 um) and the committed bump list unchanged

@@ -27,7 +27,7 @@ one Liberty view and is an estimate too.
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
-| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w), SIGNOFF PASS (bank-signoff-m); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`) and bank-signoff-m (`02fa410`); top-floorplan-v6 on bank-final-t |
+| bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w; rebuilt from an empty build folder with the same figures, bank-final-x), SIGNOFF PASS (bank-signoff-m, bank-signoff-n); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`), bank-final-x and bank-signoff-n (`54e94c7`); top-floorplan-v6 on bank-final-t |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
@@ -62,7 +62,13 @@ stage on the extracted bank (bank-final-w, 149.688 x 184.68 um, +19.8 ps
 setup at SS and +10.0 ps hold at FF, the figures of bank-final-v), and a
 whole sign-off run passes on it: SIGNOFF PASS, +19.8 ps setup, +5.6 ps
 hold, 27,644 um2 (bank-signoff-m; the lock check does not apply in the
-worktree it ran from, outside the project folder). `mfs_top` on the RTL of `35837d5` was
+worktree it ran from, outside the project folder). On a fourth machine
+`make bank-final bank-views NUM_CORES=4` rebuilt that bank from an empty
+build folder in 2 h 03 min with the same figures to the digit
+(bank-final-x), and a whole sign-off run from the project folder reads
+SIGNOFF PASS with 28 checks passed, the lock check among them
+(bank-signoff-n at `54e94c7`; its figures are those of bank-signoff-m
+and are not written to `runs/signoff.csv`, which holds bank-signoff-j's). `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
@@ -140,7 +146,11 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   -2.9 ns, v6 -77.0 ps and -23.4 ns) and detailed route (top-route-v8c,
   2 router violations left for the ECO stage's route); the ECO and final
   stages and sign-off have not run, so no routed layout of the
-  current RTL exists yet and the routed figures above are v6's;
+  current RTL exists yet and the routed figures above are v6's. That
+  build was lost with its machine; on a fourth machine the top is built
+  again from an empty build folder at the same thread counts, and its
+  placement gives top-place-v8c's figures to the digit (top-place-v9;
+  run record *Fourth machine*);
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
