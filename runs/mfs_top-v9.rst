@@ -34,8 +34,10 @@ signoff/mfs_bank.toml -j 3``, 26 minutes; bank-signoff-n) ends::
    SIGNOFF PASS mfs_bank: 28 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults
 
 with lock 2 of 2, slack 36 of 36, +19.8 ps setup and +5.6 ps hold,
-die 27,644 um2 and 58.3 mW. The run was made without ``--record``, so
-``runs/signoff.csv`` still holds the figures of bank-signoff-j.
+die 27,644 um2 and 58.3 mW. A second whole run with ``--record`` (-j 3,
+26 minutes, beside the top's global route; bank-signoff-o) read
+``SIGNOFF PASS mfs_bank: 27 passed`` (the record check does not apply to
+a run that writes the figures) and wrote them to ``runs/signoff.csv``.
 
 The top
 -------
@@ -51,3 +53,46 @@ repeats top-place-v8c to the digit::
    cells 55222
    cell_area_um2 9837.2
    utilization_pct 68.00
+
+``make top-cts NUM_CORES=14`` on it (13 minutes; top-cts-v9) and ``make
+top-grt NUM_CORES=12`` (21 minutes; top-grt-v9) repeat top-cts-v8c and
+top-grt-v8c to the digit: -55.0 ps setup at SS and -4.2 ns in all after
+the tree, +9.0 ps hold at FF; -61.9 ps and -2.9 ns at global route, no
+overflow and no congestion marker, +10.4 ps hold at FF.
+
+The tree stage's endpoint report (``4_cts_setup_ends.rpt``, SS) begins::
+
+   core[2].u_port.message_slot_row[30]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1493.28 1548.25  -54.98 (VIOLATED)
+   core[2].u_port.message_slot_row[27]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R) 1494.26 1548.35  -54.09 (VIOLATED)
+   ...
+   u_broadcast.req_addr[22]$_DFF_P_/D (SDFHx1_ASAP7_75t_SL) 1557.78 1610.61  -52.83 (VIOLATED)
+   u_return.core[2].u_payload_gate.u_icg/ENA (ICGx1_ASAP7_75t_R) 1334.46 1386.13  -51.67 (VIOLATED)
+   u_broadcast.core[3].bank[3].valid_q$_SDFF_PP0_/D (SDFHx1_ASAP7_75t_R) 1543.20 1592.06  -48.86 (VIOLATED)
+
+and its worst path (``4_cts_setup_slow.rpt``) runs from the input
+``c2_msg_slot[1]`` under its 472 ps budget through the decode of the slot
+into the load enables of that slot's row copy::
+
+   Fanout    Cap   Slew  Delay   Time   Description
+                       706.4  706.4   clock network delay (propagated)
+                       472.0 1178.4 v input external delay
+      1   13.4   78.1   43.4 1221.8 v c2_msg_slot[1] (in)
+      2    3.6   22.9   37.9 1259.7 v fanout52213/Y (BUFx2_ASAP7_75t_SL)
+      4    9.8   59.7   59.1 1318.8 v hold57245/Y (BUFx2_ASAP7_75t_R)
+     16   15.9   69.5   56.7 1375.5 v fanout52212/Y (BUFx2_ASAP7_75t_SL)
+     11   11.2  181.3  113.7 1489.3 ^ _70305_/Y (NAND2x1_ASAP7_75t_R)
+      1    0.7   21.0   59.0 1548.2 ^ _70310_/Y (AO21x1_ASAP7_75t_R)
+                 21.0    0.0 1548.3 ^ core[2].u_port.message_slot_row[30]$_DFFE_PP_/D (SDFHx1_ASAP7_75t_R)
+                       615.4 1558.4   clock network delay (propagated)
+                       -28.0 1530.4   clock uncertainty
+                       -37.1 1493.3   library setup time
+                             -55.0   slack (VIOLATED)
+
+The decode and the enable's multiplexer take 173 ps of it. The row
+table reads slot s's copy only in a cycle in which the message register
+holds a message for slot s (``message_select`` is zero for every other
+slot's entries; *Camogli-MFS specification*, section Scoreboard), so a
+copy that loads ``msg_row`` in every cycle would give the same
+behaviour with the input wired straight to the register. This is a
+candidate for the next RTL change; it has not been made, since it
+would need the top to be built again from synthesis.

@@ -134,3 +134,6 @@ top-route-v8c,mfs_top,detailed route,56f1519,,,,,2,,,make top-route NUM_CORES=14
 bank-final-x,mfs_bank,final,54e94c7,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views NUM_CORES=4 from an empty build folder on a fourth machine: 2 h 03 min (synthesis to the tree 13 min; detailed route 46 min at 12.0 GB peak; ECO route 57 min in two starts; the first stopped with DRT-1231 at u_queue3 entry_q[71] SE as in bank-final-w); after the tree +38.6 ps SS and +9.0 ps hold FF (14896 cells); ECO before -4.3 ps SS; the figures of bank-final-w to the digit
 bank-signoff-n,mfs_bank,sign-off,54e94c7,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3) on bank-final-x from the project folder: SIGNOFF PASS (28 passed; lock 2 of 2) in 26 min; die 27644 um2; core 26219 um2; 58.3 mW; figures not written to runs/signoff.csv (run without --record)
 top-place-v9,mfs_top,place,54e94c7,-46.4,-3859.0,-100.9,,,55222,9837.2,make top-place NUM_CORES=12 on bank-final-x's views from an empty top build folder (RTL 56f1519): 51 min with synthesis and floorplan; the figures of top-place-v8c to the digit; floorplan as top-floorplan-v7 (369.414 x 506.79 um) and the committed bump list unchanged
+top-cts-v9,mfs_top,cts,54e94c7,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v9: scan and tree stage in 13 min; the figures of top-cts-v8c to the digit (hold +21.5 ps SS; 1680 clock buffers; 2637 hold buffers; mean clock arrival 656.5 ps SS); worst endpoints core[2].u_port.message_slot_row (-55.0 ps from c2_msg_slot through the slot decode) and u_broadcast.req_addr (-52.8 ps)
+top-grt-v9,mfs_top,global route,54e94c7,-61.9,-2935.4,10.4,0,,,,make top-grt NUM_CORES=12 on top-cts-v9: 21 min; no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the figures of top-grt-v8c to the digit
+bank-signoff-o,mfs_bank,sign-off,860766e,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3 --record) on bank-final-x: SIGNOFF PASS (27 passed; record not applicable as it writes) in 26 min; figures written to runs/signoff.csv (power 58.282 mW; wire 230560 um)

@@ -53,8 +53,7 @@ the unchanged RTL (top-place-v8c, top-place-v7). The specification's
 section RTL freeze gives each change and why. `mfs_bank` has a SIGNOFF PASS from a whole sign-off run
 (both modes, every corner, DRC and LVS) on its layout rebuilt from an
 empty build folder by the scripts of `6931e55` (bank-signoff-i), passed
-again on the RTL and bench of `35837d5` (bank-signoff-j, recorded in
-`runs/signoff.csv`), and once more on a third machine, where the bank
+again on the RTL and bench of `35837d5` (bank-signoff-j), and once more on a third machine, where the bank
 was rebuilt from an empty build folder with the same figures
 (bank-final-t, bank-signoff-k). That bank fills 53.72% of its core. The
 main line now sizes the core for 53% of the placed design and adds an ECO
@@ -67,8 +66,8 @@ worktree it ran from, outside the project folder). On a fourth machine
 build folder in 2 h 03 min with the same figures to the digit
 (bank-final-x), and a whole sign-off run from the project folder reads
 SIGNOFF PASS with 28 checks passed, the lock check among them
-(bank-signoff-n at `54e94c7`; its figures are those of bank-signoff-m
-and are not written to `runs/signoff.csv`, which holds bank-signoff-j's). `mfs_top` on the RTL of `35837d5` was
+(bank-signoff-n at `54e94c7`), and a second run, with `--record`, wrote
+its figures to `runs/signoff.csv` (bank-signoff-o). `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
