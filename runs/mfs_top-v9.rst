@@ -96,3 +96,7 @@ copy that loads ``msg_row`` in every cycle would give the same
 behaviour with the input wired straight to the register. This is a
 candidate for the next RTL change; it has not been made, since it
 would need the top to be built again from synthesis.
+
+``make top-route NUM_CORES=14`` on the global route took 63 minutes at a
+peak of 29.2 GB and ends, as top-route-v8c did, with 2 router violations
+(top-route-v9); the ECO stage's route starts from this database.

@@ -137,3 +137,4 @@ top-place-v9,mfs_top,place,54e94c7,-46.4,-3859.0,-100.9,,,55222,9837.2,make top-
 top-cts-v9,mfs_top,cts,54e94c7,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v9: scan and tree stage in 13 min; the figures of top-cts-v8c to the digit (hold +21.5 ps SS; 1680 clock buffers; 2637 hold buffers; mean clock arrival 656.5 ps SS); worst endpoints core[2].u_port.message_slot_row (-55.0 ps from c2_msg_slot through the slot decode) and u_broadcast.req_addr (-52.8 ps)
 top-grt-v9,mfs_top,global route,54e94c7,-61.9,-2935.4,10.4,0,,,,make top-grt NUM_CORES=12 on top-cts-v9: 21 min; no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the figures of top-grt-v8c to the digit
 bank-signoff-o,mfs_bank,sign-off,860766e,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3 --record) on bank-final-x: SIGNOFF PASS (27 passed; record not applicable as it writes) in 26 min; figures written to runs/signoff.csv (power 58.282 mW; wire 230560 um)
+top-route-v9,mfs_top,detailed route,9a46da3,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v9: 63 min, 29.2 GB peak; the router ends with 2 violations as in top-route-v8c; the ECO stage's route follows

@@ -148,8 +148,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   current RTL exists yet and the routed figures above are v6's. That
   build was lost with its machine; on a fourth machine the top is built
   again from an empty build folder at the same thread counts, and its
-  placement gives top-place-v8c's figures to the digit (top-place-v9;
-  run record *Fourth machine*);
+  placement, tree and global route give top-place-v8c's, top-cts-v8c's
+  and top-grt-v8c's figures to the digit, and its detailed route again
+  leaves 2 router violations (top-place-v9 to top-route-v9; run record
+  *Fourth machine*);
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
