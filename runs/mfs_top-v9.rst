@@ -100,3 +100,43 @@ would need the top to be built again from synthesis.
 ``make top-route NUM_CORES=14`` on the global route took 63 minutes at a
 peak of 29.2 GB and ends, as top-route-v8c did, with 2 router violations
 (top-route-v9); the ECO stage's route starts from this database.
+
+The ECO stage
+-------------
+
+``make top-final NUM_CORES=14`` started the ECO stage from the routed
+database. On the extracted layout, before any repair
+(``5_1_eco_repair_summary.txt``)::
+
+   eco: before setup -96.1 ps (SS) 174.6 ps (FF), hold -13.1 ps (SS) -21.9 ps (FF), TNS -3600.1 ps
+   eco: 0 of 10184 clock pins over 55 ps at SS, worst 41.635063 ps
+
+so extraction costs 34 ps against the global route's estimate of
+-61.9 ps (v6: -79.7 ps before its ECO stage). The worst endpoint before
+repair is the return path's entry select (``u_return.core[0].select[2]``),
+and the hold misses at FF are the inputs of bank 3
+(``u_bank3/req2_data[68]``, -21.9 ps). The sizing repair (VT swaps and
+sizing up only, 489 cells resized, 61 of them up) took setup to
+-50.6 ps at SS and -1.5 ns of endpoint TNS on 88 endpoints, the worst at
+``u_return.core[3].select[0]`` (v6: -62.1 ps after its repair), and 174
+hold buffers took hold at FF to +5.1 ps; 1,839 nets were marked for the
+ECO route. The repair took about 8 minutes.
+
+The ECO route's first start stopped at once with DRT-1231 at a return
+payload register's scan enable
+(``u_return.bank[3].core[0].entry[1].payload_q[14]``, SE), as v6's did at
+untouched return payload pins; ``eco_route.sh`` released the nets at that
+pin and started the router again.
+The second start kept the 2 markers of the detailed route and ended
+after its iterations with them (top-eco-v9; ``5_1_eco_summary.txt``)::
+
+   eco: after setup -50.4 ps (SS) 174.5 ps (FF), hold 14.2 ps (SS) 0.5 ps (FF), TNS -1564.7 ps
+   eco: 0 clock pins still over 55 ps at SS
+   eco: 2 router starts, 2 router markers
+
+Both markers are shorts on M6 of the net ``bank_ret_data[216]`` (bank 1's
+return data bit 88, whose pin lies on M4 at the bank's edge) with the
+instance ``u_bank1``, at x 149.365 to 149.688 um, y 206.59 and 232.83 um
+(``5_route_drc.rpt``): the wire reaches into the bank's outline, whose
+last 0.5 um holds the pin. The router of the detailed route and the ECO
+route could not clear them in 64 iterations each. v6 had no marker.

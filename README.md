@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); top on the RTL at `56f1519`, extracted with the flow constraints after the ECO stage: -50.4 ps setup (SS, 1.6 ns in all) and +0.5 ps hold (FF), sign-off not run; flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-eco-v9 (`f7b8821`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
@@ -32,7 +32,7 @@ one Liberty view and is an estimate too.
 | SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,778 routed | ORFS synthesis; top-final-v6 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i; top-final-v6; top-signoff-c |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6, 2 router markers (M6 shorts of one net at bank 1's edge) on the RTL at `56f1519`; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i, bank-signoff-n; top-final-v6, top-eco-v9; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 496 of 496 lines, 179 of 179 branches) | bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 
 ## Status
@@ -151,7 +151,12 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   placement, tree and global route give top-place-v8c's, top-cts-v8c's
   and top-grt-v8c's figures to the digit, and its detailed route again
   leaves 2 router violations (top-place-v9 to top-route-v9; run record
-  *Fourth machine*);
+  *Fourth machine*). Its ECO stage ran: -96.1 ps setup at SS on the
+  extracted layout before repair, -50.4 ps and -1.6 ns in all and +0.5 ps
+  hold at FF after it, by the flow (v6: -62.1 ps after repair), with the
+  2 router markers still there: M6 shorts of `bank_ret_data[216]` with
+  `u_bank1` at the bank's edge, which neither router start cleared
+  (top-eco-v9). The final stage, the views and sign-off on it follow;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
