@@ -140,3 +140,20 @@ instance ``u_bank1``, at x 149.365 to 149.688 um, y 206.59 and 232.83 um
 (``5_route_drc.rpt``): the wire reaches into the bank's outline, whose
 last 0.5 um holds the pin. The router of the detailed route and the ECO
 route could not clear them in 64 iterations each. v6 had no marker.
+
+The final stage (fill, the GDS with the banks' layout, extraction; about
+8 minutes) passes its flow check and keeps the ECO stage's figures
+(top-final-v9; ``6_final_summary.txt``)::
+
+   worst_setup_slack_slow_ps -50.4
+   worst_hold_slack_slow_ps 14.2
+   worst_setup_slack_fast_ps 174.5
+   worst_hold_slack_fast_ps 0.5
+   total_negative_slack_ps -1564.7
+   cells 63192
+   cell_area_um2 10617.7
+
+The layout picture is ``runs/mfs_top-final-v9.png``. These are the
+flow's figures with its own constraints; sign-off's slack and electrical
+checks were started on this layout and their result is not part of this
+record yet.

@@ -139,3 +139,4 @@ top-grt-v9,mfs_top,global route,54e94c7,-61.9,-2935.4,10.4,0,,,,make top-grt NUM
 bank-signoff-o,mfs_bank,sign-off,860766e,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3 --record) on bank-final-x: SIGNOFF PASS (27 passed; record not applicable as it writes) in 26 min; figures written to runs/signoff.csv (power 58.282 mW; wire 230560 um)
 top-route-v9,mfs_top,detailed route,9a46da3,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v9: 63 min, 29.2 GB peak; the router ends with 2 violations as in top-route-v8c; the ECO stage's route follows
 top-eco-v9,mfs_top,eco,f7b8821,-50.4,-1564.7,0.5,,2,,,make top-final NUM_CORES=14 (ECO stage): extracted before repair -96.1 ps SS and -21.9 ps hold FF; sizing repair (489 resized) to -50.6 ps; 174 hold buffers; 1839 nets routed again; ECO route start 1 stopped with DRT-1231 at a return payload SE pin and start 2 kept the route's 2 markers (M6 shorts of bank_ret_data[216] with u_bank1 at its edge); after -50.4 ps SS and +0.5 ps hold FF by the flow; about 60 min
+top-final-v9,mfs_top,final,06f7b94,-50.4,-1564.7,0.5,,2,63192,10617.7,make top-final NUM_CORES=14 final stage on top-eco-v9: fill; GDS with the banks' layout; extraction; FLOW-CHECK final pass; -50.4 ps SS and +0.5 ps hold FF by the flow; the 2 router markers of top-eco-v9 remain; layout picture runs/mfs_top-final-v9.png; die 369.414 x 506.79 um

@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top routed (top-final-v6): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v6.png)
+![mfs_top routed on the RTL at 56f1519 (top-final-v9): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v9.png)
 
 ## Targets and measured results
 
@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); top on the RTL at `56f1519`, extracted with the flow constraints after the ECO stage: -50.4 ps setup (SS, 1.6 ns in all) and +0.5 ps hold (FF), sign-off not run; flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-eco-v9 (`f7b8821`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); top on the RTL at `56f1519`, extracted with the flow constraints after the ECO stage: -50.4 ps setup (SS, 1.6 ns in all) and +0.5 ps hold (FF), sign-off not run; flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-eco-v9 and top-final-v9 (`06f7b94`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
@@ -78,8 +78,10 @@ to 16 ps at input ports, and every other check but DRC passed on it
 (top-signoff-v4-rest, and sign-off 1.6d's ir check, top-ir-retry-d).
 Flat timing on v6 reads -101.4 ps of setup and -9.5 ps of hold into bank
 3's input registers (top-flat-v6). The figures of v6 are from the build
-of this machine; the run record *Third machine* gives the stages, and
-the layout picture above is v6's. The last whole top sign-off run was on
+of a third machine (run record *Third machine*; its picture is
+`runs/mfs_top-final-v6.png`); the layout picture above is of the
+pointer RTL's top, rebuilt on a fourth machine and routed to GDS with 2
+router markers left (top-final-v9, run record *Fourth machine*). The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`), and the
 top's DRC passes on v6 and its clocks check fails on one port register.
 
@@ -156,7 +158,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   hold at FF after it, by the flow (v6: -62.1 ps after repair), with the
   2 router markers still there: M6 shorts of `bank_ret_data[216]` with
   `u_bank1` at the bank's edge, which neither router start cleared
-  (top-eco-v9). The final stage, the views and sign-off on it follow;
+  (top-eco-v9). The final stage keeps those figures and writes the GDS
+  with the banks' layout (top-final-v9, the picture above); its views
+  and sign-off follow;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
