@@ -157,3 +157,52 @@ The layout picture is ``runs/mfs_top-final-v9.png``. These are the
 flow's figures with its own constraints; sign-off's slack and electrical
 checks were started on this layout and their result is not part of this
 record yet.
+
+Sign-off and the project's scripts on top-final-v9
+--------------------------------------------------
+
+``signoff run signoff/mfs_top.toml --only slack,electrical -j 6`` (15
+minutes; top-signoff-v9-timing)::
+
+   PASS  electrical   13 of 13 items passed, 911 s
+   OPEN  slack        35 of 36 items passed, 912 s
+         fail setup/func/SS: -0.050424 ns (at least 0), u_bank0/ret_valid to u_return.core[3].select[0]$_SDFF_PP0_/D; 99 of 22740 endpoints miss, by 1.606 ns in all
+   figures: period_ns=0.943 setup_slack_ns=-0.050424 hold_slack_ns=0.000522
+
+On top-final-v6 the same checks had read -58.1 ps on 621 of 23,204
+endpoints (12.2 ns) and a second miss of -10.5 ps at ``c3_ret_valid``;
+that output now meets its budget, and hold is met in both modes at every
+corner (+0.5 ps). The worst path now starts at bank 0's clock pin: 444 ps
+of clock to the bank, 419 ps from its clock to ``ret_valid`` in the
+bank's view, 203 ps of four repeaters across the spine, then 448 ps of
+the return path's grant and entry select logic into
+``u_return.core[3].select[0]``. The send decision's paths into the
+broadcast address and valid registers, the worst after the tree and at
+global route, are no longer first after the ECO stage's sizing.
+
+``make flat-timing NUM_CORES=4`` (top-flat-v9), the top's and bank's
+netlists with their extracted parasitics in one session for each mode
+and corner::
+
+   flat: func slow setup -60.8 ps hold 26.6 ps
+   flat: func fast setup 157.2 ps hold -4.8 ps
+   flat: shift slow setup 473.6 ps hold 28.1 ps
+   flat: shift fast setup 626.5 ps hold -4.8 ps
+
+The setup miss is the return payload clock gate's enable behind
+``c2_ret_ready``; the hold misses are four input registers of bank 3's
+queues fed from the broadcast address and data registers (-4.8 ps at
+``u_bank3/u_queue1.input_q[139]``), which the bank's timing view meets at
+the top. v6 read -101.4 ps and -9.5 ps.
+
+``make check-floorplan`` on bank-final-x and top-final-v9: all passed
+(top-floorplan-v9; bank 53.04% of its core, channels 10.008 um, SLVT
+10.8% and 15.5%, the sensor's halo and routing blockage). ``make
+four-state LEVEL=mfs_top`` on the RTL and the synthesized netlist: 12
+passed, 0 failed (four-state-f). ``make scan-shift LEVEL=mfs_top`` on
+the final netlists was started and had not finished at this record's
+commit.
+
+Not run on top-final-v9: sign-off's drc, routing, clocks and every other
+check of a whole run. The 2 router markers would stand in the drc and
+routing checks.

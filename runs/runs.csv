@@ -140,3 +140,7 @@ bank-signoff-o,mfs_bank,sign-off,860766e,19.8,,5.6,,0,16255,2942.6,whole sign-of
 top-route-v9,mfs_top,detailed route,9a46da3,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v9: 63 min, 29.2 GB peak; the router ends with 2 violations as in top-route-v8c; the ECO stage's route follows
 top-eco-v9,mfs_top,eco,f7b8821,-50.4,-1564.7,0.5,,2,,,make top-final NUM_CORES=14 (ECO stage): extracted before repair -96.1 ps SS and -21.9 ps hold FF; sizing repair (489 resized) to -50.6 ps; 174 hold buffers; 1839 nets routed again; ECO route start 1 stopped with DRT-1231 at a return payload SE pin and start 2 kept the route's 2 markers (M6 shorts of bank_ret_data[216] with u_bank1 at its edge); after -50.4 ps SS and +0.5 ps hold FF by the flow; about 60 min
 top-final-v9,mfs_top,final,06f7b94,-50.4,-1564.7,0.5,,2,63192,10617.7,make top-final NUM_CORES=14 final stage on top-eco-v9: fill; GDS with the banks' layout; extraction; FLOW-CHECK final pass; -50.4 ps SS and +0.5 ps hold FF by the flow; the 2 router markers of top-eco-v9 remain; layout picture runs/mfs_top-final-v9.png; die 369.414 x 506.79 um
+top-signoff-v9-timing,mfs_top,sign-off,e92dba2,-50.4,-1606.0,0.5,,,63192,10617.7,signoff run --only slack electrical -j 6 on top-final-v9 (15 min): electrical passes 13 of 13; slack 35 of 36: setup func SS -50.4 ps (u_bank0/ret_valid to u_return.core[3].select[0]; 99 of 22740 endpoints; 1.606 ns in all); hold met (+0.5 ps); the output setup miss of v6 at c3_ret_valid is gone (v6: -58.1 ps on 621 endpoints and 12.2 ns)
+top-flat-v9,mfs_top,flat timing,e92dba2,-60.8,,-4.8,,,,,make flat-timing NUM_CORES=4 on top-final-v9: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA; 100 endpoints listed under zero) and FF hold -4.8 ps (u_bank3/u_queue1.input_q[139]; 4 endpoints); shift SS setup +473.6 ps and FF hold -4.8 ps (v6: -101.4 and -9.5)
+top-floorplan-v9,both,floorplan check,e92dba2,,,,,,,,make check-floorplan on bank-final-x and top-final-v9: all passed; bank 53.04% placed; channels 10.008 um; SLVT 10.8% and 15.5%; sensor halo and routing blockage pass
+four-state-f,mfs_top,four-state,e92dba2,,,,,,,,make four-state LEVEL=mfs_top on the RTL (56f1519) and the synthesized netlist of top-final-v9: 12 passed and 0 failed

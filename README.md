@@ -22,16 +22,16 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); top on the RTL at `56f1519`, extracted with the flow constraints after the ECO stage: -50.4 ps setup (SS, 1.6 ns in all) and +0.5 ps hold (FF), sign-off not run; flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-eco-v9 and top-final-v9 (`06f7b94`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +5.2 ps setup (SS), +12.3 ps hold (FF), sign-off; top on the RTL at `35837d5`, sign-off: -58.1 ps setup (SS, `func`, 621 of 23,204 endpoints, 12.2 ns in all), -10.5 ps at two return valid outputs, hold met in both modes at every corner; extracted with the flow constraints: -60.7 ps and +2.9 ps (FF); top on the RTL at `56f1519`, sign-off: -50.4 ps setup (SS, `func`, 99 of 22,740 endpoints, 1.6 ns in all), hold met (+0.5 ps), outputs met; flat across both levels: -60.8 ps setup (SS) and -4.8 ps hold (FF) into bank 3's input registers; top on the RTL at `35837d5`: flat across both levels in `func`: -101.4 ps setup (SS) and -9.5 ps hold (FF) into bank 3's input registers; on the RTL at `8bbcfab`, sign-off: -96.6 ps setup (1,113 endpoints) and hold -9.0 to -16.0 ps at input ports | bank: bank-signoff-i at `6931e55`, bank-signoff-j at `c25bc9f`; top: top-signoff-v6-timing, top-final-v6 and top-flat-v6 (scripts `df6fd29`); top-signoff-v9-timing and top-flat-v9 on top-final-v9 (`06f7b94`); top-signoff-v4-timing on top-final-v4 (scripts `9041825`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +549.1 ps setup (SS), -9.5 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v6-timing, top-flat-v6 |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +473.6 ps setup (SS), -4.8 ps hold (FF), the path of `func` | bank-signoff-i; top-signoff-v9-timing, top-flat-v9 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 | bank partition utilization | 53% | the main line sizes the bank's core for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage (bank-final-w; rebuilt from an empty build folder with the same figures, bank-final-x), SIGNOFF PASS (bank-signoff-m, bank-signoff-n); the bank inside the last routed top is the earlier one, 53.72% placed and 55.2% routed | bank-final-w (`5522cda`), bank-final-x and bank-signoff-n (`54e94c7`); top-floorplan-v6 on bank-final-t |
-| channels between partitions | at most 12 um | 10.008 um | top-floorplan-v6 on the placement of top-final-v6 |
-| SLVT share | at most 32% | bank 10.7%, top 15.5% placed | top-floorplan-v6 |
+| channels between partitions | at most 12 um | 10.008 um | top-floorplan-v9 on bank-final-x and top-final-v9 |
+| SLVT share | at most 32% | bank 10.8%, top 15.5% placed | top-floorplan-v9 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized; top 59,778 routed | ORFS synthesis; top-final-v6 |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized on the RTL at `35837d5`; top 63,192 routed on the RTL at `56f1519` | ORFS synthesis; top-final-v9 |
 | DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6, 2 router markers (M6 shorts of one net at bank 1's edge) on the RTL at `56f1519`; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i, bank-signoff-n; top-final-v6, top-eco-v9; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 496 of 496 lines, 179 of 179 branches) | bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 
@@ -67,7 +67,13 @@ build folder in 2 h 03 min with the same figures to the digit
 (bank-final-x), and a whole sign-off run from the project folder reads
 SIGNOFF PASS with 28 checks passed, the lock check among them
 (bank-signoff-n at `54e94c7`), and a second run, with `--record`, wrote
-its figures to `runs/signoff.csv` (bank-signoff-o). `mfs_top` on the RTL of `35837d5` was
+its figures to `runs/signoff.csv` (bank-signoff-o). `mfs_top` on the
+RTL of `56f1519` was routed to GDS on that bank by `make top-final` with
+the flow of `06f7b94` (top-final-v9) and misses setup there: sign-off
+reads -50.4 ps at SS in `func` on 99 endpoints and 1.6 ns in all, while
+hold and the outputs are met in both modes and every slew, load and
+fanout limit holds (top-signoff-v9-timing); its layout keeps 2 router
+markers. Before it, `mfs_top` on the RTL of `35837d5` was
 routed to GDS by `make top-final` with the flow of `df6fd29`
 (top-final-v6) and misses setup there: sign-off reads -58.1 ps at SS in
 `func` on 621 endpoints and -10.5 ps at two return valid outputs, while
@@ -82,8 +88,9 @@ of a third machine (run record *Third machine*; its picture is
 `runs/mfs_top-final-v6.png`); the layout picture above is of the
 pointer RTL's top, rebuilt on a fourth machine and routed to GDS with 2
 router markers left (top-final-v9, run record *Fourth machine*). The last whole top sign-off run was on
-an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`), and the
-top's DRC passes on v6 and its clocks check fails on one port register.
+an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`); the top's
+DRC passes on v6 and its clocks check fails there on one port register,
+and neither has run on v9.
 
 Closed:
 
@@ -124,43 +131,33 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* the top's timing: on top-final-v6 sign-off reads -58.1 ps of setup at
-  SS in `func` (621 endpoints, 12.2 ns in all), from the scoreboard's
-  released counts through the write check and the send decision into the
-  ports' write select registers, and -10.5 ps at `c3_ret_valid` behind
-  the reset synchronizer; flat timing reads -101.4 ps of setup and
-  -9.5 ps of hold from the broadcast valid into bank 3's input registers
-  (three endpoints at FF), which the bank's timing view meets at the top.
-  Two RTL changes and the aligned port budgets took setup from -116.6 ps
-  to -58.1 ps; what remains is logic depth in one cycle and input paths
-  that lose about 90 ps to the 5% derates on some 650 ps of clock latency
-  (`signoff/pending`);
-* the top on the 53% bank: the main line carries the bank's core sized
-  for 53% of the placed design, with the bank's ECO stage. Its layout
-  bank-final-w (53.04% placed, +19.8 ps setup and +10.0 ps hold) gave
-  the figures of bank-final-v and passes a whole sign-off run
-  (bank-signoff-m). The top's outline on it is 369.414 x 506.79 um
-  (top-floorplan-v7). The top on the RTL of `56f1519` is placed on it
-  (top-place-v8c, -46.4 ps estimated) and has its clock tree
-  (top-cts-v8c: -55.0 ps setup at SS and -4.2 ns in all, +9.0 ps hold at
-  FF) and its global route (top-grt-v8c: no overflow, -61.9 ps and
-  -2.9 ns, v6 -77.0 ps and -23.4 ns) and detailed route (top-route-v8c,
-  2 router violations left for the ECO stage's route); the ECO and final
-  stages and sign-off have not run, so no routed layout of the
-  current RTL exists yet and the routed figures above are v6's. That
-  build was lost with its machine; on a fourth machine the top is built
-  again from an empty build folder at the same thread counts, and its
-  placement, tree and global route give top-place-v8c's, top-cts-v8c's
-  and top-grt-v8c's figures to the digit, and its detailed route again
-  leaves 2 router violations (top-place-v9 to top-route-v9; run record
-  *Fourth machine*). Its ECO stage ran: -96.1 ps setup at SS on the
-  extracted layout before repair, -50.4 ps and -1.6 ns in all and +0.5 ps
-  hold at FF after it, by the flow (v6: -62.1 ps after repair), with the
-  2 router markers still there: M6 shorts of `bank_ret_data[216]` with
-  `u_bank1` at the bank's edge, which neither router start cleared
-  (top-eco-v9). The final stage keeps those figures and writes the GDS
-  with the banks' layout (top-final-v9, the picture above); its views
-  and sign-off follow;
+* the top's timing: on top-final-v9 (RTL `56f1519`) sign-off reads
+  -50.4 ps of setup at SS in `func` on 99 endpoints (1.6 ns in all), from
+  bank 0's return valid output across the spine into the return path's
+  entry select, while hold and every output are met and every slew, load
+  and fanout limit holds (top-signoff-v9-timing, `--only slack,electrical`).
+  Flat timing reads -60.8 ps of setup at the return payload clock gate's
+  enable behind `c2_ret_ready` and -4.8 ps of hold into bank 3's input
+  registers (four endpoints at FF), which the bank's timing view meets at
+  the top (top-flat-v9). Three RTL changes and the aligned port budgets
+  took setup from -116.6 ps (top-final-v2) through -58.1 ps (top-final-v6)
+  to -50.4 ps; what remains is logic depth in one cycle behind the banks'
+  outputs and the ports' inputs (`signoff/pending`);
+* the top on the 53% bank and the RTL of `56f1519`, rebuilt on a fourth
+  machine from an empty build folder at the thread counts of the runs it
+  repeats: placement, tree and global route give top-place-v8c's,
+  top-cts-v8c's and top-grt-v8c's figures to the digit (top-place-v9 to
+  top-grt-v9), the detailed route leaves 2 router violations
+  (top-route-v9), and the ECO stage takes the extracted layout from
+  -96.1 ps to -50.4 ps by the flow (top-eco-v9). The 2 router markers
+  stay in the GDS (top-final-v9): M6 shorts of `bank_ret_data[216]` with
+  `u_bank1`, where the router climbs to an M7 track just inside the
+  bank's edge and drops into its M6 obstruction; neither router start
+  cleared them. Sign-off's drc, routing, clocks and the rest of a whole
+  run have not run on v9; the floorplan check, the four-state simulation
+  and flat timing have (top-floorplan-v9, four-state-f, top-flat-v9), and
+  the scan shift simulation on it was started at the last landing and
+  its result is not recorded (run record *Fourth machine*);
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
