@@ -200,8 +200,8 @@ the top. v6 read -101.4 ps and -9.5 ps.
 10.8% and 15.5%, the sensor's halo and routing blockage). ``make
 four-state LEVEL=mfs_top`` on the RTL and the synthesized netlist: 12
 passed, 0 failed (four-state-f). ``make scan-shift LEVEL=mfs_top`` on
-the final netlists was started and had not finished at this record's
-commit.
+the final netlists of both levels: 24 chains, 24 passed, 0 failed
+(top-scan-v9).
 
 Not run on top-final-v9: sign-off's drc, routing, clocks and every other
 check of a whole run. The 2 router markers would stand in the drc and

@@ -144,3 +144,4 @@ top-signoff-v9-timing,mfs_top,sign-off,e92dba2,-50.4,-1606.0,0.5,,,63192,10617.7
 top-flat-v9,mfs_top,flat timing,e92dba2,-60.8,,-4.8,,,,,make flat-timing NUM_CORES=4 on top-final-v9: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA; 100 endpoints listed under zero) and FF hold -4.8 ps (u_bank3/u_queue1.input_q[139]; 4 endpoints); shift SS setup +473.6 ps and FF hold -4.8 ps (v6: -101.4 and -9.5)
 top-floorplan-v9,both,floorplan check,e92dba2,,,,,,,,make check-floorplan on bank-final-x and top-final-v9: all passed; bank 53.04% placed; channels 10.008 um; SLVT 10.8% and 15.5%; sensor halo and routing blockage pass
 four-state-f,mfs_top,four-state,e92dba2,,,,,,,,make four-state LEVEL=mfs_top on the RTL (56f1519) and the synthesized netlist of top-final-v9: 12 passed and 0 failed
+top-scan-v9,mfs_top,scan shift,e92dba2,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v9's and bank-final-x's final netlists: 24 passed and 0 failed (about 30 min)

@@ -155,9 +155,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   bank's edge and drops into its M6 obstruction; neither router start
   cleared them. Sign-off's drc, routing, clocks and the rest of a whole
   run have not run on v9; the floorplan check, the four-state simulation
-  and flat timing have (top-floorplan-v9, four-state-f, top-flat-v9), and
-  the scan shift simulation on it was started at the last landing and
-  its result is not recorded (run record *Fourth machine*);
+  flat timing and the scan shift simulation through all 24 chains have
+  (top-floorplan-v9, four-state-f, top-flat-v9, top-scan-v9; run record
+  *Fourth machine*), all passed but flat timing;
 * the top's clocks: on top-final-v6 one port register of 3,385 is
   clocked 51.5 ps before the mean, over the 47.15 ps port-skew limit
   (top-signoff-v6-clocks); the top's DRC passes on v6
