@@ -154,7 +154,7 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   `u_bank1`, where the router climbs to an M7 track just inside the
   bank's edge and drops into its M6 obstruction; neither router start
   cleared them. Sign-off's drc, routing, clocks and the rest of a whole
-  run have not run on v9; the floorplan check, the four-state simulation
+  run have not run on v9; the floorplan check, the four-state simulation,
   flat timing and the scan shift simulation through all 24 chains have
   (top-floorplan-v9, four-state-f, top-flat-v9, top-scan-v9; run record
   *Fourth machine*), all passed but flat timing;
