@@ -206,3 +206,40 @@ the final netlists of both levels: 24 chains, 24 passed, 0 failed
 Not run on top-final-v9: sign-off's drc, routing, clocks and every other
 check of a whole run. The 2 router markers would stand in the drc and
 routing checks.
+
+``signoff run signoff/mfs_top.toml --only drc,routing -j 6``
+(top-signoff-v9-routing) reads the two markers in its routing check::
+
+   FAIL  routing      5 of 6 items passed, 2024 s
+         fail rules/Short/M6: 2 in .../routing/violations.txt: bank_ret_data[216] and inst:u_bank1 at 149.526 209.488 um, bank_ret_data[216] and inst:u_bank1 at 149.526 226.896 um
+
+Its drc check had not ended when this record was written.
+
+The two shorts
+--------------
+
+In the final DEF the net runs from its driver in the spine (x 174.2 um)
+west on M6, then on an M7 track at x 149.392 um, which lies 0.3 um
+inside bank 1's outline, and drops through VIA67 onto M6 stubs at
+y 209.488 and 226.896 um; the bank's LEF obstructs M1 to M6 over its
+whole outline and leaves M7 free. The global route's guides for the net
+hold M7 in the gcell column x 149.340 to 149.910 um, which straddles the
+bank's edge, from the pin's row (y 228.0 um) down to the driver's row
+(y 214.9 um): the pin, on M4 in the bank's last 0.5 um, is left upwards
+in its own gcell rather than eastwards into the channel.
+
+Two scratch sessions on a copy of the ECO stage's database, neither kept:
+
+* an M7 obstruction over the column for an incremental global route of
+  the net: the guides came back unchanged, so the net was not routed
+  again by the global router; the session was stopped before detailed
+  routing;
+* guides made by hand (east on M4 out of the pin's gcell, up on M5 in
+  the channel at x 150.48 um, east on M6 to the driver) and a detailed
+  route: 113, 109 and 108 markers after its first three iterations, in
+  44 minutes; stopped.
+
+A fix in the route stage itself, before the detailed route, is the next
+step: pin access that leaves the bank's edge pins into the channel, or
+an M7 blockage over the banks' edges for the global route of the whole
+top.

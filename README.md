@@ -89,8 +89,9 @@ of a third machine (run record *Third machine*; its picture is
 pointer RTL's top, rebuilt on a fourth machine and routed to GDS with 2
 router markers left (top-final-v9, run record *Fourth machine*). The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`); the top's
-DRC passes on v6 and its clocks check fails there on one port register,
-and neither has run on v9.
+DRC passes on v6 and its clocks check fails there on one port register;
+on v9 the routing check fails on the 2 router markers and the clocks
+check has not run.
 
 Closed:
 
@@ -153,8 +154,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   stay in the GDS (top-final-v9): M6 shorts of `bank_ret_data[216]` with
   `u_bank1`, where the router climbs to an M7 track just inside the
   bank's edge and drops into its M6 obstruction; neither router start
-  cleared them. Sign-off's drc, routing, clocks and the rest of a whole
-  run have not run on v9; the floorplan check, the four-state simulation,
+  cleared them, and sign-off's routing check fails on them
+  (top-signoff-v9-routing). Sign-off's clocks check and the rest of a
+  whole run have not run on v9, and its drc check had not ended at this
+  commit; the floorplan check, the four-state simulation,
   flat timing and the scan shift simulation through all 24 chains have
   (top-floorplan-v9, four-state-f, top-flat-v9, top-scan-v9; run record
   *Fourth machine*), all passed but flat timing;
