@@ -213,7 +213,11 @@ routing checks.
    FAIL  routing      5 of 6 items passed, 2024 s
          fail rules/Short/M6: 2 in .../routing/violations.txt: bank_ret_data[216] and inst:u_bank1 at 149.526 209.488 um, bank_ret_data[216] and inst:u_bank1 at 149.526 226.896 um
 
-Its drc check had not ended when this record was written.
+Its drc check passes::
+
+   PASS  drc          3 of 3 items passed, 4103 s
+         note: the deck ran on 378 of the die's 1887 windows; --seed draws others
+         note: 218765 markers lie in 15 rules that stock blocks break too, and are not judged
 
 The two shorts
 --------------

@@ -145,4 +145,4 @@ top-flat-v9,mfs_top,flat timing,e92dba2,-60.8,,-4.8,,,,,make flat-timing NUM_COR
 top-floorplan-v9,both,floorplan check,e92dba2,,,,,,,,make check-floorplan on bank-final-x and top-final-v9: all passed; bank 53.04% placed; channels 10.008 um; SLVT 10.8% and 15.5%; sensor halo and routing blockage pass
 four-state-f,mfs_top,four-state,e92dba2,,,,,,,,make four-state LEVEL=mfs_top on the RTL (56f1519) and the synthesized netlist of top-final-v9: 12 passed and 0 failed
 top-scan-v9,mfs_top,scan shift,e92dba2,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v9's and bank-final-x's final netlists: 24 passed and 0 failed (about 30 min)
-top-signoff-v9-routing,mfs_top,sign-off,e98ed72,,,,,2,,,signoff run --only drc routing -j 6 on top-final-v9: routing 5 of 6 (2024 s): rules/Short/M6 fails on the 2 router markers (bank_ret_data[216] with u_bank1 at x 149.526 um and y 209.488 and 226.896 um); drc had not ended at this row's commit
+top-signoff-v9-routing,mfs_top,sign-off,e98ed72,,,,,2,,,signoff run --only drc routing -j 6 on top-final-v9: routing 5 of 6 (2024 s): rules/Short/M6 fails on the 2 router markers (bank_ret_data[216] with u_bank1 at x 149.526 um and y 209.488 and 226.896 um); drc passes 3 of 3 in 4103 s (378 of 1887 windows; markers only in the 15 rules that stock blocks break too)

@@ -32,7 +32,7 @@ one Liberty view and is an estimate too.
 | SLVT share | at most 32% | bank 10.8%, top 15.5% placed | top-floorplan-v9 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check: 0.70% (VDD), 1.15% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-ir-retry-d (sign-off 1.6d) on top-final-v4 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 47,663 synthesized on the RTL at `35837d5`; top 63,192 routed on the RTL at `56f1519` | ORFS synthesis; top-final-v9 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6, 2 router markers (M6 shorts of one net at bank 1's edge) on the RTL at `56f1519`; DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i, bank-signoff-n; top-final-v6, top-eco-v9; top-signoff-c |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers) on top-final-v6; on the RTL at `56f1519` sign-off's DRC passes and its routing check fails on 2 router markers (M6 shorts of one net at bank 1's edge); DRC and LVS clean in sign-off on top-final-v2 | bank-signoff-i, bank-signoff-n; top-final-v6, top-signoff-v9-routing; top-signoff-c |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 496 of 496 lines, 179 of 179 branches) | bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
 
 ## Status
@@ -90,8 +90,8 @@ pointer RTL's top, rebuilt on a fourth machine and routed to GDS with 2
 router markers left (top-final-v9, run record *Fourth machine*). The last whole top sign-off run was on
 an older layout (top-signoff-c, `runs/mfs_top-signoff.rst`); the top's
 DRC passes on v6 and its clocks check fails there on one port register;
-on v9 the routing check fails on the 2 router markers and the clocks
-check has not run.
+on v9 the DRC passes, the routing check fails on the 2 router markers
+and the clocks check has not run.
 
 Closed:
 
@@ -155,9 +155,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   `u_bank1`, where the router climbs to an M7 track just inside the
   bank's edge and drops into its M6 obstruction; neither router start
   cleared them, and sign-off's routing check fails on them
-  (top-signoff-v9-routing). Sign-off's clocks check and the rest of a
-  whole run have not run on v9, and its drc check had not ended at this
-  commit; the floorplan check, the four-state simulation,
+  (top-signoff-v9-routing), while its drc check passes (3 of 3, on 378
+  of 1,887 windows). Sign-off's clocks check and the rest of a whole run
+  have not run on v9; the floorplan check, the four-state simulation,
   flat timing and the scan shift simulation through all 24 chains have
   (top-floorplan-v9, four-state-f, top-flat-v9, top-scan-v9; run record
   *Fourth machine*), all passed but flat timing;
