@@ -155,7 +155,13 @@ if {[sta::worst_slack -corner slow -max] < 0} {
   }
   release_nets $held
 }
-repair_timing -hold -hold_margin 5 -verbose
+# hold
+# Repaired to 10 ps: on top-final-v9 a repair to 5 ps left +0.5 ps at FF
+# against the bank's fast view after the ECO route, while flat timing with
+# the bank's own netlist and parasitics read -4.8 ps at bank 3's queue
+# inputs (top-flat-v9): the view's hold arcs read about 5 ps kinder than
+# the bank's registers do.
+repair_timing -hold -hold_margin 10 -verbose
 
 # ECO route
 # The placer legalizes the new cells. Every net whose pins changed, or

@@ -16,6 +16,36 @@ set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set block [ord::get_db_block]
 set report_prefix $::env(TOP_BUILD)/5_route
 
+# M7 strips along the banks' side edges
+# A bank's abstract blocks M1 to M6 over its whole outline and leaves M7
+# free. In top-route-v9 the global route ran one net's M7 segment in a gcell
+# column that straddles bank 1's east edge, and the detailed router took an
+# M7 track 0.3 um inside the outline and turned down onto M6 in the bank's
+# obstruction: two shorts that neither the detailed route nor the ECO route
+# cleared. M7 runs vertically, so a wire that passes over a bank never turns
+# down inside it; blocking M7 over a strip of 1.5 um (more than two gcell
+# columns) inside each bank's west and east edges takes the straddling
+# columns' inner tracks from both routers and leaves every other M7 track
+# over the banks free. The blockages are routing aids only: the GDS leaves
+# them out (the platform's layer map produces no blockages).
+set dbu [$block getDbUnitsPerMicron]
+set strip [expr {round(1.5 * $dbu)}]
+set m7 [[$block getTech] findLayer M7]
+set strips 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "mfs_bank"} {
+    continue
+  }
+  set box [$inst getBBox]
+  odb::dbObstruction_create $block $m7 [$box xMin] [$box yMin] [expr {[$box xMin] + $strip}] [$box yMax]
+  odb::dbObstruction_create $block $m7 [expr {[$box xMax] - $strip}] [$box yMin] [$box xMax] [$box yMax]
+  incr strips 2
+}
+if {$strips != 8} {
+  flow_fail "route: $strips M7 edge strips over the banks, not 8"
+}
+puts "route: M7 blocked over $strips edge strips of 1.5 um inside the banks"
+
 # global route
 # Signals route on M2 to M7, with M1 for pin access only, and M8 and M9
 # carry only the power grid. M2 and M3 give up more of their tracks because
