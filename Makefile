@@ -11,7 +11,7 @@ include flow/mfs_bank.mk
 include flow/mfs_top.mk
 include model/model.mk
 
-.PHONY: help test mutants early early-ci check-floorplan signoff views scan-shift four-state flat-timing ir-spread
+.PHONY: help test mutants early early-ci check-floorplan signoff views scan-shift four-state flat-timing ir-spread skew-room
 
 help:
 	@echo "make test             sign-off of lock, design and bench at both levels"
@@ -22,6 +22,7 @@ help:
 	@echo "make check-floorplan  the floorplan and scan targets on the placed databases"
 	@echo "make model            the protocol models (rumur)"
 	@echo "make flat-timing      flat timing of the top and the banks with extracted parasitics"
+	@echo "make skew-room        room for a later clock at each register that misses setup on the routed top"
 	@echo "make ir-spread        the top's static IR drop with each bank's current fed along its straps"
 	@echo "make views            the hand-off views of each level in build/views/"
 	@echo "make signoff          every level from a clean checkout to GDS, then sign-off"
@@ -55,6 +56,16 @@ scan-shift:
 # unknown outputs after reset, on RTL and synthesized netlists
 four-state:
 	scripts/four_state.sh $(LEVEL)
+
+# a report, not a check: it lists the top's setup misses on the final
+# layout and what a later clock at each register would cost elsewhere
+skew-room: $(TOP_BUILD)/6_final.gds
+	mkdir -p $(BUILD)/skew_room
+	ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl TOP_BUILD=$(TOP_BUILD) TOP_SDC=constraints/mfs_top/flow.sdc \
+	  SKEW_REPORT=$(BUILD)/skew_room/skew_room.rpt NUM_CORES=$(NUM_CORES) \
+	  openroad -no_init -exit scripts/skew_room.tcl > $(BUILD)/skew_room/skew_room.log 2>&1 \
+	  || { tail -5 $(BUILD)/skew_room/skew_room.log; exit 1; }
+	grep "^skew_room:" $(BUILD)/skew_room/skew_room.log
 
 # flat timing of both levels with extracted parasitics, one sta session for
 # each mode and corner
