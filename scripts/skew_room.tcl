@@ -6,6 +6,9 @@
 #   in_setup     slack into its data pin at SS (the miss)
 #   out_setup    worst setup slack of the paths it launches, at SS
 #   in_hold      worst hold slack into its data pin at FF and at SS
+#   scan_hold    worst hold slack into its scan input and scan enable at FF,
+#                which hold buffers can mend, since those paths have a
+#                whole shift cycle of setup
 #   out_hold     worst hold slack of the paths it launches, at FF
 # A clock later by d moves in_setup and out_hold up by d and out_setup and
 # in_hold down by d. The room is min(out_setup, in_hold at FF and SS); a
@@ -61,8 +64,8 @@ foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 1
   lappend ends [list [$path pin] [expr {[$path slack] * 1e12}]]
 }
 set report [open $::env(SKEW_REPORT) w]
-puts $report [format "%-52s %9s %9s %9s %9s %9s %9s  %s" register in_setup out_setup \
-  in_hold_ff in_hold_ss out_hold_ff room verdict]
+puts $report [format "%-52s %9s %9s %9s %9s %9s %9s %9s  %s" register in_setup out_setup \
+  in_hold_ff in_hold_ss out_hold_ff scan_hold room verdict]
 set misses 0
 set fits 0
 set others 0
@@ -86,6 +89,11 @@ foreach end $ends {
   set out_setup [worst -from $inst -path_delay max -corner slow]
   set in_hold_ff [worst -to $pin -path_delay min -corner fast]
   set in_hold_ss [worst -to $pin -path_delay min -corner slow]
+  set scan_pins [get_pins -quiet [list $inst_name/SI $inst_name/SE]]
+  set scan_hold_ff ""
+  if {[llength $scan_pins] > 0} {
+    set scan_hold_ff [worst -to $scan_pins -path_delay min -corner fast]
+  }
   set out_hold_ff [worst -from $inst -path_delay min -corner fast]
   set room ""
   foreach value [list $out_setup $in_hold_ff $in_hold_ss] {
@@ -98,8 +106,9 @@ foreach end $ends {
     set verdict "fits"
     incr fits
   }
-  puts $report [format "%-52s %9s %9s %9s %9s %9s %9s  %s" $inst_name [ps $miss] \
-    [ps $out_setup] [ps $in_hold_ff] [ps $in_hold_ss] [ps $out_hold_ff] [ps $room] $verdict]
+  puts $report [format "%-52s %9s %9s %9s %9s %9s %9s %9s  %s" $inst_name [ps $miss] \
+    [ps $out_setup] [ps $in_hold_ff] [ps $in_hold_ss] [ps $out_hold_ff] [ps $scan_hold_ff] \
+    [ps $room] $verdict]
 }
 close $report
 puts "skew_room: $misses registers miss setup at SS, $fits of them with room for a later clock that covers the miss; $others other endpoints miss"
