@@ -146,3 +146,14 @@ top-floorplan-v9,both,floorplan check,e92dba2,,,,,,,,make check-floorplan on ban
 four-state-f,mfs_top,four-state,e92dba2,,,,,,,,make four-state LEVEL=mfs_top on the RTL (56f1519) and the synthesized netlist of top-final-v9: 12 passed and 0 failed
 top-scan-v9,mfs_top,scan shift,e92dba2,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v9's and bank-final-x's final netlists: 24 passed and 0 failed (about 30 min)
 top-signoff-v9-routing,mfs_top,sign-off,e98ed72,,,,,2,,,signoff run --only drc routing -j 6 on top-final-v9: routing 5 of 6 (2024 s): rules/Short/M6 fails on the 2 router markers (bank_ret_data[216] with u_bank1 at x 149.526 um and y 209.488 and 226.896 um); drc passes 3 of 3 in 4103 s (378 of 1887 windows; markers only in the 15 rules that stock blocks break too)
+top-signoff-v9-clocks,mfs_top,sign-off,724af68,,,,,,63192,10617.7,signoff run --only clocks -j 3 -D top_build=(a copy of top-final-v9) (41 min): 16 of 17; every clock item passes: port skew 36.8 ps at SS (at most 47.15; u_return.core[1].payload_q[35] at 671 ps against a mean of 634.2 ps; 0 of 3127 port registers over); clock slew 35.8 ps at TT; the one fail is the pending row mfs_top:clocks under which nothing fails
+top-grt-v10,mfs_top,global route,fb655bf,-61.9,-2935.4,10.4,0,,,,make top-grt NUM_CORES=12 on top-cts-v9 with M7 blocked over 1.5 um strips inside the banks' side edges: 21 min; no overflow and 0 congestion markers; slack and hold of top-grt-v9 to the digit; the guides of bank_ret_data[216] unchanged
+top-route-v10,mfs_top,detailed route,fb655bf,,,,,0,,,make top-route NUM_CORES=14 on top-grt-v10: 53 min at a peak of 29.1 GB; 0 violations after the fifth optimization iteration (top-route-v9: 2 M6 shorts at bank 1's edge)
+top-eco-v10,mfs_top,eco,fb655bf,-50.4,-1546.3,7.3,,0,,,make top-final NUM_CORES=14 (ECO stage with hold repaired to 10 ps): extracted before repair -92.4 ps SS and -21.9 ps hold FF; 498 cells resized (62 up); 250 hold buffers; 2012 nets routed again; start 1 stopped with DRT-1231 at a return payload SE pin and start 2 (37 min) ended with 0 markers; after -50.4 ps SS and hold +14.2 ps SS and +7.3 ps FF
+top-final-v10,mfs_top,final,fb655bf,-50.4,-1546.3,7.3,,0,63268,10623.4,make top-final NUM_CORES=14 final stage on top-eco-v10: fill; GDS with the banks' layout; extraction; FLOW-CHECK final pass; -50.4 ps SS and +7.3 ps hold FF by the flow; 0 router markers; layout picture runs/mfs_top-final-v10.png; top-views 4 min at NUM_CORES=8
+top-flat-v10,mfs_top,flat timing,fb655bf,-60.4,,0.7,,,,,make flat-timing NUM_CORES=4 on top-final-v10: func SS setup -60.4 ps (u_return.core[2].u_payload_gate.u_icg/ENA; 100 endpoints listed under zero); FF hold +0.7 ps in func and shift (v9: -4.8 ps at bank 3's inputs); shift SS setup +472.0 ps
+top-floorplan-v10,both,floorplan check,fb655bf,,,,,,,,make check-floorplan on bank-final-x and top-final-v10 (the placed databases of v9): all passed with the figures of top-floorplan-v9
+top-scan-v10,mfs_top,scan shift,fb655bf,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v10's and bank-final-x's final netlists: 24 passed and 0 failed
+top-signoff-v10,mfs_top,sign-off,fb655bf,-50.4,-1578.0,7.3,,0,63268,10623.4,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v10 (86 min): SIGNOFF FAIL: 27 passed; failed: ir; open: slack; lock design bench coverage mutants gatesim equiv rtl structure crossings lvs drc routing clocks electrical sdc constrained exceptions grid power macros placement parasitics corners levels goals size pass; setup func SS -50.4 ps (u_bank0/ret_valid to u_return.core[3].select[0]; 97 of 22740 endpoints; 1.578 ns); hold +7.3 ps; ir VDD 2.13% at u_bank0's centre and VSS 2.53% at u_bank3's centre; figures written to runs/signoff.csv
+top-ir-spread-v10,mfs_top,ir drop,fb655bf,,,,,,,,make ir-spread NUM_CORES=2 on top-final-v10 with the power table of top-signoff-v10 and each bank's 58.282 mW fed along its M6 straps in 10.8 um pieces: VDD 0.75% VSS 1.20% VDD_SENSOR 0.05% against 1.5%: PASS
+top-skew-room-v10,mfs_top,report,140e8dc,-50.4,,,,,,,make skew-room on top-final-v10: 76 registers miss setup at SS by the flow's constraints; 72 have room for a later clock that covers the miss (output setup and data-pin hold); 2 other endpoints miss (core 2's return payload clock gate enable -11.6 ps; c3_wr_ready -0.6 ps)
