@@ -133,6 +133,134 @@ global_connect
 estimate_parasitics -placement
 read_spef_for_corners ${report_prefix}_before.spef
 
+# useful skew
+# On top-final-v10 the skew-room report (top-skew-room-v10) found most of
+# the registers that missed setup at SS with more room than their miss in
+# the paths that they launch and in the hold of their own inputs: the
+# return path's entry selects behind the banks' return valid, and the
+# broadcast address and valid registers behind the send decision. Each
+# register that misses setup gets a chain of buffers of its own in front
+# of its clock pin, one stage at a time, until its miss is covered with
+# 5 ps to spare, or until the next stage would leave less than 10 ps of
+# setup on the paths that it launches or of hold at its data input. The
+# hold of its scan input and scan enable, which a later clock takes too,
+# is left to the hold repair: those paths have a whole shift cycle of
+# setup to give to hold buffers. A register on a port path also stays
+# within 37 ps of the mean clock arrival at SS and FF, 10 ps inside
+# sign-off's port skew limit of 47.15 ps. Hold is repaired after this as
+# before.
+proc worst_ps {args} {
+  set paths [find_timing_paths {*}$args -group_path_count 1]
+  if {[llength $paths] == 0} {
+    return 1e6
+  }
+  return [expr {[[lindex $paths 0] slack] * 1e12}]
+}
+proc skew_room_ps {inst} {
+  set data [get_pins [get_full_name $inst]/D]
+  return [tcl::mathfunc::min \
+    [worst_ps -from $inst -path_delay max -corner slow] \
+    [worst_ps -to $data -path_delay min -corner fast] \
+    [worst_ps -to $data -path_delay min -corner slow]]
+}
+proc clock_arrival_ps {inst corner} {
+  # a path search updates only the arrivals that it needs: bring every
+  # arrival up to date before reading the clock pin's
+  sta::worst_slack -max
+  set pin [get_pins [get_full_name $inst]/CLK]
+  set arrivals [::clock_arrival::at_vertex [lindex [[lindex $pin 0] vertices] 0] rise 1]
+  if {![dict exists $arrivals clk $corner]} {
+    return ""
+  }
+  return [sta::time_sta_ui [dict get $arrivals clk $corner]]
+}
+set skew_master [[ord::get_db] findMaster BUFx2_ASAP7_75t_R]
+set skew_spare 5.0
+set skew_keep 10.0
+set skew_stages_max 6
+set skew_window 37.15
+set mean_slow [mean_clock_arrival clk slow]
+set mean_fast [mean_clock_arrival clk fast]
+puts [format "eco: mean clock arrival %.1f ps (SS) %.1f ps (FF)" $mean_slow $mean_fast]
+# the timer frees a search's paths at its next search: copy them out
+set skew_candidates {}
+foreach path [find_timing_paths -path_delay max -corner slow -group_path_count 100000 \
+    -endpoint_path_count 1 -slack_max 0] {
+  lappend skew_candidates [list [$path pin] [expr {[$path slack] * 1e12}]]
+}
+set inputs [all_inputs -no_clocks]
+set outputs [all_outputs]
+set skew_registers 0
+set skew_buffers 0
+set skew_port_registers 0
+foreach candidate $skew_candidates {
+  lassign $candidate pin miss
+  if {[$pin is_top_level_port] || [$pin port_name] ne "D"} {
+    continue
+  }
+  set sta_inst [$pin instance]
+  if {![regexp {^(S?DFF|SDF)} [get_name [$sta_inst liberty_cell]]]} {
+    continue
+  }
+  if {[clock_arrival_ps $sta_inst slow] eq ""} {
+    continue
+  }
+  set on_port_path [expr {[llength [find_timing_paths -from $inputs -to $pin -group_path_count 1]] > 0
+      || [llength [find_timing_paths -from $sta_inst -to $outputs -group_path_count 1]] > 0}]
+  set inst [sta::sta_to_db_inst $sta_inst]
+  set clock_iterm [$inst findITerm CLK]
+  set slack [worst_ps -to $pin -path_delay max -corner slow]
+  set arrival_before [clock_arrival_ps $sta_inst slow]
+  lassign [$inst getLocation] x y
+  set stages 0
+  while {$slack < $skew_spare && $stages < $skew_stages_max} {
+    if {[skew_room_ps $sta_inst] < $skew_keep} {
+      break
+    }
+    # one more stage between the clock pin and its net
+    set net [$clock_iterm getNet]
+    set buffer [odb::dbInst_create $block $skew_master skewbuf_${skew_buffers}]
+    set buffer_net [odb::dbNet_create $block skewnet_${skew_buffers}]
+    $buffer_net setSigType CLOCK
+    $clock_iterm disconnect
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $buffer_net
+    $clock_iterm connect $buffer_net
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+    set fits [expr {[skew_room_ps $sta_inst] >= $skew_keep}]
+    if {$fits && $on_port_path} {
+      set fits [expr {[clock_arrival_ps $sta_inst slow] <= $mean_slow + $skew_window
+        && [clock_arrival_ps $sta_inst fast] <= $mean_fast + $skew_window}]
+    }
+    if {!$fits} {
+      # the stage takes too much: take it out again
+      $clock_iterm disconnect
+      [$buffer findITerm A] disconnect
+      [$buffer findITerm Y] disconnect
+      $clock_iterm connect $net
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $buffer_net
+      break
+    }
+    incr skew_buffers
+    incr stages
+    set slack [worst_ps -to $pin -path_delay max -corner slow]
+  }
+  if {$stages > 0} {
+    incr skew_registers
+    incr skew_port_registers $on_port_path
+    puts [format "eco: skew %s miss %.1f ps, %d stages, now %.1f ps, clock from %.1f to %.1f ps (SS)%s" \
+      [$inst getName] $miss $stages $slack $arrival_before [clock_arrival_ps $sta_inst slow] \
+      [expr {$on_port_path ? ", on a port path" : ""}]]
+  }
+}
+puts "eco: $skew_registers registers clocked later through $skew_buffers buffers, $skew_port_registers of them on port paths"
+global_connect
+estimate_parasitics -placement
+read_spef_for_corners ${report_prefix}_before.spef
+puts [slack_line "after useful skew"]
+
 # slew, load and hold
 # Slew is repaired with a small margin, since these are extracted figures.
 set held [hold_nets_into_held_cells]
@@ -223,5 +351,6 @@ write_db ${report_prefix}_repair.odb
 set summary [open ${report_prefix}_repair_summary.txt w]
 puts $summary $before
 puts $summary "eco: $leaf_count clock leaf buffers"
+puts $summary "eco: $skew_registers registers clocked later through $skew_buffers buffers"
 puts $summary "eco: $changed nets routed again"
 close $summary
