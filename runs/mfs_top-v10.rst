@@ -212,3 +212,86 @@ The two other endpoints are the return
 payload clock gate's enable of core 2 (-11.6 ps) and the output
 ``c3_wr_ready`` (-0.6 ps). The script stops with an error when a file
 is missing (seen with an empty build folder).
+
+Useful skew in the ECO stage (top-final-v11)
+--------------------------------------------
+
+The ECO stage (``flow/scripts/top_eco.tcl``, section useful skew) now
+clocks later each register whose data pin misses setup at SS on the
+extracted layout, before the sizing repair: buffer stages
+(``BUFx2_ASAP7_75t_R``, about 23 ps each at SS) of its own in front of
+its clock pin, one at a time, until its miss is covered with 5 ps to
+spare, or until the next stage would leave under 10 ps of setup on the
+paths it launches or of hold at its data pin. The hold of its scan input
+and scan enable is left to the hold repair. A register on a port path (a
+path from an input to its data pin, or from it to an output) stays within
+37.15 ps of the mean clock arrival at SS and FF, 10 ps inside sign-off's
+port skew limit. Two earlier starts of the stage in a scratch worktree
+were stopped: the first bounded the room by the data pin only and
+printed clock arrivals read before the timer had updated them; the second
+bounded it by every input, scan input included, which left the worst
+selects one stage short.
+
+It ran on the routed database of top-route-v10 in a worktree with its own
+build folder, at ``NUM_CORES=6`` for the repair and, after the ECO
+route's start at 6 threads was stopped by the machine's memory limit
+while the whole sign-off run of v10 ran beside it, at ``NUM_CORES=10``
+for the route and the final stage (top-eco-v11, top-final-v11;
+``5_1_eco.log``)::
+
+   eco: before setup -92.4 ps (SS) 174.6 ps (FF), hold -13.0 ps (SS) -21.9 ps (FF), TNS -3510.5 ps
+   eco: mean clock arrival 633.7 ps (SS) 368.6 ps (FF)
+   eco: skew u_return.core\[0\].select\[2\]$_SDFF_PP0_ miss -92.4 ps, 2 stages, now -50.9 ps, clock from 613.3 to 659.9 ps (SS), on a port path
+   ...
+   eco: 163 registers clocked later through 249 buffers, 98 of them on port paths
+   eco: after useful skew setup -50.4 ps (SS) 175.0 ps (FF), hold -64.8 ps (SS) -34.4 ps (FF), TNS -488.9 ps
+   eco: after setup -26.9 ps (SS) 174.3 ps (FF), hold 14.5 ps (SS) 4.2 ps (FF), TNS -73.6 ps
+   eco: 2 router starts, 0 router markers
+
+The return path's entry selects are held by the port window at two
+stages; the broadcast address and valid registers, on no port path, took
+up to four. The sizing repair then resized 27 cells and ended on one
+endpoint, and the hold repair (259 buffers, the scan inputs of the
+delayed registers among them) took hold to +10 ps before the route. The
+ECO route's second start held 2 M6 shorts of ``bank_ret_data[216]`` at
+bank 1's edge, the net of top-route-v9's shorts, through most of its
+iterations: the router had ripped up that net, whose pins the stage did
+not change, beside its new cells, and its guides are still those of
+top-route-v9. Its last iterations cleared them, and the stage ends with
+0 markers. The final stage passes its flow check: 63,526 cells,
+10,640.7 um2. Picture: ``runs/mfs_top-final-v11.png``.
+
+``signoff run signoff/mfs_top.toml --only slack,electrical -j 4`` from
+the worktree (18 minutes; top-signoff-v11-timing)::
+
+   PASS  electrical   13 of 13 items passed, 1087 s
+   OPEN  slack        35 of 36 items passed, 1088 s
+         fail setup/func/SS: -0.025665 ns (at least 0), c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints miss, by 0.07062 ns in all
+   figures: period_ns=0.943 setup_slack_ns=-0.025665 hold_slack_ns=0.004161
+
+Setup goes from -50.4 ps on 97 endpoints (1.578 ns) to -25.7 ps on 15
+endpoints (70.6 ps); hold stays met (+4.2 ps). The worst path is now the
+return payload clock gate's enable behind ``c2_ret_ready``, which the
+stage does not move (a later clock at a gate would move its registers
+too).
+
+``make flat-timing NUM_CORES=4`` on v11 (top-flat-v11)::
+
+   flat: func slow setup -60.8 ps hold 26.6 ps
+   flat: func fast setup 157.5 ps hold 1.8 ps
+   flat: shift slow setup 472.1 ps hold 27.6 ps
+   flat: shift fast setup 625.2 ps hold 1.8 ps
+
+Besides the clock gate's enable (-60.8 ps), flat timing now lists input
+paths from the ``c<k>`` ports into port registers at -30 to -40 ps, which
+sign-off meets. The flat session counts the port budgets from the
+register nearest its own mean clock arrival, 714 ps at SS (v10's flat
+run used the same reference), where sign-off counts them from the top's
+mean of 634 ps: with the banks' registers in one flat netlist the flat
+mean is not the top's. The flat script's input and output budgets are
+therefore about 80 ps tighter than sign-off's; this is a weakness of the
+project's flat-timing script, listed and not yet mended. Its hold figures
+and its register-to-register paths are not affected.
+
+Sign-off's clocks check on v11 was started beside these; the scan shift
+simulation on v11's netlists too.

@@ -157,3 +157,7 @@ top-scan-v10,mfs_top,scan shift,fb655bf,,,,,,,,make scan-shift LEVEL=mfs_top on 
 top-signoff-v10,mfs_top,sign-off,fb655bf,-50.4,-1578.0,7.3,,0,63268,10623.4,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v10 (86 min): SIGNOFF FAIL: 27 passed; failed: ir; open: slack; lock design bench coverage mutants gatesim equiv rtl structure crossings lvs drc routing clocks electrical sdc constrained exceptions grid power macros placement parasitics corners levels goals size pass; setup func SS -50.4 ps (u_bank0/ret_valid to u_return.core[3].select[0]; 97 of 22740 endpoints; 1.578 ns); hold +7.3 ps; ir VDD 2.13% at u_bank0's centre and VSS 2.53% at u_bank3's centre; figures written to runs/signoff.csv
 top-ir-spread-v10,mfs_top,ir drop,fb655bf,,,,,,,,make ir-spread NUM_CORES=2 on top-final-v10 with the power table of top-signoff-v10 and each bank's 58.282 mW fed along its M6 straps in 10.8 um pieces: VDD 0.75% VSS 1.20% VDD_SENSOR 0.05% against 1.5%: PASS
 top-skew-room-v10,mfs_top,report,140e8dc,-50.4,,,,,,,make skew-room on top-final-v10: 76 registers miss setup at SS by the flow's constraints; 72 have room for a later clock that covers the miss (output setup and data-pin hold); 2 other endpoints miss (core 2's return payload clock gate enable -11.6 ps; c3_wr_ready -0.6 ps)
+top-eco-v11,mfs_top,eco,b1e2306,-26.9,-73.6,4.2,,0,,,make top-final on top-route-v10 with useful skew in the ECO stage (worktree build; repair at NUM_CORES=6; the ECO route's second start was stopped by the machine's memory limit beside the whole sign-off run and the route ran again at NUM_CORES=10): before -92.4 ps SS; 163 registers clocked later through 249 buffers (98 on port paths within 37 ps of the mean) took TNS to -488.9 ps before sizing; 27 cells resized; 259 hold buffers; 905 nets routed again; start 1 DRT-1231 as before; start 2 held 2 M6 shorts of bank_ret_data[216] at bank 1's edge through most iterations and ended with 0 markers; after -26.9 ps SS (core 2's return payload clock gate enable), TNS -73.6 ps, hold +14.5 ps SS and +4.2 ps FF
+top-final-v11,mfs_top,final,b1e2306,-26.9,-73.6,4.2,,0,63526,10640.7,make top-final NUM_CORES=10 final stage on top-eco-v11: FLOW-CHECK final pass; layout picture runs/mfs_top-final-v11.png; top-views 4 min at NUM_CORES=6
+top-signoff-v11-timing,mfs_top,sign-off,b1e2306,-25.7,-70.6,4.2,,,63526,10640.7,signoff run --only slack electrical -j 4 on top-final-v11 (18 min): electrical 13 of 13; slack 35 of 36: setup func SS -25.7 ps (c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints; 70.6 ps in all); hold met (+4.2 ps); v10: -50.4 ps on 97 endpoints and 1.578 ns
+top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps

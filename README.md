@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top routed on the RTL at 56f1519 (top-final-v10): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v10.png)
+![mfs_top routed on the RTL at 56f1519 (top-final-v11): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v11.png)
 
 ## Targets and measured results
 
@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the RTL at `56f1519`, whole sign-off run: -50.4 ps setup (SS, `func`, 97 of 22,740 endpoints, 1.58 ns in all), hold met (+7.3 ps), outputs met; flat across both levels: -60.4 ps setup (SS), hold met (+0.7 ps, FF); earlier layouts: -58.1 ps on the RTL at `35837d5` (top-signoff-v6-timing), -96.6 ps on the RTL at `8bbcfab` (top-signoff-v4-timing), -116.6 ps at the first whole run (top-signoff-c) | bank: bank-signoff-n at `54e94c7`; top: top-signoff-v10 and top-flat-v10 on top-final-v10 (flow `fb655bf`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top with useful skew in its ECO stage, sign-off's slack check: -25.7 ps setup (SS, `func`, 15 of 22,740 endpoints, 70.6 ps in all), hold met (+4.2 ps); the same top without it, whole sign-off run: -50.4 ps (97 endpoints, 1.58 ns), hold +7.3 ps; flat across both levels: -60.8 ps setup (SS) at the return payload clock gate's enable, hold met (+1.8 ps, FF); earlier layouts: -58.1 ps on the RTL at `35837d5`, -116.6 ps at the first whole run (top-signoff-c) | bank: bank-signoff-n at `54e94c7`; top: top-signoff-v11-timing and top-flat-v11 on top-final-v11 (flow `b1e2306`); top-signoff-v10 on top-final-v10 (flow `fb655bf`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +472.0 ps setup (SS), +0.7 ps hold (FF) | bank-signoff-n; top-signoff-v10, top-flat-v10 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-j at `35837d5`, top-function-g at `56f1519` |
@@ -37,10 +37,11 @@ one Liberty view and is an estimate too.
 
 ## Status
 
-The design is not signed off. Figures below name their runs; unless a
-run says otherwise they come from the layout top-final-v10 on the RTL at
-`56f1519` and the flow at `fb655bf`, and the README is true at the commit
-that lands them.
+The design is not signed off. Figures below name their runs. The
+layout top-final-v10 (RTL `56f1519`, flow `fb655bf`) had the last whole
+top sign-off run; top-final-v11 is the same routed top with useful skew
+in the ECO stage (flow `b1e2306`, merged at the commit that lands this
+text), on which sign-off's slack and electrical checks have run.
 
 The RTL was frozen at `ae7f8e7` and has changed three times since, each
 on a reason from the top's sign-off slack reports: at `1d1f622`, at
@@ -69,6 +70,18 @@ IR check pass (top-floorplan-v10, top-scan-v10, top-ir-spread-v10); the
 four-state simulation passes on the same RTL and synthesized netlist
 (four-state-f).
 
+The ECO stage now clocks later each register that misses setup where the
+paths that it launches and the hold at its data pin leave room, keeping
+port registers within 37 ps of the mean clock arrival (record section
+*Useful skew in the ECO stage*). On the routed database of v10 it clocked
+163 registers later through 249 buffers; the ECO route ends with 0
+router markers (top-final-v11), and sign-off's slack check reads
+-25.7 ps on 15 endpoints (70.6 ps in all) where v10 read -50.4 ps on 97,
+with hold met (+4.2 ps) and every electrical limit held
+(top-signoff-v11-timing). Not yet run on v11: a whole sign-off run
+(DRC, LVS, routing, ir and the rest); its clocks check and the scan shift
+simulation were started beside this landing.
+
 Closed:
 
 * the specification, interface, floorplan, budgets, protocol models,
@@ -96,15 +109,16 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* **setup at the top**: sign-off reads -50.4 ps at SS in `func` on 97
-  endpoints (1.58 ns in all), from bank 0's return valid output across
-  the spine into the return path's entry select; the other families are
-  the send decision into the broadcast address and valid registers and
-  the return payload clock gate's enable behind `c<k>_ret_ready`. Flat
-  timing reads -60.4 ps at that clock gate's enable. `make skew-room`
-  finds room for a later clock that covers the miss at 72 of the 76
-  registers that miss by the flow's constraints (top-skew-room-v10);
-  that is the next step, as useful skew in the ECO stage;
+* **setup at the top**: on top-final-v11 sign-off reads -25.7 ps at SS
+  in `func` on 15 endpoints, the worst at the return payload clock gate's
+  enable behind `c2_ret_ready` (top-signoff-v11-timing); without useful
+  skew (v10) it read -50.4 ps on 97 endpoints, from bank 0's return valid
+  across the spine into the return path's entry select. Flat timing reads
+  -60.8 ps at that clock gate's enable; it also lists input paths at -30
+  to -40 ps that sign-off meets, since the flat script counts port
+  budgets from a register at 714 ps of latency where sign-off counts them
+  from the top's mean of 634 ps (a weakness of the flat script, not yet
+  mended);
 * **IR drop at the top** (`tool:` row `mfs_top:ir`): sign-off's ir check
   reads 2.13% (VDD) and 2.53% (VSS) in the whole run, each worst at the
   centre of a bank's outline, as if each bank's current entered the grid
@@ -139,7 +153,7 @@ files) and `rumur` (the protocol models).
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
 | `make bank-eco` | the bank's setup sizing and hold repair on its extracted routed layout, then the ECO route of the changed nets; `make bank-final` runs it before the final stage |
 | `make top-grt`, `make top-route` | the top's global route and repair, then its detailed route from the saved global route |
-| `make top-eco` | the top's clock-pin slew, slew, setup and hold repair on its extracted routed layout, then the ECO route of the changed nets in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
+| `make top-eco` | the top's clock-pin slew, useful skew at the registers that miss setup, slew, setup and hold repair on its extracted routed layout, then the ECO route of the changed nets in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
