@@ -293,5 +293,6 @@ therefore about 80 ps tighter than sign-off's; this is a weakness of the
 project's flat-timing script, listed and not yet mended. Its hold figures
 and its register-to-register paths are not affected.
 
-Sign-off's clocks check on v11 was started beside these; the scan shift
-simulation on v11's netlists too.
+``make scan-shift LEVEL=mfs_top`` on v11's final netlists: 24 chains,
+24 passed, 0 failed (top-scan-v11). Sign-off's clocks check on v11 was
+started beside these.

@@ -161,3 +161,4 @@ top-eco-v11,mfs_top,eco,b1e2306,-26.9,-73.6,4.2,,0,,,make top-final on top-route
 top-final-v11,mfs_top,final,b1e2306,-26.9,-73.6,4.2,,0,63526,10640.7,make top-final NUM_CORES=10 final stage on top-eco-v11: FLOW-CHECK final pass; layout picture runs/mfs_top-final-v11.png; top-views 4 min at NUM_CORES=6
 top-signoff-v11-timing,mfs_top,sign-off,b1e2306,-25.7,-70.6,4.2,,,63526,10640.7,signoff run --only slack electrical -j 4 on top-final-v11 (18 min): electrical 13 of 13; slack 35 of 36: setup func SS -25.7 ps (c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints; 70.6 ps in all); hold met (+4.2 ps); v10: -50.4 ps on 97 endpoints and 1.578 ns
 top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps
+top-scan-v11,mfs_top,scan shift,b1e2306,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v11's and bank-final-x's final netlists: 24 passed and 0 failed

@@ -79,8 +79,9 @@ router markers (top-final-v11), and sign-off's slack check reads
 -25.7 ps on 15 endpoints (70.6 ps in all) where v10 read -50.4 ps on 97,
 with hold met (+4.2 ps) and every electrical limit held
 (top-signoff-v11-timing). Not yet run on v11: a whole sign-off run
-(DRC, LVS, routing, ir and the rest); its clocks check and the scan shift
-simulation were started beside this landing.
+(DRC, LVS, routing, ir and the rest); the scan shift simulation passes
+through all 24 chains (top-scan-v11), and sign-off's clocks check was
+started beside this landing.
 
 Closed:
 
