@@ -294,5 +294,19 @@ project's flat-timing script, listed and not yet mended. Its hold figures
 and its register-to-register paths are not affected.
 
 ``make scan-shift LEVEL=mfs_top`` on v11's final netlists: 24 chains,
-24 passed, 0 failed (top-scan-v11). Sign-off's clocks check on v11 was
-started beside these.
+24 passed, 0 failed (top-scan-v11).
+
+``signoff run signoff/mfs_top.toml --only clocks -j 3`` from the
+worktree at ``b1e2306``, whose pending list still held the row
+``mfs_top:clocks`` (41 minutes; top-signoff-v11-clocks)::
+
+   FAIL  clocks       16 of 17 items passed, 2434 s
+         fail pending/*: nothing fails under the pending row mfs_top:clocks: remove the row
+
+Every clock item passes. The port register furthest from the mean is
+now one that useful skew clocked later,
+``u_return.core[3].select[4]``, at 673 ps against a mean of 634.8 ps
+(38.2 ps, at most 47.15 ps; 0 of 3,127 over), inside the stage's
+37.15 ps window plus the difference between its estimate and the
+extracted layout; clock slew 35.8 ps at TT. The row is not in the main
+line's pending list.

@@ -162,3 +162,4 @@ top-final-v11,mfs_top,final,b1e2306,-26.9,-73.6,4.2,,0,63526,10640.7,make top-fi
 top-signoff-v11-timing,mfs_top,sign-off,b1e2306,-25.7,-70.6,4.2,,,63526,10640.7,signoff run --only slack electrical -j 4 on top-final-v11 (18 min): electrical 13 of 13; slack 35 of 36: setup func SS -25.7 ps (c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints; 70.6 ps in all); hold met (+4.2 ps); v10: -50.4 ps on 97 endpoints and 1.578 ns
 top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps
 top-scan-v11,mfs_top,scan shift,b1e2306,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v11's and bank-final-x's final netlists: 24 passed and 0 failed
+top-signoff-v11-clocks,mfs_top,sign-off,b1e2306,,,,,,63526,10640.7,signoff run --only clocks -j 3 on top-final-v11 from the worktree at b1e2306 (41 min): 16 of 17; every clock item passes: port skew 38.2 ps at SS (u_return.core[3].select[4] at 673 ps against a mean of 634.8 ps; one of the registers that useful skew clocked later; 0 of 3127 over 47.15 ps); clock slew 35.8 ps at TT; the one fail is the pending row mfs_top:clocks of that commit under which nothing fails

@@ -80,8 +80,9 @@ router markers (top-final-v11), and sign-off's slack check reads
 with hold met (+4.2 ps) and every electrical limit held
 (top-signoff-v11-timing). Not yet run on v11: a whole sign-off run
 (DRC, LVS, routing, ir and the rest); the scan shift simulation passes
-through all 24 chains (top-scan-v11), and sign-off's clocks check was
-started beside this landing.
+through all 24 chains (top-scan-v11), and every item of sign-off's clocks
+check passes (top-signoff-v11-clocks; port skew 38.2 ps against 47.15 ps).
+A whole sign-off run on v11 was started after this.
 
 Closed:
 
