@@ -310,3 +310,28 @@ now one that useful skew clocked later,
 37.15 ps window plus the difference between its estimate and the
 extracted layout; clock slew 35.8 ps at TT. The row is not in the main
 line's pending list.
+
+A whole sign-off run on top-final-v11
+-------------------------------------
+
+``signoff run signoff/mfs_top.toml -j 8 --record`` from the worktree at
+``a2b1f75`` (the main line's pending list, the bank's SIGNOFF PASS of
+bank-signoff-n copied into its default out folder; 81 minutes;
+top-signoff-v11)::
+
+   PASS  lock, size, design, structure, equiv, bench, coverage, rtl,
+         crossings, gatesim, mutants, lvs, parasitics, electrical,
+         corners, drc, clocks, constrained, exceptions, sdc, power,
+         placement, grid, macros, routing, levels, goals
+   OPEN  slack        35 of 36 items passed, 2034 s
+         fail setup/func/SS: -0.025665 ns (at least 0), c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints miss, by 0.07062 ns in all [open: ...]
+   OPEN  ir           1 of 3 items passed, 4401 s
+         fail drop/VDD: 2.1293 % (at most 1.5), 14.9 mV at u_bank0 (74.844, 413.757) [open: tool: ...]
+         fail drop/VSS: 2.5329 % (at most 1.5), 17.7 mV at u_bank3 (294.57, 92.157) [open: tool: ...]
+   figures: ... power_mw=271.75 period_ns=0.943 setup_slack_ns=-0.025665 hold_slack_ns=0.004161 ...
+   SIGNOFF OPEN mfs_top (not signed off): 27 passed; open: ir, slack; not applicable: frozen, antenna, rebuilt, faults, record
+
+Every check but two passes on the layout with useful skew, DRC, LVS,
+routing and clocks among them; what stays open is setup (-25.7 ps on 15
+endpoints) and the ir check's ``tool:`` row, whose figures are v10's to
+the digit. Its figures replace v10's in ``runs/signoff.csv``.

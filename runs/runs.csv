@@ -163,3 +163,4 @@ top-signoff-v11-timing,mfs_top,sign-off,b1e2306,-25.7,-70.6,4.2,,,63526,10640.7,
 top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps
 top-scan-v11,mfs_top,scan shift,b1e2306,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v11's and bank-final-x's final netlists: 24 passed and 0 failed
 top-signoff-v11-clocks,mfs_top,sign-off,b1e2306,,,,,,63526,10640.7,signoff run --only clocks -j 3 on top-final-v11 from the worktree at b1e2306 (41 min): 16 of 17; every clock item passes: port skew 38.2 ps at SS (u_return.core[3].select[4] at 673 ps against a mean of 634.8 ps; one of the registers that useful skew clocked later; 0 of 3127 over 47.15 ps); clock slew 35.8 ps at TT; the one fail is the pending row mfs_top:clocks of that commit under which nothing fails
+top-signoff-v11,mfs_top,sign-off,a2b1f75,-25.7,-70.6,4.2,,0,63526,10640.7,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v11 from the worktree at a2b1f75 (81 min): SIGNOFF OPEN: 27 passed; open: ir (tool: row; VDD 2.13% and VSS 2.53% at the banks' centres as on v10) and slack (-25.7 ps; 15 of 22740 endpoints; 70.6 ps); lock design bench coverage mutants gatesim equiv rtl structure crossings lvs drc routing clocks electrical sdc constrained exceptions grid power macros placement parasitics corners levels goals size pass; hold +4.2 ps; figures written to runs/signoff.csv

@@ -30,9 +30,9 @@ one Liberty view and is an estimate too.
 | bank partition utilization | 53% | the bank's core is sized for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage, SIGNOFF PASS; the routed top holds this bank | bank-final-x and bank-signoff-n (`54e94c7`); top-floorplan-v10 |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v10 on bank-final-x and top-final-v10 |
 | SLVT share | at most 32% | bank 10.8%, top 15.5% placed | top-floorplan-v10 |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.75% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v10, top-ir-spread-v10 |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.75% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v10 and top-signoff-v11 (the same figures), top-ir-spread-v10 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 50,547 synthesized on the RTL at `56f1519`; top 63,268 routed | ORFS synthesis (sign-off's size figure); top-final-v10 |
-| DRC, LVS | clean | bank clean; top: router clean (0 markers), sign-off's DRC, LVS and routing checks pass | bank-signoff-n; top-route-v10, top-eco-v10, top-signoff-v10 |
+| DRC, LVS | clean | bank clean; top: router clean (0 markers), sign-off's DRC, LVS and routing checks pass | bank-signoff-n; top-route-v10, top-eco-v10, top-signoff-v10; top-eco-v11, top-signoff-v11 |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 496 of 496 lines, 179 of 179 branches) | bank-signoff-j at `35837d5`, top-function-g at `56f1519`; the mutant and coverage checks pass again in top-signoff-v10 |
 
 ## Status
@@ -41,7 +41,7 @@ The design is not signed off. Figures below name their runs. The
 layout top-final-v10 (RTL `56f1519`, flow `fb655bf`) had the last whole
 top sign-off run; top-final-v11 is the same routed top with useful skew
 in the ECO stage (flow `b1e2306`, merged at the commit that lands this
-text), on which sign-off's slack and electrical checks have run.
+text), on which a whole sign-off run has run too (top-signoff-v11).
 
 The RTL was frozen at `ae7f8e7` and has changed three times since, each
 on a reason from the top's sign-off slack reports: at `1d1f622`, at
@@ -78,11 +78,13 @@ port registers within 37 ps of the mean clock arrival (record section
 router markers (top-final-v11), and sign-off's slack check reads
 -25.7 ps on 15 endpoints (70.6 ps in all) where v10 read -50.4 ps on 97,
 with hold met (+4.2 ps) and every electrical limit held
-(top-signoff-v11-timing). Not yet run on v11: a whole sign-off run
-(DRC, LVS, routing, ir and the rest); the scan shift simulation passes
+(top-signoff-v11-timing). The scan shift simulation passes
 through all 24 chains (top-scan-v11), and every item of sign-off's clocks
 check passes (top-signoff-v11-clocks; port skew 38.2 ps against 47.15 ps).
-A whole sign-off run on v11 was started after this.
+A whole sign-off run on v11 (top-signoff-v11, 81 minutes) reads SIGNOFF
+OPEN with 27 checks passed, DRC, LVS, routing and clocks among them; only
+the slack check (-25.7 ps) and the ir check's `tool:` row are open. Its
+figures are in `runs/signoff.csv`.
 
 Closed:
 
