@@ -15,7 +15,23 @@ set report_prefix $::env(TOP_BUILD)/5_1_eco
 
 # ECO route
 # The repair session left the changed nets without wires and with new
-# guides. The router keeps every other wire.
+# guides. The router keeps no wire of this layout: with the other wires kept,
+# it stops at pins without access point (DRT-1231) on nets that the repair
+# did not touch. Every net is routed again along its global-route guide;
+# placement, guides and the clock tree stay as repaired.
+set rerouted 0
+foreach net [$block getNets] {
+  set type [$net getSigType]
+  if {[$net isSpecial] || $type eq "POWER" || $type eq "GROUND"} {
+    continue
+  }
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "eco: $rerouted more nets lose their wires and are routed again"
 file delete ${report_prefix}_drc.rpt
 detailed_route -output_drc ${report_prefix}_drc.rpt -drc_report_iter_step 5 -verbose 1
 set violations [count_markers ${report_prefix}_drc.rpt]
@@ -67,6 +83,7 @@ puts $summary $repair_lines
 puts $summary $after
 puts $summary "eco: $over_after clock pins still over 55 ps at SS"
 puts $summary "eco: $::env(ECO_ROUTE_TRIES) router starts, $violations router markers"
+puts $summary "eco: $rerouted more nets routed again from their guides"
 close $summary
 report_checks -corner fast -path_delay min -group_path_count 5 -digits 1 > ${report_prefix}_hold_fast.rpt
 report_checks -corner slow -path_delay max -group_path_count 40 -format end > ${report_prefix}_setup_ends.rpt
