@@ -50,8 +50,9 @@ Core ports
 
 Each core ``k`` (0 to 3) has the four channels below, named
 ``c<k>_<channel>_<field>``. Fields other than ``valid`` and ``ready`` are
-sampled only in the transfer cycle, except those of a release, which is
-applied while it waits (section Messages).
+sampled only in the transfer cycle, except those of the message channel,
+which are sampled in every cycle in which ``c<k>_msg_valid`` is high
+(section Messages).
 
 .. list-table::
    :header-rows: 1
@@ -450,12 +451,12 @@ The store relies on these rules and does not check them.
   that slot is in flight.
 * The requests of a channel are served in order, and one that waits holds
   those behind it. The cores never let a waiting request need a row or a
-  release that can only follow a request held behind a waiting request of
-  any core. For example, two cores that each hold back the other's next row
+  release that can only follow a request held behind it, or behind a
+  request that in turn waits for it. For example, two cores that each hold back the other's next row
   behind a write that waits for a release of that row's column stop the
   store.
-* Core 0 sends a clear of a slot only after every core's messages of that
-  slot have transferred.
+* Every core's messages of a slot transfer no later than the cycle in
+  which core 0's clear of that slot transfers.
 * A clear may follow any other message of core 0 at once, and no core sends
   a request or message of the slot's new frame until 64 cycles after the
   transfer of the clear. In that time the clear is handled, and every write
@@ -465,8 +466,10 @@ The store relies on these rules and does not check them.
 Reset
 -----
 
-A low ``rst_n`` forces every ``*_ready`` and ``c<k>_ret_valid`` output low
-in the same cycle, whether or not ``clk`` runs. At the next rising edges of
+A ``rst_n`` that falls at a rising edge of ``clk`` forces every
+``*_ready`` and ``c<k>_ret_valid`` output low before the next one, whether
+or not ``clk`` runs; one that falls later in a cycle may reach a core one
+edge later. At the next rising edges of
 ``clk`` the port buffers, the broadcast registers, the bank queues, the
 return path, the commit queues, every count and the configuration registers
 are cleared. Reads and writes in flight are lost. A release offered while

@@ -442,9 +442,10 @@ The synchronizer output of ``clk`` is ANDed into each ``*_ready`` output and
 each ``c<k>_ret_valid``, through an inverter for each core on the
 synchronizer's last stage, apart from the buffers that carry the reset to
 the spine's registers. That of ``sensor_clk`` is ANDed into the ``enable``
-and ``channel`` inputs of the sensor. These signals therefore drop in the cycle
-in which the reset asserts, whether or not the clock runs, and no transfer
-completes on a port whose logic is in reset. The path from ``rst_n``
+and ``channel`` inputs of the sensor. These signals therefore drop before the
+next rising edge of ``clk`` after a reset that asserts at one, whether or
+not the clock runs (a later assertion may reach a core one edge later), and
+no transfer completes on a port whose logic is in reset. The path from ``rst_n``
 through the synchronizer's reset pin and these gates to the outputs is
 timed in one ``clk`` cycle from the pin, and that from ``sensor_rst_n`` to
 the sensor inputs is bounded at 5 ns (*Camogli-MFS budgets*, section Top
@@ -680,22 +681,17 @@ RTL freeze
 The RTL was frozen at commit ``ae7f8e7``. From then on, an RTL change needs
 a reason from a report, a review or a failing test.
 
-The change at ``e1a0f47`` came from the bench runs
-``commit_other_slot``, ``commit_out_of_order`` and ``release_full_queue``,
-in which cores that keep every rule of *Camogli-MFS interface*, section
-Rules for the cores, stop the store for good. A commit took a snapshot of
-every write of its core accepted before it, of any slot and column, and so
-waited for writes that waited for a release. Only the oldest commit of a
-core could complete, and while the commit queue was full the message
-channel's ``ready`` was low for every message type. A commit now covers
-only the writes of its own row, every commit completes on its own, a
-release is applied while it waits for ``ready``, and a dropped write leaves
-its buffer at once (sections Port and Scoreboard). The interface changed in
-sections Messages and Rules for the cores. In the same change each core's
-``c<k>_ret_valid`` takes the reset from the core's own inverter, as its
-ready outputs do, since the one-cycle bound on the reset's path to these
-outputs (section Resets) cannot be met through the synchronizer's fanout
-to the spine's registers. The RTL stands at ``e1a0f47``.
+The change at ``e1a0f47`` and ``1d53ac7`` lets each queued commit
+complete on its own, so that cores that keep every rule of
+*Camogli-MFS interface*, section Rules for the cores, cannot stop the
+store: a commit waits only for the writes of its own row, a release is
+applied while it waits for ``ready``, a message other than a commit that
+waits on a full commit queue gets ``ready`` in the next cycle, and a
+dropped write leaves its buffer at once (sections Port and Scoreboard;
+the interface changed in sections Messages and Rules for the cores). Each
+core's ``c<k>_ret_valid`` takes the reset from the core's own inverter, as
+its ready outputs do, so that the reset's path to these outputs meets its
+one-cycle bound (section Resets). The RTL stands at ``1d53ac7``.
 
 The change at ``c52db8c``, ``8c747d1`` and ``56f1519`` came from the
 sign-off command's slack report on the top's layout top-final-v6 (run
