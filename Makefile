@@ -68,7 +68,8 @@ skew-room: $(TOP_BUILD)/6_final.gds
 	grep "^skew_room:" $(BUILD)/skew_room/skew_room.log
 
 # flat timing of both levels with extracted parasitics, one sta session for
-# each mode and corner
+# each mode and corner, each after an openroad session of the top alone
+# that picks the reference pins of the port budgets
 FLAT_BUILD := $(abspath $(BUILD))/flat_timing
 flat-timing: $(TOP_BUILD)/6_final.gds
 	mkdir -p $(FLAT_BUILD)
@@ -79,7 +80,7 @@ flat-timing: $(TOP_BUILD)/6_final.gds
 	for mode in func shift; do \
 	  for corner in slow fast; do \
 	    FLAT_MODE=$$mode FLAT_CORNER=$$corner FLAT_REPORTS=$(FLAT_BUILD) \
-	    ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl \
+	    ORFS_VARS=$(TOP_BUILD)/orfs_vars.tcl TOP_DB=$(TOP_BUILD)/6_final.odb \
 	    TOP_NETLIST=$(TOP_BUILD)/6_final.v TOP_SPEF=$(TOP_BUILD)/6_final.spef \
 	    BANK_NETLIST=$(FLAT_BUILD)/mfs_bank.v BANK_SPEF=$(BANK_BUILD)/6_final.spef \
 	      sta -no_init -no_splash -threads $(NUM_CORES) -exit scripts/flat_timing.tcl \
