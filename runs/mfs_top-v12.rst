@@ -136,24 +136,129 @@ On the extracted routed layout the stage read -103.7 ps of setup at SS and
 Useful skew took the total down but not the worst endpoint, the broadcast
 valid register of core 0 for bank 2 behind the send decision, whose
 launched paths to the bank leave no room. Sizing then ended at -72.8 ps on
-127 endpoints, and hold repair at +10.0 ps with 303 buffers. The ECO route
-of 2,534 nets stopped in its first start with DRT-1231 (a pin without an
-access point, ``u_return.bank[0].core[0].entry[0].payload_q[113]``) after
-three passes (5,577, then 474 violations); ``flow/scripts/eco_route.sh``
-destroyed those nets' wires and started again. The second start stopped
-the same way in its third pass (5,580, then 469 violations), at
-``u_return.bank[1].core[2].entry[0].payload_q[60]/SI``, and a third start
-began at 03:22. Each start takes some 35 minutes, and both stopping pins
-are return-entry payload registers of the spine. Destroying every ECO
-net's wires up front, or all wires with the guides kept, is the next thing
-to try if the later starts stop too.
+127 endpoints, and hold repair at +10.0 ps with 303 buffers.
+
+The ECO route of the 2,534 changed nets, with every other wire kept,
+stopped twice with DRT-1231 (a pin without an access point) in its third
+pass, at pins of return-entry payload registers of the spine
+(``u_return.bank[0].core[0].entry[0].payload_q[113]``, then
+``u_return.bank[1].core[2].entry[0].payload_q[60]/SI``) that the repair
+had not touched, each start some 35 minutes. The stage now destroys every
+signal wire of the repaired layout and routes all nets again along their
+global-route guides, with placement, guides and the clock tree as
+repaired (``flow/scripts/top_eco_route.tcl``, ``1cb5582``). ``make
+top-final NUM_CORES=12`` reran the ECO route alone from the saved repaired
+database (top-eco-v12b): one start, 59 minutes in the router at a peak of
+30.5 GB, 0 violations after the fifth pass (19,638, 2,582, 1,699, then 1
+and 0). On the layout as extracted after it::
+
+   eco: after setup -85.2 ps (SS) 161.2 ps (FF), hold 15.6 ps (SS) 3.7 ps (FF), TNS -3307.2 ps
+   eco: 62617 more nets routed again from their guides
+
+Rerouting every net cost 12 ps of setup against the repair's estimate
+(-72.8 ps) and 6 ps of hold at FF against its 10 ps margin. The final
+stage (8 minutes; top-final-v12) and the views (3 minutes) followed: 63,712
+cells, 10,636.8 um2 of cells. The picture ``runs/mfs_top-final-v12.png``
+is the final stage's.
+
+Sign-off on v12
+---------------
+
+A whole sign-off run on top-final-v12 (top-signoff-v12, ``signoff run
+signoff/mfs_top.toml -j 8 --record``, 82 minutes) reads::
+
+   OPEN  slack        34 of 36 items passed, 2682 s
+   OPEN  ir           1 of 3 items passed, 4369 s
+   FAIL  levels       0 of 1 items passed, 0 s
+   SIGNOFF FAIL mfs_top (not signed off): 26 passed; failed: levels; open: ir, slack; ...
+
+DRC, LVS, routing, clocks (port skew 36.8 ps against 47.15 ps at SS),
+electrical, crossings, the function checks on RTL and netlist, mutants
+and equivalence pass. The levels check fails because the bank's report
+predates the port change at ``1d53ac7``, which is among its recorded
+inputs; the bank's layout does not contain the port. The slack check
+fails in ``func`` at SS only:
+
+.. list-table::
+   :header-rows: 1
+
+   * - item
+     - top-final-v11 (RTL ``56f1519``)
+     - top-final-v12 (RTL ``1d53ac7``)
+   * - setup, ``func``, SS
+     - -25.7 ps, 15 endpoints, 70.6 ps in all
+     - -85.2 ps, 141 of 23,140 endpoints, 3.199 ns in all
+   * - output setup, ``func``, SS
+     - met
+     - -13.7 ps, ``rst_n`` to ``c2_rd_ready``, 4 of 571 endpoints
+   * - hold, FF
+     - +4.2 ps
+     - +3.7 ps (``u_broadcast.core[2].data_q[81]`` into bank 3)
+   * - setup and hold, ``shift``
+     - met
+     - met (+250.5 ps, +3.7 ps)
+
+The worst path runs from a port's write column copy through the
+released-count lookup and the write check into the send decision and
+``u_broadcast.core[0].bank[2].valid_q``. It starts at 703.6 ps of clock
+latency and ends at a register clocked at 618.1 ps, 85 ps earlier, so the
+tree takes as much from it as it misses by; useful skew cannot clock that
+register later because the paths it launches into the banks leave no
+room. The four output misses are reset paths from ``rst_n`` to ready outputs
+of core 2; at placement the reset paths to the outputs met, the worst at
++4.0 ps (``c1_ret_valid``).
+
+The ir check's ``tool:`` row was tried again and reads what it read on v10
+and v11, 2.13% (VDD) and 2.53% (VSS), each at a bank's centre. ``make
+ir-spread`` on the power table of this run, with each bank's current fed
+along its straps, reads 0.77% (VDD), 1.13% (VSS) and 0.05%
+(``VDD_SENSOR``) and passes (top-ir-spread-v12).
+
+Flat timing, scan shift and four-state
+--------------------------------------
+
+``make flat-timing NUM_CORES=3`` now counts the port budgets from the
+reference pin that the top alone gives (an openroad session of the top
+with the bank's views picks it, as sign-off does), where it counted them
+from the mean arrival of every register, the banks' included, 19 ps later
+at SS. It also fails when ``check_setup`` lists anything (top-flat-v12)::
+
+   flat: func slow clk reference core[2].u_port.write_data_q[139]$_DFFE_PP_/CLK at 688.8 ps (top alone 688.8 ps)
+   flat: func slow setup -85.2 ps hold 16.8 ps
+   flat: func fast setup 163.7 ps hold 0.7 ps
+   flat: shift slow check_setup: Warning: There are 19616 unconstrained endpoints.
+
+Flat ``func`` reads sign-off's worst setup path and its worst input path
+(-30.3 ps at ``c2_ret_ready``) to the digit; hold is met at FF (+0.7 ps,
+where sign-off with the banks as views reads +3.7 ps). In ``shift`` the flat sessions leave 19,616 endpoints
+untimed: OpenSTA passes no rising edge through a clock gate whose SE is
+held at 1, so the registers behind the spine's and the banks' clock gates
+and the chains through them have no clock there. The sessions of v10 and
+v11 reported that as a pass. Sign-off times those registers in ``shift``
+and meets setup and hold. The reference-pin check was seen to fail on a
+database that is not one, on an SDC whose mean-arrival call it cannot
+replace, and on a netlist without the chosen register.
+
+``make scan-shift LEVEL=mfs_top`` shifts through all 24 chains of the
+final netlist and passes (top-scan-v12). ``make four-state LEVEL=mfs_top``
+passes on the synthesized netlist (6 of 6 controls known after reset) and
+fails on the RTL, which Icarus Verilog 13 does not elaborate
+(four-state-h). A text of the scoreboard's completion loop that reads the
+queues' flags as single flat vectors elaborates in Icarus; yosys
+``equiv_simple`` proves that scoreboard equal to the RTL's (6,994 of 6,994
+equivalence points, scoreboard-equiv-a), the four-state run passes on it
+(four-state-fs, 6 of 6) and sign-off's lock, design and bench checks pass
+on it (top-bench-fs). It is not in the RTL, because it changes the
+synthesized netlist (source line attributes and ABC's mapping), so the
+routed top would not be the RTL's any more; it goes in with the next
+layout.
 
 What was not run
 ----------------
 
-At the last landing of this record, the ECO route of top-final-v12 was
-in its third start, so the top has no final database, GDS or views yet.
-No whole sign-off run, flat timing, scan shift or IR check has been made
-on the new top, and ``make top-final`` reruns the ECO stage from the saved
-routed database (top-route-v12). The four-state run fails on the
-RTL, which Icarus Verilog does not elaborate (four-state-g).
+No second ECO round was run on top-final-v12, and no new placement. The
+bank's whole sign-off run was repeated at the RTL of this layout
+(bank-signoff-q, SIGNOFF PASS, 27 checks, its figures unchanged), and the
+top's levels check then passes in a run of its own (top-levels-v12); the
+top's whole run was not repeated after it, so its recorded verdict keeps
+the failed levels check.

@@ -33,7 +33,7 @@ bank-signoff-f,mfs_bank,signoff,550ee46,5.2,0.0,12.3,0,0,15801,2905.3,SIGNOFF PA
 top-route-a,mfs_top,global route,3ce20c7,-141.1,-5161.9,2.9,0,,,,setup repair bounded to 100 moves; hold repaired with an 8 ps margin; no congestion marker
 top-route-a,mfs_top,detailed route,3ce20c7,,,,0,152,,,stopped at the 19th iteration: 113 of 120 markers in the 15th were fixed shorts between west-edge M4 port pins and VDD via pads under the first M5 strap; no database
 top-function-a,mfs_top,function,fbd0879,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
-top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,5,,,scratch detailed route from top-route-a's global route at 14 threads, at most 30 iterations: 5 markers after the 27th; fill, GDS and sign-off not run in the session
+top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,5,,,"scratch detailed route from top-route-a's global route at 14 threads, at most 30 iterations: 5 markers after the 27th; fill, GDS and sign-off not run in the session"
 top-route-x2,mfs_top,detailed route,3ce20c7,,,,0,6,,,end of the scratch route after 30 iterations: all 6 markers at the sensor's pin sensor_value[2] (M5) under a core VSS M6 strap; the straps are cut over the sensor's pin column at cbf6edb
 top-function-b,mfs_top,function,ae7f8e7,,,,,,,,SIGNOFF PARTIAL: lock design bench coverage mutants pass on the RTL with enable registers in place of the port return and broadcast clock gates; 4.00 accesses per cycle; read latency 8; lines 474 of 474 and branches 166 of 166; mutants 30 of 30 and 19 of 20 (survivor 98 reorders returns between banks)
 top-place-d,mfs_top,place,cbf6edb,-34.5,-454.3,-101.3,,,46200,8889.6,RTL with the port return and broadcast clock gates; floorplan with the M5 offset and the M6 cut over the sensor pins; 8 threads
@@ -83,7 +83,7 @@ top-flat-v4,mfs_top,flat timing,9041825,-131.4,,0.4,,,,,make flat-timing on top-
 top-scan-v4,mfs_top,scan shift,9041825,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v4: 24 passed and 0 failed
 top-floorplan-v4,both,floorplan check,9041825,,,,,,,,make check-floorplan on bank-final-r and top-final-v4: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 11.1%
 four-state-d,mfs_top,four-state,9041825,,,,,,,,make four-state LEVEL=mfs_top: 12 passed and 0 failed on the RTL and synthesized netlist of 8bbcfab
-top-signoff-v4-rest,mfs_top,sign-off,4e86a3b,,,,,,,,--only the layout logic and timing-audit checks but drc on top-final-v4: size structure equiv gatesim rtl lvs parasitics corners placement grid exceptions constrained sdc crossings macros power pass; ir open on its tool: row at 2.2511% (VDD; u_bank0) and 2.6526% (VSS; u_bank3), VDD_SENSOR passes; routing and levels pass; SIGNOFF PARTIAL with 18 passed; 1 h 30 min
+top-signoff-v4-rest,mfs_top,sign-off,4e86a3b,,,,,,,,"--only the layout logic and timing-audit checks but drc on top-final-v4: size structure equiv gatesim rtl lvs parasitics corners placement grid exceptions constrained sdc crossings macros power pass; ir open on its tool: row at 2.2511% (VDD; u_bank0) and 2.6526% (VSS; u_bank3), VDD_SENSOR passes; routing and levels pass; SIGNOFF PARTIAL with 18 passed; 1 h 30 min"
 top-ir-retry-d,mfs_top,sign-off,304431c,,,,,,,,signoff 1.6d --only ir on top-final-v4 (scratch out folder): pass; VDD 0.70157% (clkbuf_6_13_0_clk_regs) VSS 1.146% (output49820) VDD_SENSOR 0.045429% against 1.5%; 1474 s; the mfs_top:ir tool: row is removed
 top-function-d,mfs_top,function,35837d5,,,,,,,,sign-off --only lock design bench coverage mutants: all pass; 487 of 487 lines and 174 of 174 branches; 30 of 30 and 20 of 20 mutants; 4.00 accesses per cycle; read latency 8
 bank-final-s,mfs_bank,final,4fe9b87,-11.8,-40.5,10.3,0,0,16239,2941.4,core sized for 53% of the placed design: die 149.688 x 184.68 um; 53.04% placed; GRT +0.7 ps; extracted -11.8 ps setup SS (u_queue3.stored_q to u_sram0 wd_in through two hold buffers) and +10.3 ps hold FF; not taken: the bank keeps bank-final-r (reverted at c25bc9f)
@@ -92,9 +92,9 @@ top-place-v5,mfs_top,place,2067c9f,-67.5,-13648.3,-108.9,,,52026,9549.1,RTL 3583
 top-final-v5,mfs_top,cts,2067c9f,-63.9,-24335.2,-12.8,,,58568,,RTL 35837d5; 10 threads 2 h 48 min; hold +4.1 ps SS; 1724 clock and 2669 hold buffers; budgets' reference register within 1 ps of the mean; banks within 15.4 ps of the spine at SS and 27.9 ps at FF
 top-final-v5,mfs_top,global route,3461c8f,-76.5,-25057.3,4.8,0,,,,14 threads 1 h 25 min; hold +17.5 ps SS; the session stopped in detailed route and the stage ran again from 4_cts.odb
 top-final-v5,mfs_top,detailed route,3461c8f,,,,0,0,,,0 violations after the 6th pass; about an hour at 14 threads
-top-final-v5,mfs_top,eco,3461c8f,-78.5,-21546.4,-9.1,,,,,extracted before: setup -78.5 ps SS, +116.9 FF, hold +1.6 ps SS and -9.1 ps FF; 0 of 10416 clock pins over 55 ps; the setup repair stopped with RSZ-0074 (a buffering move found net37947's global routes short of its pins); no database
-top-final-v5,mfs_top,eco,e4de70f,-62.4,,,,,,,setup repair by sizing: -78.5 to -62.4 ps in the first 20 moves, 460 cells resized (337 Vt swaps); 10 hold buffers; 1303 nets routed again; the router stopped 3.5 min in with DRT-1231 (core[3].u_port.read_select[23] SE without access point); no database
-top-final-v5,mfs_top,eco,a3b49c3,-62.4,,,,,,,second ECO run: the same repairs (460 resized, 10 hold buffers, 1303 nets); the router stopped again with DRT-1231 at the same pin; the retry found no pin name, since the log had not been written out when the stage read it; no database
+top-final-v5,mfs_top,eco,3461c8f,-78.5,-21546.4,-9.1,,,,,"extracted before: setup -78.5 ps SS, +116.9 FF, hold +1.6 ps SS and -9.1 ps FF; 0 of 10416 clock pins over 55 ps; the setup repair stopped with RSZ-0074 (a buffering move found net37947's global routes short of its pins); no database"
+top-final-v5,mfs_top,eco,e4de70f,-62.4,,,,,,,"setup repair by sizing: -78.5 to -62.4 ps in the first 20 moves, 460 cells resized (337 Vt swaps); 10 hold buffers; 1303 nets routed again; the router stopped 3.5 min in with DRT-1231 (core[3].u_port.read_select[23] SE without access point); no database"
+top-final-v5,mfs_top,eco,a3b49c3,-62.4,,,,,,,"second ECO run: the same repairs (460 resized, 10 hold buffers, 1303 nets); the router stopped again with DRT-1231 at the same pin; the retry found no pin name, since the log had not been written out when the stage read it; no database"
 bank-final-t,mfs_bank,final,b71e9df,5.2,0.0,12.6,0,0,15801,2905.3,third machine: make bank-final bank-views from an empty build folder at six threads in 40 min; the figures of bank-final-r (GRT +9.4 ps and +16.0 ps; 53.72% placed)
 bank-signoff-k,mfs_bank,sign-off,b71e9df,5.2,,12.3,,0,15801,2905.3,whole sign-off run (-j 4) on bank-final-t: SIGNOFF PASS (28 passed) in 23 min; the figures of runs/signoff.csv
 bank-final-u,mfs_bank,final,b71e9df,-4.3,-8.5,9.8,0,0,16255,2942.6,scratch checkout (not committed): floorplan of 4fe9b87 (53.04% placed) and setup margin 25 ps in the route stage's repairs; GRT +21.1 ps; extracted -4.3 ps SS through hold8757 (BUFx2 at 154 ps slew) into u_sram0 wd_in[84]; not taken
@@ -116,7 +116,7 @@ top-scan-v6,mfs_top,scan shift,df6fd29,,,,,,,,make scan-shift LEVEL=mfs_top on t
 four-state-e,mfs_top,four-state,df6fd29,,,,,,,,make four-state LEVEL=mfs_top on the RTL and the synthesized netlist of top-final-v6 (RTL 35837d5): 12 passed and 0 failed
 top-floorplan-v6,both,floorplan check,df6fd29,,,,,,,,make check-floorplan on bank-final-t and top-final-v6: all passed; bank 53.72% placed; channels 10.008 um; SLVT 10.7% and 15.5%
 bank-final-w,mfs_bank,final,5522cda,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views at 4 threads: ECO stage as in bank-final-v (before -4.3 ps SS; one cell resized; 2 nets routed again; ECO route start 1 stopped with DRT-1231 at u_queue3 entry_q[71] SE and start 2 ended clean); the figures of bank-final-v to the digit; die 149.688 x 184.68 um
-top-floorplan-v7,mfs_top,floorplan,c7a10e3,,,,,,,,make top-floorplan on bank-final-w's views: die 369.414 x 506.79 um (notch 73.926 x 126.9 um; spine 70.038 um; core 177654.6 um2); the first start stopped at the power-source check (the bumps move with the die) and the regenerated signoff/mfs_top_power.toml was committed; a rerun had passed without the check, fixed in c7a10e3
+top-floorplan-v7,mfs_top,floorplan,c7a10e3,,,,,,,,"make top-floorplan on bank-final-w's views: die 369.414 x 506.79 um (notch 73.926 x 126.9 um; spine 70.038 um; core 177654.6 um2); the first start stopped at the power-source check (the bumps move with the die) and the regenerated signoff/mfs_top_power.toml was committed; a rerun had passed without the check, fixed in c7a10e3"
 bank-signoff-m,mfs_bank,sign-off,02fa410,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 4) on bank-final-w from the bank-53 worktree at the main line's scripts: SIGNOFF PASS (27 passed; lock not applicable outside the project folder) in 22 min; die 27644 um2; core 26219 um2; 58.3 mW
 top-signoff-v6-clocks,mfs_top,sign-off,df6fd29,,,,,,,,clocks check of top-signoff-v6-timing: 15 of 16 items pass; port skew 51.5 ps at SS (limit 47.15 ps) at core[0].u_port.write_data_q[118] (581.1 ps against a mean of 632.6 ps); 1 of 3385 port registers; 6733 s
 top-signoff-v6-drc,mfs_top,sign-off,df6fd29,,,,,0,,,signoff run --only drc -j 5 on top-final-v6: PASS 3 of 3 in 3458 s; the deck ran on 378 of 1887 windows; markers only in the 16 rules that stock blocks break too
@@ -130,14 +130,14 @@ top-place-v8c,mfs_top,place,56f1519,-46.4,-3859.0,-100.9,,,55222,9837.2,make top
 test-h,both,test,56f1519,,,,,,,,make test (sign-off --only lock design bench at both levels): lock 2/2 design 14/14 bench 15/15 (bank) and 16/16 (top) pass; 4.00 accesses per cycle; read latency 8
 top-cts-v8c,mfs_top,cts,56f1519,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v8c: scan and tree stage in 21 min (v6's tree stage 2 h 34 min); setup repair ended at -54.3 ps on 309 endpoints (worst u_broadcast.req_addr); hold +21.5 ps SS and +9.0 ps FF after 125 hold buffers in the stage's last pass; 1680 clock buffers; mean clock arrival 656.5 ps SS
 top-grt-v8c,mfs_top,global route,56f1519,-61.9,-2935.4,10.4,0,,63018,,make top-grt NUM_CORES=12 on top-cts-v8c: 25 min (v6: 2 h 06 min at 10 threads); no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the worst endpoints into u_broadcast.req_addr and valid_q behind the send decision (v6 at global route: -77.0 ps and -23.4 ns)
-top-route-v8c,mfs_top,detailed route,56f1519,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v8c: about 65 min, 29.0 GB peak; the router ends with 2 violations (v6: 0); the ECO stage's route follows
+top-route-v8c,mfs_top,detailed route,56f1519,,,,,2,,,"make top-route NUM_CORES=14 on top-grt-v8c: about 65 min, 29.0 GB peak; the router ends with 2 violations (v6: 0); the ECO stage's route follows"
 bank-final-x,mfs_bank,final,54e94c7,19.8,0.0,10.0,0,0,16255,2942.6,make bank-final bank-views NUM_CORES=4 from an empty build folder on a fourth machine: 2 h 03 min (synthesis to the tree 13 min; detailed route 46 min at 12.0 GB peak; ECO route 57 min in two starts; the first stopped with DRT-1231 at u_queue3 entry_q[71] SE as in bank-final-w); after the tree +38.6 ps SS and +9.0 ps hold FF (14896 cells); ECO before -4.3 ps SS; the figures of bank-final-w to the digit
 bank-signoff-n,mfs_bank,sign-off,54e94c7,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3) on bank-final-x from the project folder: SIGNOFF PASS (28 passed; lock 2 of 2) in 26 min; die 27644 um2; core 26219 um2; 58.3 mW; figures not written to runs/signoff.csv (run without --record)
 top-place-v9,mfs_top,place,54e94c7,-46.4,-3859.0,-100.9,,,55222,9837.2,make top-place NUM_CORES=12 on bank-final-x's views from an empty top build folder (RTL 56f1519): 51 min with synthesis and floorplan; the figures of top-place-v8c to the digit; floorplan as top-floorplan-v7 (369.414 x 506.79 um) and the committed bump list unchanged
 top-cts-v9,mfs_top,cts,54e94c7,-55.0,-4179.3,9.0,,,61798,,make top-cts NUM_CORES=14 on top-place-v9: scan and tree stage in 13 min; the figures of top-cts-v8c to the digit (hold +21.5 ps SS; 1680 clock buffers; 2637 hold buffers; mean clock arrival 656.5 ps SS); worst endpoints core[2].u_port.message_slot_row (-55.0 ps from c2_msg_slot through the slot decode) and u_broadcast.req_addr (-52.8 ps)
 top-grt-v9,mfs_top,global route,54e94c7,-61.9,-2935.4,10.4,0,,,,make top-grt NUM_CORES=12 on top-cts-v9: 21 min; no overflow and 0 congestion markers; hold +14.6 ps SS and +10.4 ps FF; the figures of top-grt-v8c to the digit
 bank-signoff-o,mfs_bank,sign-off,860766e,19.8,,5.6,,0,16255,2942.6,whole sign-off run (-j 3 --record) on bank-final-x: SIGNOFF PASS (27 passed; record not applicable as it writes) in 26 min; figures written to runs/signoff.csv (power 58.282 mW; wire 230560 um)
-top-route-v9,mfs_top,detailed route,9a46da3,,,,,2,,,make top-route NUM_CORES=14 on top-grt-v9: 63 min, 29.2 GB peak; the router ends with 2 violations as in top-route-v8c; the ECO stage's route follows
+top-route-v9,mfs_top,detailed route,9a46da3,,,,,2,,,"make top-route NUM_CORES=14 on top-grt-v9: 63 min, 29.2 GB peak; the router ends with 2 violations as in top-route-v8c; the ECO stage's route follows"
 top-eco-v9,mfs_top,eco,f7b8821,-50.4,-1564.7,0.5,,2,,,make top-final NUM_CORES=14 (ECO stage): extracted before repair -96.1 ps SS and -21.9 ps hold FF; sizing repair (489 resized) to -50.6 ps; 174 hold buffers; 1839 nets routed again; ECO route start 1 stopped with DRT-1231 at a return payload SE pin and start 2 kept the route's 2 markers (M6 shorts of bank_ret_data[216] with u_bank1 at its edge); after -50.4 ps SS and +0.5 ps hold FF by the flow; about 60 min
 top-final-v9,mfs_top,final,06f7b94,-50.4,-1564.7,0.5,,2,63192,10617.7,make top-final NUM_CORES=14 final stage on top-eco-v9: fill; GDS with the banks' layout; extraction; FLOW-CHECK final pass; -50.4 ps SS and +0.5 ps hold FF by the flow; the 2 router markers of top-eco-v9 remain; layout picture runs/mfs_top-final-v9.png; die 369.414 x 506.79 um
 top-signoff-v9-timing,mfs_top,sign-off,e92dba2,-50.4,-1606.0,0.5,,,63192,10617.7,signoff run --only slack electrical -j 6 on top-final-v9 (15 min): electrical passes 13 of 13; slack 35 of 36: setup func SS -50.4 ps (u_bank0/ret_valid to u_return.core[3].select[0]; 99 of 22740 endpoints; 1.606 ns in all); hold met (+0.5 ps); the output setup miss of v6 at c3_ret_valid is gone (v6: -58.1 ps on 621 endpoints and 12.2 ns)
@@ -157,10 +157,10 @@ top-scan-v10,mfs_top,scan shift,fb655bf,,,,,,,,make scan-shift LEVEL=mfs_top on 
 top-signoff-v10,mfs_top,sign-off,fb655bf,-50.4,-1578.0,7.3,,0,63268,10623.4,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v10 (86 min): SIGNOFF FAIL: 27 passed; failed: ir; open: slack; lock design bench coverage mutants gatesim equiv rtl structure crossings lvs drc routing clocks electrical sdc constrained exceptions grid power macros placement parasitics corners levels goals size pass; setup func SS -50.4 ps (u_bank0/ret_valid to u_return.core[3].select[0]; 97 of 22740 endpoints; 1.578 ns); hold +7.3 ps; ir VDD 2.13% at u_bank0's centre and VSS 2.53% at u_bank3's centre; figures written to runs/signoff.csv
 top-ir-spread-v10,mfs_top,ir drop,fb655bf,,,,,,,,make ir-spread NUM_CORES=2 on top-final-v10 with the power table of top-signoff-v10 and each bank's 58.282 mW fed along its M6 straps in 10.8 um pieces: VDD 0.75% VSS 1.20% VDD_SENSOR 0.05% against 1.5%: PASS
 top-skew-room-v10,mfs_top,report,140e8dc,-50.4,,,,,,,make skew-room on top-final-v10: 76 registers miss setup at SS by the flow's constraints; 72 have room for a later clock that covers the miss (output setup and data-pin hold); 2 other endpoints miss (core 2's return payload clock gate enable -11.6 ps; c3_wr_ready -0.6 ps)
-top-eco-v11,mfs_top,eco,b1e2306,-26.9,-73.6,4.2,,0,,,make top-final on top-route-v10 with useful skew in the ECO stage (worktree build; repair at NUM_CORES=6; the ECO route's second start was stopped by the machine's memory limit beside the whole sign-off run and the route ran again at NUM_CORES=10): before -92.4 ps SS; 163 registers clocked later through 249 buffers (98 on port paths within 37 ps of the mean) took TNS to -488.9 ps before sizing; 27 cells resized; 259 hold buffers; 905 nets routed again; start 1 DRT-1231 as before; start 2 held 2 M6 shorts of bank_ret_data[216] at bank 1's edge through most iterations and ended with 0 markers; after -26.9 ps SS (core 2's return payload clock gate enable), TNS -73.6 ps, hold +14.5 ps SS and +4.2 ps FF
+top-eco-v11,mfs_top,eco,b1e2306,-26.9,-73.6,4.2,,0,,,"make top-final on top-route-v10 with useful skew in the ECO stage (worktree build; repair at NUM_CORES=6; the ECO route's second start was stopped by the machine's memory limit beside the whole sign-off run and the route ran again at NUM_CORES=10): before -92.4 ps SS; 163 registers clocked later through 249 buffers (98 on port paths within 37 ps of the mean) took TNS to -488.9 ps before sizing; 27 cells resized; 259 hold buffers; 905 nets routed again; start 1 DRT-1231 as before; start 2 held 2 M6 shorts of bank_ret_data[216] at bank 1's edge through most iterations and ended with 0 markers; after -26.9 ps SS (core 2's return payload clock gate enable), TNS -73.6 ps, hold +14.5 ps SS and +4.2 ps FF"
 top-final-v11,mfs_top,final,b1e2306,-26.9,-73.6,4.2,,0,63526,10640.7,make top-final NUM_CORES=10 final stage on top-eco-v11: FLOW-CHECK final pass; layout picture runs/mfs_top-final-v11.png; top-views 4 min at NUM_CORES=6
 top-signoff-v11-timing,mfs_top,sign-off,b1e2306,-25.7,-70.6,4.2,,,63526,10640.7,signoff run --only slack electrical -j 4 on top-final-v11 (18 min): electrical 13 of 13; slack 35 of 36: setup func SS -25.7 ps (c2_ret_ready to u_return.core[2].u_payload_gate.u_icg/ENA; 15 of 22740 endpoints; 70.6 ps in all); hold met (+4.2 ps); v10: -50.4 ps on 97 endpoints and 1.578 ns
-top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps
+top-flat-v11,mfs_top,flat timing,b1e2306,-60.8,,1.8,,,,,"make flat-timing NUM_CORES=4 on top-final-v11: func SS setup -60.8 ps (u_return.core[2].u_payload_gate.u_icg/ENA), then input paths from c<k> ports at -30 to -40 ps whose budgets the flat session counts from a register at 714 ps of clock latency (bank registers share the flat mean), 100 endpoints listed under zero; FF hold +1.8 ps in func and shift; shift SS setup +472.1 ps"
 top-scan-v11,mfs_top,scan shift,b1e2306,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v11's and bank-final-x's final netlists: 24 passed and 0 failed
 top-signoff-v11-clocks,mfs_top,sign-off,b1e2306,,,,,,63526,10640.7,signoff run --only clocks -j 3 on top-final-v11 from the worktree at b1e2306 (41 min): 16 of 17; every clock item passes: port skew 38.2 ps at SS (u_return.core[3].select[4] at 673 ps against a mean of 634.8 ps; one of the registers that useful skew clocked later; 0 of 3127 over 47.15 ps); clock slew 35.8 ps at TT; the one fail is the pending row mfs_top:clocks of that commit under which nothing fails
 top-signoff-v11,mfs_top,sign-off,a2b1f75,-25.7,-70.6,4.2,,0,63526,10640.7,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v11 from the worktree at a2b1f75 (81 min): SIGNOFF OPEN: 27 passed; open: ir (tool: row; VDD 2.13% and VSS 2.53% at the banks' centres as on v10) and slack (-25.7 ps; 15 of 22740 endpoints; 70.6 ps); lock design bench coverage mutants gatesim equiv rtl structure crossings lvs drc routing clocks electrical sdc constrained exceptions grid power macros placement parasitics corners levels goals size pass; hold +4.2 ps; figures written to runs/signoff.csv
@@ -174,9 +174,21 @@ top-place-v12,mfs_top,place,1d53ac7,-87.4,-12776.5,-100.0,,,55180,9814.4,make to
 top-cts-v12,mfs_top,cts,1d53ac7,-76.5,-10395.9,9.4,,,61629,,make top-cts NUM_CORES=12 (17 min): hold +23.3 ps SS and +9.4 ps FF; 1683 clock buffers; 2495 hold buffers; mean clock arrival 660.2 ps SS
 top-floorplan-v12,both,floorplan check,1d53ac7,,,,,,,,make check-floorplan on bank-final-y and top-place-v12: all passed; bank 53.04% placed; channels 10.008 um; SLVT 10.8% and 12.3%; rst_n between cores 2 and 3 among 1422 of 1422 pin shapes on their edge; sensor halo and routing blockage pass
 four-state-g,mfs_top,four-state,1d53ac7,,,,,,,,make four-state LEVEL=mfs_top: FAIL; the synthesized netlist of top-place-v12 passes 6 of 6 but Icarus Verilog 13 does not elaborate the RTL (rtl/mfs_scoreboard.sv:355: a reference to a variable is not allowed in a constant expression; the completion vector indexed by each queue entry's row table entry in an always_comb loop)
-top-grt-v12,mfs_top,global route,1d53ac7,-91.5,-10310.9,8.8,0,,,,make top-grt NUM_CORES=12 (30 min): no overflow, 0 congestion markers; hold +16.2 ps SS and +8.8 ps FF; worst u_broadcast.core[0].bank[2].valid_q behind the send decision, then the ports' write out-pointer copies and commit queue flags (-64 to -67 ps); 30 ps worse than top-grt-v10, and detailed routing went ahead on it for lack of time for another placement
+top-grt-v12,mfs_top,global route,1d53ac7,-91.5,-10310.9,8.8,0,,,,"make top-grt NUM_CORES=12 (30 min): no overflow, 0 congestion markers; hold +16.2 ps SS and +8.8 ps FF; worst u_broadcast.core[0].bank[2].valid_q behind the send decision, then the ports' write out-pointer copies and commit queue flags (-64 to -67 ps); 30 ps worse than top-grt-v10, and detailed routing went ahead on it for lack of time for another placement"
 top-bench-c,mfs_top,function,2d757fa,,,,,,,,sign-off --only lock design bench coverage at the top (RTL 1d53ac7): all pass; 12 runs; lines 467 of 467 and branches 166 of 166; 4.00 accesses per cycle; read latency 8
 top-mutants-c,mfs_top,mutants,bf40626,,,,,,,,sign-off --only mutants on RTL 1d53ac7 with the bench's checks for the first four survivors (caught 28 of 30 and 18 of 20 before them): PASS with 30 of 30 and 19 of 20 control mutants; control survivor 105 (a waiting message other than a commit never gets ready on core 0)
 top-mutants-d,mfs_top,mutants,584a24c,,,,,,,,sign-off --only mutants in a worktree at the bench of 584a24c on RTL 1d53ac7: 30 of 30 (1 set aside by rule) and 20 of 20 control mutants caught; bank bench and coverage 105 of 105 lines and 29 of 29 branches pass
-top-route-v12,mfs_top,route,1d53ac7,,,,,0,,,make top-route NUM_CORES=14 on top-grt-v12: detailed route 50 min at a peak of 31.8 GB; 19439 violations after the first pass, 0 at the end
-top-eco-v12,mfs_top,eco,1d53ac7,-72.8,-18338.3,10.0,,,,,make top-final NUM_CORES=12 on top-route-v12, ECO stage: before it -103.7 ps SS and TNS -9.06 ns on the extracted routed layout; useful skew clocked 157 registers later through 279 buffers (14 on port paths) but not the worst endpoint (u_broadcast.core[0].bank[2].valid_q); sizing of 555 cells left -72.8 ps on 127 endpoints; hold repaired to +10.0 ps with 303 buffers; 2534 nets routed again; the ECO route's first two starts stopped with DRT-1231 in their third pass (5577 then 474, and 5580 then 469 violations; pins of u_return payload entries) and the third start was still running at the landing
+top-route-v12,mfs_top,route,1d53ac7,,,,,0,,,"make top-route NUM_CORES=14 on top-grt-v12: detailed route 50 min at a peak of 31.8 GB; 19439 violations after the first pass, 0 at the end"
+top-eco-v12,mfs_top,eco,1d53ac7,-72.8,-18338.3,10.0,,,,,"make top-final NUM_CORES=12 on top-route-v12, ECO stage: before it -103.7 ps SS and TNS -9.06 ns on the extracted routed layout; useful skew clocked 157 registers later through 279 buffers (14 on port paths) but not the worst endpoint (u_broadcast.core[0].bank[2].valid_q); sizing of 555 cells left -72.8 ps on 127 endpoints; hold repaired to +10.0 ps with 303 buffers; 2534 nets routed again; the ECO route's first two starts stopped with DRT-1231 in their third pass (5577 then 474, and 5580 then 469 violations; pins of u_return payload entries) and the third start was still running at the landing"
+top-eco-v12b,mfs_top,eco,1cb5582,-85.2,-3307.2,3.7,,0,,,make top-final NUM_CORES=12 on the saved repair of top-eco-v12 (RTL 1d53ac7): the ECO route destroys every signal wire (62617 nets) and routes all nets along their guides; one start; 59 min in the router at a peak of 30.5 GB; 19638 violations after the first pass and 0 after the fifth; setup +161.2 ps FF; hold +15.6 ps SS
+top-final-v12,mfs_top,final,1cb5582,-85.2,-3307.2,3.7,,0,63712,10636.8,make top-final NUM_CORES=12 (8 min) and make top-views NUM_CORES=8 (3 min) on top-eco-v12b; FLOW-CHECK final pass; picture runs/mfs_top-final-v12.png
+top-signoff-v12,mfs_top,signoff,8524092,-85.2,-3199.0,3.7,,0,,,signoff run signoff/mfs_top.toml -j 8 --record on top-final-v12 (82 min): SIGNOFF FAIL with 26 passed; slack open (setup -85.2 ps func SS on 141 of 23140 endpoints from a port's write column copy to u_broadcast.core[0].bank[2].valid_q; output setup -13.7 ps rst_n to c2_rd_ready on 4 of 571); ir open (tool: row; 2.13% VDD and 2.53% VSS at banks' centres); levels failed (the bank's report predates rtl/mfs_port.sv at 1d53ac7); DRC LVS routing clocks electrical shift mode pass; port skew 36.8 ps
+top-flat-v12,both,flat timing,6edb920,-85.2,,0.7,,,,,make flat-timing NUM_CORES=3 on top-final-v12 with the top's reference pins: func SS setup -85.2 ps hold +16.8 ps (fail); func FF setup +163.7 ps hold +0.7 ps (pass); shift SS and FF fail on 19616 unconstrained endpoints behind clock gates whose SE is held at 1 (setup +250.8 and +711.3 ps and hold +16.8 and +0.7 ps on the rest); worst input path -30.3 ps at c2_ret_ready as in sign-off
+top-scan-v12,mfs_top,scan shift,8524092,,,,,,,,make scan-shift LEVEL=mfs_top on top-final-v12: 24 of 24 chains shift
+top-ir-spread-v12,mfs_top,ir,8524092,,,,,,,,make ir-spread on top-final-v12 with the power table of top-signoff-v12: VDD 0.77% VSS 1.13% VDD_SENSOR 0.05%; PASS
+four-state-h,mfs_top,four-state,8524092,,,,,,,,make four-state LEVEL=mfs_top: FAIL; the synthesized netlist passes 6 of 6; Icarus Verilog 13 does not elaborate the RTL (rtl/mfs_scoreboard.sv:355)
+scoreboard-equiv-a,mfs_top,equivalence,8524092,,,,,,,,yosys equiv_make equiv_simple equiv_induct between the scoreboard of 1d53ac7 and a text whose completion loop reads the queues' flags as flat vectors: 6994 of 6994 equivalence points proven
+four-state-fs,mfs_top,four-state,8524092,,,,,,,,scripts/four_state.sh mfs_top on the scoreboard text of scoreboard-equiv-a: RTL 6 of 6 and netlist 6 of 6 pass
+top-bench-fs,mfs_top,function,8524092,,,,,,,,sign-off --only lock design bench at the top on the scoreboard text of scoreboard-equiv-a: 3 passed; 4.00 accesses per cycle; read latency 8
+bank-signoff-q,mfs_bank,signoff,8524092,,,,,,,,signoff run signoff/mfs_bank.toml -j 8 --record on bank-final-y at the RTL of 1d53ac7 (about 13 min): SIGNOFF PASS with 27 checks passed; runs/signoff.csv unchanged for the bank
+top-levels-v12,mfs_top,signoff,8524092,,,,,,,,signoff run signoff/mfs_top.toml --only levels after bank-signoff-q: PASS 1 of 1

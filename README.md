@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top detailed-routed on the RTL at 1d53ac7 (top-route-v12, before its ECO stage): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-route-v12.png)
+![mfs_top final layout on the RTL at 1d53ac7 (top-final-v12): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v12.png)
 
 ## Targets and measured results
 
@@ -22,22 +22,23 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the RTL at `1d53ac7`: not yet judged by sign-off, -91.5 ps in the flow's estimate at global route and -72.8 ps after the ECO stage's sizing (extracted, before its ECO route); on the RTL before it (`56f1519`), top with useful skew in its ECO stage, sign-off's slack check: -25.7 ps setup (SS, `func`, 15 of 22,740 endpoints, 70.6 ps in all), hold met (+4.2 ps); the same top without it, whole sign-off run: -50.4 ps (97 endpoints, 1.58 ns), hold +7.3 ps; flat across both levels: -60.8 ps setup (SS) at the return payload clock gate's enable, hold met (+1.8 ps, FF); earlier layouts: -58.1 ps on the RTL at `35837d5`, -116.6 ps at the first whole run (top-signoff-c) | bank: bank-signoff-p at `89dae11`; top-grt-v12, top-eco-v12; top: top-signoff-v11-timing and top-flat-v11 on top-final-v11 (flow `b1e2306`); top-signoff-v10 on top-final-v10 (flow `fb655bf`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the RTL at `1d53ac7` (top-final-v12), whole sign-off run: -85.2 ps setup (SS, `func`, 141 of 23,140 endpoints, 3.20 ns in all) and -13.7 ps from `rst_n` to `c2_rd_ready` (4 of 571 outputs), hold met (+3.7 ps, FF), `shift` met; flat across both levels: -85.2 ps setup (SS), hold met (+0.7 ps, FF); on the RTL before it (`56f1519`), top-final-v11: -25.7 ps setup, hold +4.2 ps | bank: bank-signoff-p at `89dae11`; top: top-signoff-v12 and top-flat-v12 on top-final-v12 (flow `1cb5582`); top-signoff-v11-timing on top-final-v11 (flow `b1e2306`) |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
-| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met; flat in `shift`: +472.0 ps setup (SS), +0.7 ps hold (FF) | bank-signoff-n; top-signoff-v10, top-flat-v10 |
+| modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
 | read latency, uncontended | at most 9 cycles | 8 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
 | bank partition utilization | 53% | the bank's core is sized for 53% of the placed design: 53.04% placed, +19.8 ps setup and +10.0 ps hold after its ECO stage, SIGNOFF PASS; the routed top holds this bank | bank-final-y and bank-signoff-p (`89dae11`); top-floorplan-v12 |
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v12 on bank-final-y and top-place-v12 |
 | SLVT share | at most 32% | bank 10.8%, top 12.3% placed | top-floorplan-v12 |
-| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.75% (VDD), 1.20% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v10 and top-signoff-v11 (the same figures), top-ir-spread-v10 |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 50,968 synthesized on the RTL at `1d53ac7`; top 61,629 after its clock tree | ORFS synthesis (sign-off's size figure); top-cts-v12 |
-| DRC, LVS | clean | bank clean; top on `1d53ac7`: detailed route with 0 violations (top-route-v12), sign-off not yet run; on `56f1519`: router clean (0 markers), sign-off's DRC, LVS and routing checks pass | bank-signoff-p; top-route-v12; top-route-v10, top-eco-v10, top-signoff-v10; top-eco-v11, top-signoff-v11 |
+| static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.77% (VDD), 1.13% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v12 (as on v10 and v11), top-ir-spread-v12 |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 50,963 synthesized on the RTL at `1d53ac7`; top 63,712 in its final layout | ORFS synthesis (sign-off's size figure, top-signoff-v12); top-final-v12 |
+| DRC, LVS | clean | bank clean; top on `1d53ac7`: sign-off's DRC, LVS and routing checks pass, router 0 markers | bank-signoff-p; top-eco-v12b, top-signoff-v12 |
 | mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 467 of 467 lines, 166 of 166 branches) | bank-signoff-p at `89dae11`; top-mutants-d and top-bench-c on the RTL at `1d53ac7` |
 
 ## Status
 
-The design is not signed off. Figures below name their runs.
+The design is not signed off. Figures below name their runs; those of the
+top's layout come from the flow at `1cb5582` on the RTL at `1d53ac7`.
 
 The RTL, the top's constraints and the sensor's views changed at
 `e1a0f47` and `1d53ac7` (run record *Row progress without hangs, the
@@ -57,21 +58,34 @@ Both levels were laid out again for it. The bank, rebuilt from an empty
 build folder, has its figures of before to the digit and a whole sign-off
 run reads SIGNOFF PASS (bank-final-y, bank-signoff-p). The top was placed,
 clock-tree built, globally routed without overflow and detailed-routed
-with 0 violations on the RTL at `1d53ac7` (top-place-v12 to
-top-route-v12); the flow's setup estimate at global route is -91.5 ps,
-30 ps worse than v10's at the same stage. Its ECO stage read -103.7 ps
-on the extracted routed layout, clocked 157 registers later without
-moving the worst endpoint, and ended at -72.8 ps on 127 endpoints after
-sizing, with hold repaired to +10.0 ps (top-eco-v12). Its ECO route
-stopped in its first two starts on return-entry pins without an access
-point and was in its third start at the commit that lands this text, so top-final-v12 has
-no GDS yet, and no sign-off run, flat timing, scan shift or IR run has
-been made on the new top. The
-four-state run fails on the new RTL, since Icarus Verilog does not
-elaborate one loop of the scoreboard (four-state-g; the netlist passes).
+with 0 violations (top-place-v12 to top-route-v12). Its ECO stage clocked
+157 registers later and sized and repaired hold on the extracted routed
+layout (top-eco-v12); its ECO route now routes every net again along its
+guide, since routing the changed nets alone stopped at pins without
+access point, and ends with 0 router markers (top-eco-v12b), then the
+final stage and the views (top-final-v12).
 
-The figures of the layouts top-final-v10 and top-final-v11 below are of
-the RTL before the change (`56f1519`).
+A whole sign-off run on top-final-v12 (top-signoff-v12, 82 minutes) reads
+SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, clocks,
+electrical, crossings, equivalence, the function checks and `shift` mode
+among them. The slack check is open on -85.2 ps of setup in `func` at SS
+(141 endpoints, behind the send decision) and -13.7 ps on four reset
+paths to core 2's ready outputs; the ir check's `tool:` row is open as on
+v10 and v11; the levels check failed because the bank's report predated
+the port change at `1d53ac7`, and reads the bank's repeated whole run
+(bank-signoff-q) in a run of its own (top-levels-v12). Its figures are in
+`runs/signoff.csv`. Flat timing reads the same setup miss, meets hold in `func`, and fails
+in `shift`, where OpenSTA leaves 19,616 endpoints behind clock gates
+untimed (top-flat-v12); the scan shift through all 24 chains and the project's IR
+check pass (top-scan-v12, top-ir-spread-v12). The four-state run passes on
+the synthesized netlist and fails on the RTL, which Icarus Verilog does
+not elaborate (four-state-h).
+
+On the RTL before the change (`56f1519`), top-final-v11 had read -25.7 ps
+of setup at sign-off with every other check but the ir row passing
+(top-signoff-v11, 81 minutes). The row-progress change lengthened the
+write check's path into the send decision: the flow's estimate at
+placement went from -46.4 ps (top-place-v9) to -87.4 ps (top-place-v12).
 
 The RTL was frozen at `ae7f8e7` and has changed four times since: for
 the row-progress hangs and the reset path at `e1a0f47` and `1d53ac7`
@@ -87,36 +101,6 @@ folder, lock included, on its layout rebuilt from an empty build folder
 by `make bank-final bank-views NUM_CORES=4` (bank-final-x, 149.688 x
 184.68 um, 53.04% placed; bank-signoff-n, +19.8 ps setup and +5.6 ps
 hold; its figures in `runs/signoff.csv` from bank-signoff-o).
-
-`mfs_top` was routed to GDS on that bank by `make top-final` with the
-route stage's M7 strips over the banks' side edges (top-final-v10; run
-record *The top's router shorts cleared, and a whole sign-off run on
-it*): 0 router markers, 63,268 cells, die 369.414 x 506.79 um. A whole
-sign-off run on it (top-signoff-v10, 86 minutes) reads SIGNOFF FAIL with
-27 checks passed, DRC, LVS, routing, clocks, electrical, the function
-checks and the lock among them; the slack check is open on -50.4 ps of
-setup and the ir check fails (see Open). Flat timing across both levels
-meets hold and misses setup by -60.4 ps (top-flat-v10); the floorplan
-check, the scan shift simulation through all 24 chains and the project's
-IR check pass (top-floorplan-v10, top-scan-v10, top-ir-spread-v10); the
-four-state simulation passes on the same RTL and synthesized netlist
-(four-state-f).
-
-The ECO stage now clocks later each register that misses setup where the
-paths that it launches and the hold at its data pin leave room, keeping
-port registers within 37 ps of the mean clock arrival (record section
-*Useful skew in the ECO stage*). On the routed database of v10 it clocked
-163 registers later through 249 buffers; the ECO route ends with 0
-router markers (top-final-v11), and sign-off's slack check reads
--25.7 ps on 15 endpoints (70.6 ps in all) where v10 read -50.4 ps on 97,
-with hold met (+4.2 ps) and every electrical limit held
-(top-signoff-v11-timing). The scan shift simulation passes
-through all 24 chains (top-scan-v11), and every item of sign-off's clocks
-check passes (top-signoff-v11-clocks; port skew 38.2 ps against 47.15 ps).
-A whole sign-off run on v11 (top-signoff-v11, 81 minutes) reads SIGNOFF
-OPEN with 27 checks passed, DRC, LVS, routing and clocks among them; only
-the slack check (-25.7 ps) and the ir check's `tool:` row are open. Its
-figures are in `runs/signoff.csv`.
 
 Closed:
 
@@ -136,36 +120,40 @@ Closed:
   overflow, detailed routing and the ECO route without a router marker,
   fill, the GDS with the banks' layout, extraction, and its hand-off
   views; sign-off's DRC, LVS, routing, clocks and electrical checks pass
-  on it (top-signoff-v10);
+  on it (top-signoff-v12);
 * the flow's port budgets count from the mean clock arrival as sign-off
   does (`align_port_budgets` in `constraints/mfs_top/flow.sdc`);
-* hold across both levels: the ECO stage repairs hold to 10 ps, and flat
-  timing meets hold in both modes at FF (+0.7 ps, top-flat-v10), where
-  v9 read -4.8 ps at bank 3's inputs.
+* hold: sign-off meets it at the top in both modes (+3.7 ps at FF,
+  top-signoff-v12), and flat timing across both levels meets it in `func`
+  (+0.7 ps at FF, top-flat-v12);
+* flat timing counts the port budgets from the reference pins that the
+  top alone gives, as sign-off does (its worst input path equals
+  sign-off's, -30.3 ps at `c2_ret_ready`).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* **setup at the top**: on top-final-v11 sign-off reads -25.7 ps at SS
-  in `func` on 15 endpoints, the worst at the return payload clock gate's
-  enable behind `c2_ret_ready` (top-signoff-v11-timing); without useful
-  skew (v10) it read -50.4 ps on 97 endpoints, from bank 0's return valid
-  across the spine into the return path's entry select. Flat timing reads
-  -60.8 ps at that clock gate's enable; it also lists input paths at -30
-  to -40 ps that sign-off meets, since the flat script counts port
-  budgets from a register at 714 ps of latency where sign-off counts them
-  from the top's mean of 634 ps (a weakness of the flat script, not yet
-  mended);
-* **the new layout's sign-off** (top-final-v12): the ECO route (its
-  first two starts stopped with DRT-1231 at return-entry pins), the final stage, the whole sign-off run in both modes, flat
-  timing, the scan shift and the IR check are still to run on it; its
-  setup stood at -72.8 ps after the ECO stage's sizing, worst at the
-  broadcast valid registers behind the send decision, which useful skew
-  cannot move since their paths into the banks leave no room;
+* **setup at the top** (row `mfs_top:slack`): top-final-v12 misses by
+  85.2 ps in `func` at SS on 141 endpoints (top-signoff-v12). The worst
+  path runs from a port's write column copy through the released-count
+  lookup and the write check into the send decision and a broadcast
+  valid register; the launching register is clocked 85 ps after the
+  capturing one, and useful skew cannot clock the broadcast register
+  later, since its paths into the banks leave no room. Four reset paths
+  from `rst_n` to core 2's ready outputs miss by up to 13.7 ps. Closing
+  needs a shorter send decision in the RTL, or the port registers clocked
+  earlier, and a new layout;
+* **flat timing in `shift`** (row `flat-timing`): OpenSTA passes no
+  rising edge through a clock gate whose SE is held at 1, so 19,616
+  endpoints behind the spine's and the banks' clock gates are untimed in
+  the flat `shift` sessions, which fail on it (top-flat-v12); earlier flat
+  runs reported that mode as met. Sign-off times those registers in
+  `shift` and meets setup and hold;
 * **four-state** (row `four-state`): Icarus Verilog 13 does not elaborate
-  the scoreboard's completion vector, an always_comb loop indexed by each
-  commit queue entry's row table entry; it is to be written as a generate
-  over the table entries with the next layout, since an RTL edit now would
-  synthesize the routed top again;
+  the scoreboard's completion loop, which indexes the queues' flags,
+  assigned element by element, with loop variables. A text that reads the
+  flags as flat vectors is proven equal (scoreboard-equiv-a) and passes
+  the four-state run (four-state-fs); it goes into the RTL with the next
+  layout, since it changes the routed top's synthesized netlist;
 * **rules for the cores**: the models' limit runs show that in-order
   channels of two cores that each hold back the other's next row, and a
   release held across a clear of its slot, stop the store; no finite
@@ -173,10 +161,10 @@ Open (the top's items stand in `signoff/pending` with their reasons):
 * **IR drop at the top** (`tool:` row `mfs_top:ir`): sign-off's ir check
   reads 2.13% (VDD) and 2.53% (VSS) in the whole run, each worst at the
   centre of a bank's outline, as if each bank's current entered the grid
-  at one point; the project's `make ir-spread` stands in for it and reads
-  0.75% and 1.20% with each bank's current fed along its straps. Run
-  alone on an older layout the same check had read 0.70% and 1.15%
-  (top-ir-retry-d).
+  at one point, again on top-final-v12; the project's `make ir-spread`
+  stands in for it and reads 0.77% and 1.13% with each bank's current fed
+  along its straps (top-ir-spread-v12). Run alone on an older layout the
+  same check had read 0.70% and 1.15% (top-ir-retry-d).
 
 ## Tools
 
@@ -204,7 +192,7 @@ files) and `rumur` (the protocol models).
 | `make bank-final`, `make top-final` | each level to GDS, saving a database after every stage |
 | `make bank-eco` | the bank's setup sizing and hold repair on its extracted routed layout, then the ECO route of the changed nets; `make bank-final` runs it before the final stage |
 | `make top-grt`, `make top-route` | the top's global route and repair, then its detailed route from the saved global route |
-| `make top-eco` | the top's clock-pin slew, useful skew at the registers that miss setup, slew, setup and hold repair on its extracted routed layout, then the ECO route of the changed nets in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
+| `make top-eco` | the top's clock-pin slew, useful skew at the registers that miss setup, slew, setup and hold repair on its extracted routed layout, then the ECO route of every net along its global-route guide in sessions of its own (`flow/scripts/eco_route.sh`); `make top-final` runs it before the final stage |
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
