@@ -135,7 +135,7 @@ On the extracted routed layout the stage read -103.7 ps of setup at SS and
 
 Useful skew took the total down but not the worst endpoint, the broadcast
 valid register of core 0 for bank 2 behind the send decision, whose
-launched paths to the bank leave no room. Sizing then ended at -72.8 ps on
+launched paths to the bank left no room in the stage's estimate. Sizing then ended at -72.8 ps on
 127 endpoints, and hold repair at +10.0 ps with 303 buffers.
 
 The ECO route of the 2,534 changed nets, with every other wire kept,
@@ -202,9 +202,8 @@ The worst path runs from a port's write column copy through the
 released-count lookup and the write check into the send decision and
 ``u_broadcast.core[0].bank[2].valid_q``. It starts at 703.6 ps of clock
 latency and ends at a register clocked at 618.1 ps, 85 ps earlier, so the
-tree takes as much from it as it misses by; useful skew cannot clock that
-register later because the paths it launches into the banks leave no
-room. The four output misses are reset paths from ``rst_n`` to ready outputs
+tree takes as much from it as it misses by. The ECO stage left that
+register at its clock (see Room for useful skew on v12). The four output misses are reset paths from ``rst_n`` to ready outputs
 of core 2; at placement the reset paths to the outputs met, the worst at
 +4.0 ps (``c1_ret_valid``).
 
@@ -252,6 +251,24 @@ on it (top-bench-fs). It is not in the RTL, because it changes the
 synthesized netlist (source line attributes and ABC's mapping), so the
 routed top would not be the RTL's any more; it goes in with the next
 layout.
+
+Room for useful skew on v12
+---------------------------
+
+``make skew-room NUM_CORES=4`` on top-final-v12 (top-skew-room-v12, a
+report) lists 124 registers that miss setup at SS, 90 of them with room
+for a later clock that covers the miss, among them the worst,
+``u_broadcast.core[0].bank[2].valid_q`` (96.8 ps of room, bounded by hold
+at FF), which the ECO stage had left at its clock. The 34 without room
+include port 0's write out-pointer and its copies (-57.5 to -70.6 ps),
+whose own launched paths miss too (-32.2 to -59.3 ps)::
+
+   register                                              in_setup out_setup in_hold_ff   room  verdict
+   u_broadcast.core[0].bank[2].valid_q$_SDFF_PP0_           -85.2     463.0      96.8    96.8  fits
+   core[0].u_port.write_out_pointer_copy[2]$_SDFFE_PP0P_     -70.6     -59.3      33.8   -59.3  short
+
+A second round of useful skew could therefore bring the top to about
+-70 ps at best; the send decision itself has to become shorter to close.
 
 What was not run
 ----------------

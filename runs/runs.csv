@@ -192,3 +192,5 @@ four-state-fs,mfs_top,four-state,8524092,,,,,,,,scripts/four_state.sh mfs_top on
 top-bench-fs,mfs_top,function,8524092,,,,,,,,sign-off --only lock design bench at the top on the scoreboard text of scoreboard-equiv-a: 3 passed; 4.00 accesses per cycle; read latency 8
 bank-signoff-q,mfs_bank,signoff,8524092,,,,,,,,signoff run signoff/mfs_bank.toml -j 8 --record on bank-final-y at the RTL of 1d53ac7 (about 13 min): SIGNOFF PASS with 27 checks passed; runs/signoff.csv unchanged for the bank
 top-levels-v12,mfs_top,signoff,8524092,,,,,,,,signoff run signoff/mfs_top.toml --only levels after bank-signoff-q: PASS 1 of 1
+top-skew-room-v12,mfs_top,report,8fa1ba7,-85.2,,,,,,,make skew-room NUM_CORES=4 on top-final-v12 (2 min): 124 registers miss setup at SS and 90 of them have room for a later clock that covers the miss (the worst u_broadcast.core[0].bank[2].valid_q with 96.8 ps); 34 have none (port 0's write out-pointer copies at -57.5 to -70.6 ps also launch missing paths); 5 other endpoints miss
+ci-8fa1ba7,both,ci,8fa1ba7,,,,,,,,.ci/run in a clone with an empty HOME (16 min): test ci-bank early check-floorplan mutants pass

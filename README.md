@@ -52,7 +52,7 @@ clock edge on. Three bench runs drive the sequences that stopped the store
 before the change and fail on that RTL; the protocol models were changed
 with the design and pass (model-m). Sign-off's lock, design, bench,
 coverage and mutant checks pass at the top on the new RTL (top-bench-c,
-top-mutants-d), and CI passed in a clone at `2d757fa`.
+top-mutants-d), and CI passed in a clone at `8fa1ba7`.
 
 Both levels were laid out again for it. The bank, rebuilt from an empty
 build folder, has its figures of before to the digit and a whole sign-off
@@ -137,8 +137,11 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   path runs from a port's write column copy through the released-count
   lookup and the write check into the send decision and a broadcast
   valid register; the launching register is clocked 85 ps after the
-  capturing one, and useful skew cannot clock the broadcast register
-  later, since its paths into the banks leave no room. Four reset paths
+  capturing one. Useful skew alone cannot close it: on the final layout
+  90 of the 124 registers that miss have room for a later clock (the
+  broadcast register 96.8 ps, which the ECO stage left alone), but port 0's write out-pointer copies
+  (-70.6 ps) have none, since their own launched paths miss too
+  (top-skew-room-v12). Four reset paths
   from `rst_n` to core 2's ready outputs miss by up to 13.7 ps. Closing
   needs a shorter send decision in the RTL, or the port registers clocked
   earlier, and a new layout;
