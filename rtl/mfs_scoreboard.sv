@@ -348,13 +348,19 @@ module mfs_scoreboard
   end
 
   // commits that complete in this cycle, by row table entry
+  // The queues' flags are read as single vectors: Icarus Verilog, which runs
+  // the four-state simulation, cannot index an array that is assigned element
+  // by element with a loop variable.
+  logic [CORES*COMMIT_DEPTH-1:0]            advance_all;
+  logic [CORES*COMMIT_DEPTH*ENTRY_BITS-1:0] advance_entry_all;
+  assign advance_all       = queue_advance;
+  assign advance_entry_all = queue_entry_all;
+
   always_comb begin
     advanced_entries = '0;
-    for (int k = 0; k < CORES; k++) begin
-      for (int i = 0; i < COMMIT_DEPTH; i++) begin
-        if (queue_advance[k][i])
-          advanced_entries[queue_entry_all[k][i]] = 1'b1;
-      end
+    for (int n = 0; n < CORES * COMMIT_DEPTH; n++) begin
+      if (advance_all[n])
+        advanced_entries[advance_entry_all[n*ENTRY_BITS +: ENTRY_BITS]] = 1'b1;
     end
   end
 
