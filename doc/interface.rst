@@ -381,7 +381,9 @@ Timing of the rules
 With every channel otherwise idle, a commit with no outstanding writes that
 is accepted in cycle ``t`` lets a read of that row, waiting in its channel,
 be sent to its bank so that its return is valid no later than cycle
-``t + 10``. A count change reaches the stall checks of the next cycle.
+``t + 10``. A count change reaches the stall checks of the next cycle. A
+write is sent on its check of the cycle before, so a write that waits for a
+release leaves its channel one cycle after its check passes.
 
 Returns
 -------

@@ -101,9 +101,18 @@ Port
 The write and read channels of a core each have a two-entry skid buffer.
 Its ``ready`` output is a register that is high while the buffer has a free
 entry, so a core can transfer once a cycle without a combinational path from
-the stall check to the port. The head entry of each buffer is checked by the
-scoreboard in each cycle. When both pass in one cycle, the port alternates
-between them and the loser is checked again in the next cycle.
+the stall check to the port. The scoreboard checks both entries of each
+buffer in every cycle. A read is sent on its head entry's check of the same
+cycle. A write is sent on its head entry's check of the cycle before,
+which the port holds in a register for each entry, so the send decision
+does not wait for the released-count lookup. An entry that is written in a
+cycle has no held result in the next, so a write is sent at the earliest
+in the second cycle after its transfer. The held result is one cycle old
+and still true when it is used, because a released count only rises,
+except at a clear, which drops the waiting writes of its slot, and
+``depth`` and ``readers`` change only while no request of their slot is in
+flight. When the heads of both channels pass in one cycle, the port
+alternates between them and the loser waits for the next cycle.
 Each buffer holds its two requests in two entries, and a pointer names the
 head's entry, so the head is the entry under the out pointer and the second
 request the other one. An entry is written from the channel's inputs in
@@ -111,18 +120,18 @@ every cycle in which the buffer has room, since the entry under the in
 pointer then holds no waiting request, so its load follows the ``ready``
 register alone; a send moves only the out pointer, and no load waits for
 the send decision. Each entry holds its slot and column one-hot and its
-bank as a one-hot select, set when the request is accepted; the head's
-row table entry select is the AND of a slot bit and a column bit, formed
-behind the pointer's select. The write head's entry select drives the
-released-count lookup of all four readers in the scoreboard, so the write
-entries' slot and column are held in four copies, one for each reader's
-lookup, each with its own copy of the out pointer. The 128-bit data of the two writes stays in two data entries
-under the same pointers. The out pointers have further copies, so that the
-head's fields, which lie on the send decision's path, share theirs with no
-wide load: the write data and the read head's entry select each have
-their own. Synthesis keeps every copy apart. The flags that
-mark a waiting write to be dropped or a waiting read as cleared follow the
-head and the second place, not the entries.
+bank as a one-hot select, set when the request is accepted; an entry's row
+table entry select is the AND of a slot bit and a column bit, and the
+pointer selects the head's result behind the check. Each write entry's
+select drives the released-count lookup of all four readers in the
+scoreboard, so the write entries' slot and column are held in four copies,
+one for each reader's lookup. The 128-bit data of the two writes stays in
+two data entries under the same pointers. The out pointers have further
+copies, so that the head's fields, which lie on the send decision's path,
+share theirs with no wide load: the write data and the read check's result
+select each have their own. Synthesis keeps every copy apart. The flags
+that mark a waiting write to be dropped or a waiting read as cleared follow
+the head and the second place, not the entries.
 
 The message channel has a single register, which the scoreboard empties in
 the cycle after each transfer. Its ``ready`` register counts the free
@@ -257,8 +266,9 @@ is the cycle of the transfer on ``c<k>_rd_``.
 The read latency is 8 cycles against the bound of 9. The spare cycle is kept
 for a repeater stage on the request buses along the spine, should placed
 timing need one, with the limit given under Commit path and bypass. A write
-follows the same stages to cycle 3 and is written into its SRAM at the end
-of cycle 3.
+is checked in cycle 1 and chosen in cycle 2 on that check, so it follows
+the same stages one cycle later and is written into its SRAM at the end of
+cycle 4.
 
 The SRAM inputs are set in cycle 3 from the bank input register through the
 arbiter. With 28 ps setup uncertainty and the 50 ps setup of the SRAM, this
@@ -271,12 +281,14 @@ both margins are estimates.
 Commit path and bypass
 ~~~~~~~~~~~~~~~~~~~~~~
 
-The stall check of cycle 1 selects the request's row-table entry with the
-one-hot entry that its head holds, and compares it with the row. The write
+The stall check of cycle 1 selects each entry's row-table entry with the
+one-hot entry that it holds, and compares it with the row. The write
 check forms ``released + depth > row`` as one carry-save step and a single
 carry chain. A commit that completes in cycle ``n`` writes the row table at
 the end of cycle ``n``, so a read waiting in its channel passes its check
-in cycle ``n + 1``. Releases and clears reach the checks in the same way.
+in cycle ``n + 1``. Releases and clears reach the checks in the same way,
+and a write waiting for a release passes its check in cycle ``n + 1`` and
+is sent in cycle ``n + 2``.
 Each entry of a commit queue keeps its committed count and its "equal",
 "above" and "written" flags in registers, whose next values are formed for
 each case, so that a clear or a completing commit only selects among them.

@@ -28,14 +28,16 @@ module mfs_port
   input  logic [2:0]                msg_column,
   input  logic [ROW_BITS-1:0]       msg_row,
 
-  output logic [SLOTS*COLUMNS-1:0]  read_select,
-  output logic [ROW_BITS-1:0]       read_row,
-  input  logic                      read_pass,
+  output logic [1:0][SLOTS*COLUMNS-1:0] read_entry_select,
+  output logic [1:0][ROW_BITS-1:0]  read_entry_row,
+  input  logic [1:0]                read_entry_pass,
 
   output logic [SLOTS-1:0]          write_slot,
-  output logic [CORES-1:0][SLOTS*COLUMNS-1:0] write_select,
   output logic [ROW_BITS-1:0]       write_row,
-  input  logic                      write_pass,
+  output logic [1:0][SLOTS-1:0]     write_entry_slot,
+  output logic [1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
+  output logic [1:0][ROW_BITS-1:0]  write_entry_row,
+  input  logic [1:0]                write_entry_pass,
 
   output logic                      write_head_open,
   output logic [BANKS-1:0]          write_head_bank,
@@ -117,10 +119,10 @@ module mfs_port
   logic [1:0][DATA_BITS-1:0] write_data_q;
   logic         write_in_pointer;
   logic         write_out_pointer;
-  logic [CORES-1:0] write_out_pointer_copy;
   logic         write_data_pointer;
   logic [CORES-1:0][1:0][SLOTS-1:0] write_slot_copy_q;
   logic [CORES-1:0][1:0][COLUMNS-1:0] write_column_copy_q;
+  logic [1:0]   write_pass_q;
 
   read_entry_t  read_arriving;
   read_entry_t  read_head;
@@ -189,10 +191,19 @@ module mfs_port
   assign write_head = write_entry_q[write_out_pointer];
   assign write_second = write_entry_q[!write_out_pointer];
 
-  // the head's select drives the released-count lookup of every reader,
-  // 36 loads a bit, in front of the send decision; each reader's lookup has
-  // its own copy of both entries' slot and column and of the out pointer,
-  // and keep stops synthesis from merging the copies again
+  // write check
+  // The scoreboard checks both entries in every cycle, and each entry's
+  // result is registered, so the send decision reads one register and not
+  // the released-count lookup. An entry that is written in a cycle has no
+  // valid result in the next, and is checked then; a write is therefore
+  // sent at the earliest in the second cycle after its transfer. A result
+  // is one cycle old when it is used: released counts only rise, except at
+  // a clear, which drops the waiting writes of its slot, and depth and
+  // readers change only while no request of their slot is in flight, so an
+  // old pass is still a pass (assertion write_pass_still_holds below).
+  // Each entry's select drives the released-count lookup of every reader,
+  // 36 loads a bit; each reader's lookup has its own copy of both entries'
+  // slot and column, and keep stops synthesis from merging the copies again.
   for (genvar j = 0; j < CORES; j++) begin : write_select_copy
     (* keep *)
     always_ff @(posedge clk) begin
@@ -202,15 +213,21 @@ module mfs_port
       end
     end
 
-    (* keep *)
+    for (genvar i = 0; i < 2; i++) begin : entry
+      assign write_entry_select[i][j] = entry_select(write_slot_copy_q[j][i], write_column_copy_q[j][i]);
+    end
+  end
+
+  for (genvar i = 0; i < 2; i++) begin : write_check
+    assign write_entry_slot[i] = write_entry_q[i].slot;
+    assign write_entry_row[i] = write_entry_q[i].row;
+
     always_ff @(posedge clk) begin
       if (!rst_n)
-        write_out_pointer_copy[j] <= 1'b0;
-      else if (write_dequeue)
-        write_out_pointer_copy[j] <= !write_out_pointer_copy[j];
+        write_pass_q[i] <= 1'b0;
+      else
+        write_pass_q[i] <= write_entry_pass[i] && !(write_ready_q && (write_in_pointer == 1'(i)));
     end
-
-    assign write_select[j] = entry_select(write_slot_copy_q[j][write_out_pointer_copy[j]], write_column_copy_q[j][write_out_pointer_copy[j]]);
   end
 
   always_ff @(posedge clk) begin
@@ -244,9 +261,9 @@ module mfs_port
       write_in_pointer <= !write_in_pointer;
   end
 
-  // the out pointer has a copy for the head's fields, which lie on the send
-  // decision's path, one for the 128-bit data, and one for each reader's
-  // select (above); keep stops synthesis from merging them
+  // the out pointer has a copy for the head's fields and pass, which lie on
+  // the send decision's path, and one for the 128-bit data; keep stops
+  // synthesis from merging them
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -311,8 +328,8 @@ module mfs_port
   end
 
   // the out pointer has one copy for the head's fields and one for the
-  // entry select of the committed-count lookup; keep stops synthesis from
-  // merging them
+  // select of the read check's result; keep stops synthesis from merging
+  // them
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
@@ -353,8 +370,14 @@ module mfs_port
       read_second_cleared <= read_second_cleared_now;
   end
 
-  assign read_select = entry_select(read_entry_q[read_select_pointer].slot, read_entry_q[read_select_pointer].column);
-  assign read_row = read_head.row;
+  // read check
+  // The scoreboard checks both entries in the same cycle, and the head's
+  // result is selected at the end, so the pointer does not lie in front of
+  // the committed-count lookup.
+  for (genvar i = 0; i < 2; i++) begin : read_check
+    assign read_entry_select[i] = entry_select(read_entry_q[i].slot, read_entry_q[i].column);
+    assign read_entry_row[i] = read_entry_q[i].row;
+  end
 
   // message register
   // a message is always handled in the cycle after it is accepted, because
@@ -406,8 +429,8 @@ module mfs_port
   end
 
   // request choice
-  assign read_ok = read_head_valid && (read_head_cleared || read_pass) && ((queue_available & return_available & read_head.bank) != '0);
-  assign write_ok = write_head_valid && !write_head_dropped && write_pass && ((queue_available & write_head.bank) != '0);
+  assign read_ok = read_head_valid && (read_head_cleared || read_entry_pass[read_select_pointer]) && ((queue_available & return_available & read_head.bank) != '0);
+  assign write_ok = write_head_valid && !write_head_dropped && write_pass_q[write_out_pointer] && ((queue_available & write_head.bank) != '0);
   assign send_read = read_ok && (!write_ok || turn_read);
   assign send_write = write_ok && (!read_ok || !turn_read);
 
@@ -464,7 +487,14 @@ module mfs_port
   );
 
   write_pointer_copies_agree: assert property (
-    @(posedge clk) disable iff (!rst_n) (write_out_pointer_copy == {CORES{write_out_pointer}}) && (write_data_pointer == write_out_pointer)
+    @(posedge clk) disable iff (!rst_n) write_data_pointer == write_out_pointer
+  );
+
+  // A write is sent on its entry's result of the cycle before. The check on
+  // the entry as it stands in the cycle of the send passes too, since the
+  // counts that it reads have not fallen since.
+  write_pass_still_holds: assert property (
+    @(posedge clk) disable iff (!rst_n) send_write |-> write_entry_pass[write_out_pointer]
   );
 
   read_pointer_copies_agree: assert property (

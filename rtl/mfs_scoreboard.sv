@@ -4,14 +4,16 @@ module mfs_scoreboard
   input  logic                                    clk,
   input  logic                                    rst_n,
 
-  input  logic [CORES-1:0][SLOTS*COLUMNS-1:0]     read_select,
-  input  logic [CORES-1:0][ROW_BITS-1:0]          read_row,
-  output logic [CORES-1:0]                        read_pass,
+  input  logic [CORES-1:0][1:0][SLOTS*COLUMNS-1:0] read_entry_select,
+  input  logic [CORES-1:0][1:0][ROW_BITS-1:0]     read_entry_row,
+  output logic [CORES-1:0][1:0]                   read_entry_pass,
 
   input  logic [CORES-1:0][SLOTS-1:0]             write_slot,
-  input  logic [CORES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_select,
   input  logic [CORES-1:0][ROW_BITS-1:0]          write_row,
-  output logic [CORES-1:0]                        write_pass,
+  input  logic [CORES-1:0][1:0][SLOTS-1:0]        write_entry_slot,
+  input  logic [CORES-1:0][1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
+  input  logic [CORES-1:0][1:0][ROW_BITS-1:0]     write_entry_row,
+  output logic [CORES-1:0][1:0]                   write_entry_pass,
 
   input  logic [CORES-1:0]                        write_send,
   input  logic [CORES-1:0]                        write_head_open,
@@ -82,14 +84,6 @@ module mfs_scoreboard
   end
 
   for (genvar k = 0; k < CORES; k++) begin : core
-    logic [COUNT_BITS-1:0]                              read_count;
-
-    logic [ROW_BITS-1:0]                                write_depth;
-    logic                                               write_below;
-    logic [CORES-1:0]                                   write_readers;
-    logic [CORES-1:0][COUNT_BITS-1:0]                   write_released;
-    logic [CORES-1:0]                                   write_blocked;
-
     logic                                               sent;
     logic [BANKS-1:0]                                   sent_bank;
     logic [SLOTS-1:0]                                   sent_slot;
@@ -124,60 +118,76 @@ module mfs_scoreboard
     logic                                               arriving_above;
 
     // read check
-    // lookups are written as AND-OR over the entries, because an indexed
-    // select of a packed table is synthesized as a shifter
-    always_comb begin
-      read_count = '0;
-      for (int e = 0; e < ENTRIES; e++) begin
-        if (read_select[k][e])
-          read_count = read_count | committed[e];
-      end
-    end
-    assign read_pass[k] = read_count > COUNT_BITS'(read_row[k]);
-
-    // write check
-    // released + depth > row is tested as released + depth + ~row >= 256 in
-    // one carry-save step, so the depth select and the row run beside the
-    // lookup and only one carry chain follows it
-    always_comb begin
-      write_depth = '0;
-      write_readers = '0;
-      for (int s = 0; s < SLOTS; s++) begin
-        if (write_slot[k][s]) begin
-          write_depth = write_depth | depth[s];
-          write_readers = write_readers | readers[s];
-        end
-      end
-    end
-
-    assign write_below = write_row[k] < write_depth;
-
-    for (genvar j = 0; j < CORES; j++) begin : reader
-      logic [COUNT_BITS:0] operand_count;
-      logic [COUNT_BITS:0] operand_depth;
-      logic [COUNT_BITS:0] operand_row;
-      logic [COUNT_BITS:0] partial_sum;
-      logic [COUNT_BITS:0] partial_carry;
-      logic [1:0]          total_high;
+    // Each of the port's two read entries is checked, and the port selects
+    // the head's result. Lookups are written as AND-OR over the entries,
+    // because an indexed select of a packed table is synthesized as a
+    // shifter.
+    for (genvar i = 0; i < 2; i++) begin : read_entry
+      logic [COUNT_BITS-1:0] read_count;
 
       always_comb begin
-        write_released[j] = '0;
+        read_count = '0;
         for (int e = 0; e < ENTRIES; e++) begin
-          if (write_select[k][j][e])
-            write_released[j] = write_released[j] | released[j][e];
+          if (read_entry_select[k][i][e])
+            read_count = read_count | committed[e];
+        end
+      end
+      assign read_entry_pass[k][i] = read_count > COUNT_BITS'(read_entry_row[k][i]);
+    end
+
+    // write check
+    // Each of the port's two write entries is checked in every cycle, and
+    // the port registers the results. released + depth > row is tested as
+    // released + depth + ~row >= 256 in one carry-save step, so the depth
+    // select and the row run beside the lookup and only one carry chain
+    // follows it.
+    for (genvar i = 0; i < 2; i++) begin : write_entry
+      logic [ROW_BITS-1:0]              write_depth;
+      logic                             write_below;
+      logic [CORES-1:0]                 write_readers;
+      logic [CORES-1:0][COUNT_BITS-1:0] write_released;
+      logic [CORES-1:0]                 write_blocked;
+
+      always_comb begin
+        write_depth = '0;
+        write_readers = '0;
+        for (int s = 0; s < SLOTS; s++) begin
+          if (write_entry_slot[k][i][s]) begin
+            write_depth = write_depth | depth[s];
+            write_readers = write_readers | readers[s];
+          end
         end
       end
 
-      assign operand_count = {1'b0, write_released[j]};
-      assign operand_depth = {2'b0, write_depth};
-      assign operand_row = {2'b0, ~write_row[k]};
-      assign partial_sum = operand_count ^ operand_depth ^ operand_row;
-      assign partial_carry = ((operand_count & operand_depth) | (operand_count & operand_row) | (operand_depth & operand_row)) << 1;
-      assign total_high = 2'((partial_sum + partial_carry) >> ROW_BITS);
-      assign write_blocked[j] = write_readers[j] && (total_high == '0);
-    end
+      assign write_below = write_entry_row[k][i] < write_depth;
 
-    assign write_pass[k] = write_below || (write_blocked == '0);
+      for (genvar j = 0; j < CORES; j++) begin : reader
+        logic [COUNT_BITS:0] operand_count;
+        logic [COUNT_BITS:0] operand_depth;
+        logic [COUNT_BITS:0] operand_row;
+        logic [COUNT_BITS:0] partial_sum;
+        logic [COUNT_BITS:0] partial_carry;
+        logic [1:0]          total_high;
+
+        always_comb begin
+          write_released[j] = '0;
+          for (int e = 0; e < ENTRIES; e++) begin
+            if (write_entry_select[k][i][j][e])
+              write_released[j] = write_released[j] | released[j][e];
+          end
+        end
+
+        assign operand_count = {1'b0, write_released[j]};
+        assign operand_depth = {2'b0, write_depth};
+        assign operand_row = {2'b0, ~write_entry_row[k][i]};
+        assign partial_sum = operand_count ^ operand_depth ^ operand_row;
+        assign partial_carry = ((operand_count & operand_depth) | (operand_count & operand_row) | (operand_depth & operand_row)) << 1;
+        assign total_high = 2'((partial_sum + partial_carry) >> ROW_BITS);
+        assign write_blocked[j] = write_readers[j] && (total_high == '0);
+      end
+
+      assign write_entry_pass[k][i] = write_below || (write_blocked == '0);
+    end
 
     // writes on their way to each bank
     // A write is counted from the cycle after it leaves the port, so a write

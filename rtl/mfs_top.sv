@@ -148,13 +148,15 @@ module mfs_top
   logic                                    sensor_rst_sync_n;
   logic                                    bank_rst_n;
 
-  logic [CORES-1:0][SLOTS*COLUMNS-1:0]     read_select;
-  logic [CORES-1:0][ROW_BITS-1:0]          read_row;
-  logic [CORES-1:0]                        read_pass;
+  logic [CORES-1:0][1:0][SLOTS*COLUMNS-1:0] read_entry_select;
+  logic [CORES-1:0][1:0][ROW_BITS-1:0]     read_entry_row;
+  logic [CORES-1:0][1:0]                   read_entry_pass;
   logic [CORES-1:0][SLOTS-1:0]             write_slot;
-  logic [CORES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_select;
   logic [CORES-1:0][ROW_BITS-1:0]          write_row;
-  logic [CORES-1:0]                        write_pass;
+  logic [CORES-1:0][1:0][SLOTS-1:0]        write_entry_slot;
+  logic [CORES-1:0][1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select;
+  logic [CORES-1:0][1:0][ROW_BITS-1:0]     write_entry_row;
+  logic [CORES-1:0][1:0]                   write_entry_pass;
   logic [CORES-1:0]                        write_head_open;
   logic [CORES-1:0][BANKS-1:0]             write_head_bank;
   logic [CORES-1:0][COLUMNS-1:0]           write_head_column;
@@ -290,13 +292,15 @@ module mfs_top
       .msg_slot(msg_slot[k]),
       .msg_column(msg_column[k]),
       .msg_row(msg_row[k]),
-      .read_select(read_select[k]),
-      .read_row(read_row[k]),
-      .read_pass(read_pass[k]),
+      .read_entry_select(read_entry_select[k]),
+      .read_entry_row(read_entry_row[k]),
+      .read_entry_pass(read_entry_pass[k]),
       .write_slot(write_slot[k]),
-      .write_select(write_select[k]),
       .write_row(write_row[k]),
-      .write_pass(write_pass[k]),
+      .write_entry_slot(write_entry_slot[k]),
+      .write_entry_select(write_entry_select[k]),
+      .write_entry_row(write_entry_row[k]),
+      .write_entry_pass(write_entry_pass[k]),
       .write_head_open(write_head_open[k]),
       .write_head_bank(write_head_bank[k]),
       .write_head_column(write_head_column[k]),
@@ -330,13 +334,15 @@ module mfs_top
   mfs_scoreboard u_scoreboard (
     .clk(clk),
     .rst_n(rst_sync_n),
-    .read_select(read_select),
-    .read_row(read_row),
-    .read_pass(read_pass),
+    .read_entry_select(read_entry_select),
+    .read_entry_row(read_entry_row),
+    .read_entry_pass(read_entry_pass),
     .write_slot(write_slot),
-    .write_select(write_select),
     .write_row(write_row),
-    .write_pass(write_pass),
+    .write_entry_slot(write_entry_slot),
+    .write_entry_select(write_entry_select),
+    .write_entry_row(write_entry_row),
+    .write_entry_pass(write_entry_pass),
     .write_send(send_write),
     .write_head_open(write_head_open),
     .write_head_bank(write_head_bank),
