@@ -703,7 +703,21 @@ dropped write leaves its buffer at once (sections Port and Scoreboard;
 the interface changed in sections Messages and Rules for the cores). Each
 core's ``c<k>_ret_valid`` takes the reset from the core's own inverter, as
 its ready outputs do, so that the reset's path to these outputs meets its
-one-cycle bound (section Resets). The RTL stands at ``1d53ac7``.
+one-cycle bound (section Resets).
+
+The change at ``5bb6c0a`` came from the sign-off command's slack report on
+the top's layout top-final-v12 (run top-signoff-v12): every one of its 141
+failing endpoints lay behind the send decision, and the worst path spent
+some 560 ps of the cycle in the write head's select, the released-count
+lookup of the four readers and the write check. The scoreboard now checks
+both entries of each skid buffer in every cycle. A write is sent on its
+entry's result of the cycle before, held in a register, so it leaves its
+channel one cycle later than before; a read selects its head's result
+behind the check (sections Port, Pipeline and latency, and Commit path and
+bypass; the interface changed in section Timing of the rules). At
+``68e8047`` the scoreboard's loop over the commits that complete reads the
+queues' flags as flat vectors, which Icarus Verilog elaborates for the
+four-state run. The function is unchanged. The RTL stands at ``5bb6c0a``.
 
 The change at ``c52db8c``, ``8c747d1`` and ``56f1519`` came from the
 sign-off command's slack report on the top's layout top-final-v6 (run

@@ -1,9 +1,11 @@
-module mfs_reset_sync (
+module mfs_reset_sync #(
+  parameter bit READY_COPY = 1'b0
+) (
   input  logic clk,
   input  logic rst_n,
   output logic rst_sync_n,
-  // the last stage's own output, for copies of the reset apart from its
-  // fanout
+  // a last stage of its own for the ready outputs' reset, so that those
+  // paths do not wait behind the buffers of the reset's fanout
   output logic rst_sync_qn
 );
 
@@ -29,6 +31,18 @@ module mfs_reset_sync (
   );
 
   assign rst_sync_n = ~second_qn;
-  assign rst_sync_qn = second_qn;
+
+  if (READY_COPY) begin : ready_copy
+    DFFASRHQNx1_ASAP7_75t_R u_ready (
+      .CLK(clk),
+      .D(first_qn),
+      .SETN(1'b1),
+      .RESETN(rst_n),
+      .QN(rst_sync_qn)
+    );
+  end
+  else begin : no_ready_copy
+    assign rst_sync_qn = second_qn;
+  end
 
 endmodule

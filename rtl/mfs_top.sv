@@ -231,7 +231,7 @@ module mfs_top
   assign msg_row = {c3_msg_row, c2_msg_row, c1_msg_row, c0_msg_row};
 
   // resets
-  mfs_reset_sync u_reset_sync (
+  mfs_reset_sync #(.READY_COPY(1'b1)) u_reset_sync (
     .clk(clk),
     .rst_n(rst_n),
     .rst_sync_n(rst_sync_n),
