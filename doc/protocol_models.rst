@@ -21,7 +21,7 @@ run times out. It then builds each break and each limit run listed below,
 which sets one constant of a model to true, and fails unless that run stops
 with the expected failure. The target is not part of CI.
 
-.. list-table:: Model runs at the row-progress mend
+.. list-table:: Model runs
    :header-rows: 1
 
    * - run
@@ -33,16 +33,18 @@ with the expected failure. The target is not part of CI.
      - 38,369,581
      - 234 s
    * - ``mfs_stall_pipeline``
-     - 174,293
-     - 6,274,548
-     - 107 s
+     - 269,098
+     - 9,687,528
+     - 185 s
 
-The figures are from ``make -j2 model`` with rumur 2025.02.02, so two runs
-of two threads each shared the machine with other work. The whole target,
-with the fifteen expected failures and the C compilations, took
-8 min 16 s. The figures of each expected failure are given with it below.
-They vary by a few percent from run to run, since two threads race to the
-first error.
+The figures of the message model are from ``make -j2 model`` with rumur
+2025.02.02, so two runs of two threads each shared the machine with other
+work. Those of the pipeline model are from ``make model MODEL_THREADS=3``,
+one run at a time, in which the whole target, with the sixteen expected
+failures and the C compilations, took 10 min. Most of the pipeline model's
+time goes to its liveness proof. The figures of each expected failure are
+given with it below. They vary from run to run, since the threads race to
+the first error.
 
 Message model
 -------------
@@ -144,7 +146,8 @@ chosen as in the message model.
      - size in the model
    * - port buffers
      - 2 entries on the write and read channels, ``ready`` from the count
-       at the start of the cycle
+       at the start of the cycle, and a registered write check for each
+       write entry
    * - message channel
      - message register emptied in every cycle, ``ready`` register, and a
        register that samples a release waiting on a low ``ready``
@@ -160,15 +163,23 @@ chosen as in the message model.
    * - rows, depth
      - 4, 1 or 2
 
-In every cycle the model checks the channel heads against the row table,
-completes the queued commits that can complete, serves one queued request
-in each free bank, moves the acknowledge and return registers on, moves
-each broadcast register into its bank queue and issues the requests that
-passed. A completed commit is held for one cycle in the commit register,
-which writes the row table in the next cycle. The compare and the commit
-logic take ``committed`` from that register by bypass while it is valid.
-The model then applies a release sampled in the cycle before, handles each
+In every cycle the model checks the read at the head of its channel and
+both entries of the write skid buffer against the row table, completes the
+queued commits that can complete, serves one queued request in each free
+bank, moves the acknowledge and return registers on, moves each broadcast
+register into its bank queue and issues the requests that may go. A
+completed commit is held for one cycle in the commit register, which
+writes the row table in the next cycle. The compare and the commit logic
+take ``committed`` from that register by bypass while it is valid. The
+model then applies a release sampled in the cycle before, handles each
 message register, applies a clear, and takes the transfers on the ports.
+
+A read goes on its check of the same cycle. A write goes on the check of
+its entry in the cycle before, which is registered with the entry and is
+false in the cycle after the entry's transfer. A write is therefore sent
+at the earliest in the second cycle after its transfer, and a write that
+waits for a release is sent in the second cycle after the release is
+applied.
 
 A commit takes, when it is handled, the number of the core's writes in
 flight to each bank and the number of its own row's writes still in the
@@ -221,6 +232,10 @@ Properties
    * - from every state, a state with all work drained is reachable
      - rumur liveness
      - both
+   * - a write is sent only while its check still passes in the cycle of
+       the send
+     - assertion at the issue
+     - pipeline model
    * - every stall check gives the result that the counts of the
        specification give in that cycle
      - assertion at the compare
@@ -237,7 +252,10 @@ at the end of the cycle in which a commit completes or a message is handled,
 as *Camogli-MFS interface*, section Timing of the rules, requires. It covers
 both the timing rule (a commit that completes in cycle ``n`` lets a waiting
 read of its row pass in cycle ``n + 1``) and the rule that no request passes
-a check that the counts say it must fail.
+a check that the counts say it must fail. A write is sent on a result that
+is one cycle old. The assertion at the issue shows that the check still
+passes in the cycle of the send, as it must, because the released counts
+only rise, except at a clear, which drops the waiting writes of its slot.
 
 Cover properties show that each case is reached. In the message model a
 commit completes while another of its core waits, a core holds a commit on
@@ -245,9 +263,9 @@ a low ``ready``, a release falls due while its core's ``ready`` is low, a
 commit waits for a row below it, a write waits for a release, and a clear
 voids a queued commit and releases a waiting read. In the pipeline model a
 read waits for a commit and passes in the cycle after it completes, a write
-waits for a release, a commit waits for its row's write in the skid buffer,
-a waiting release is applied while ``ready`` is low, and a clear meets a
-queued commit.
+waits for a release and is sent in the second cycle after it is applied, a
+commit waits for its row's write in the skid buffer, a waiting release is
+applied while ``ready`` is low, and a clear meets a queued commit.
 
 Decisions
 ---------
@@ -276,7 +294,7 @@ every break fails as listed, which also shows that the checks can fail. The
 first three and the last two put back an old behaviour of the scoreboard
 or the port. The last two are why a message other than a commit that waits
 on a full queue gets ``ready`` in the next cycle. The states and
-times are those of the model runs at the row-progress mend.
+times are those of the runs that give the figures above.
 
 .. list-table::
    :header-rows: 1
@@ -319,39 +337,46 @@ times are those of the model runs at the row-progress mend.
    * - ``NO_COMMIT_BYPASS``
      - The compare reads only the row table. A read of the row whose commit
        completed in cycle ``n`` still fails its check in cycle ``n + 1``.
-     - 11,233, 1 s
+     - 11,310, 1 s
      - ``stall_rules``
    * - ``CLEAR_KEEPS_COMMIT_WRITE``
      - A commit completes in cycle ``n`` and the clear is handled in
        ``n + 1``. The table write from the commit register lands after the
        clear and leaves ``committed`` at 1.
-     - 17,589, 3 s
+     - 12,073, 1 s
      - ``commit_clear``
    * - ``CLEAR_SPARES_MESSAGE_REGISTER``
      - A message in a register when the clear is handled is applied after
        it. Core 1's release, accepted in the cycle of the clear's transfer,
        leaves ``released`` above zero after the clear.
-     - 52,027, 9 s
+     - 16,367, 1 s
      - ``commit_clear``
    * - ``SHARED_WRITE_COUNT``
      - A commit keeps one count for all banks. The acknowledges of core 0's
        later writes to one bank count it down while its own pair in the
        other bank is still queued, and the row counts as committed before
        it is written (order).
-     - 21,096, 2 s
+     - 45,113, 5 s
      - ``commit_order``
    * - ``SNAPSHOT_MISSES_BUFFER``
      - A commit takes only the writes in flight. At depth 1, the pairs of
        row 1 wait in the skid buffer for the releases of row 0 when the
        commit of row 1 is handled, and the commit completes without them
        (order).
-     - 11,306, 2 s
+     - 12,121, 1 s
      - ``commit_order``
    * - ``READY_FROM_QUEUE_ONLY``
      - ``ready`` counts only the queue. Commits of rows 0, 1 and 2
        transfer in three consecutive cycles, and the third reaches a full
        queue of two entries.
-     - 18,519, 2 s
+     - 30,441, 3 s
+     - none
+   * - ``NEW_WRITE_PASSES``
+     - A write entry has a passing result in the cycle after its transfer.
+       At depth 1, core 0's write of row 1 transfers in the cycle of its
+       commit of row 0 and is sent in the next cycle, before any core has
+       released row 0.
+     - 601, below 1 s
      - none
    * - ``RELEASE_HOLDS_CHANNEL``
      - A release on a low ``ready`` is applied as it waits, but holds the

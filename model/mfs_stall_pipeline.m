@@ -13,6 +13,7 @@ const
   SHARED_WRITE_COUNT : false;
   SNAPSHOT_MISSES_BUFFER : false;
   READY_FROM_QUEUE_ONLY : false;
+  NEW_WRITE_PASSES : false;
 
   WRITER : 0;
   READER : 1;
@@ -58,9 +59,13 @@ type
     buffered : 0..BUFFER_DEPTH;
   end;
 
+  -- write_pass is the registered write check of an entry, and write_waited marks an entry whose check failed,
+  -- up to the first cycle of its registered pass, for the cover
   request_buffer_t : record
     count : 0..BUFFER_DEPTH;
     entry : array [0..BUFFER_DEPTH-1] of request_t;
+    write_pass : array [0..BUFFER_DEPTH-1] of boolean;
+    write_waited : array [0..BUFFER_DEPTH-1] of boolean;
   end;
 
   bank_queue_t : record
@@ -193,10 +198,19 @@ begin
   i := 1;
   while i < request_buffer[k].count do
     request_buffer[k].entry[i-1] := request_buffer[k].entry[i];
+    if request_buffer[k].entry[i].write then
+      request_buffer[k].write_pass[i-1] := request_buffer[k].write_pass[i];
+      request_buffer[k].write_waited[i-1] := request_buffer[k].write_waited[i];
+    else
+      undefine request_buffer[k].write_pass[i-1];
+      undefine request_buffer[k].write_waited[i-1];
+    endif;
     i := i + 1;
   endwhile;
   request_buffer[k].count := request_buffer[k].count - 1;
   undefine request_buffer[k].entry[request_buffer[k].count];
+  undefine request_buffer[k].write_pass[request_buffer[k].count];
+  undefine request_buffer[k].write_waited[request_buffer[k].count];
 end;
 
 procedure remove_commit(i : commit_slot_t);
@@ -234,6 +248,10 @@ begin
   request_buffer[k].entry[n].row := r;
   request_buffer[k].entry[n].bank := b;
   request_buffer[k].entry[n].cleared := false;
+  if write then
+    request_buffer[k].write_pass[n] := NEW_WRITE_PASSES;
+    request_buffer[k].write_waited[n] := false;
+  endif;
   request_buffer[k].count := n + 1;
 end;
 
@@ -326,6 +344,8 @@ ruleset d : depth_t; with_clear : boolean do
     for k : core_t do
       request_buffer[k].count := 0;
       undefine request_buffer[k].entry;
+      undefine request_buffer[k].write_pass;
+      undefine request_buffer[k].write_waited;
       offer[k].valid := false;
       undefine offer[k].kind;
       undefine offer[k].row;
@@ -376,6 +396,7 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
   var
     view : count_t;
     head : request_t;
+    pass : boolean;
     issue : array [core_t] of boolean;
     clearing : boolean;
     completing : boolean;
@@ -398,9 +419,10 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
       if request_buffer[k].count > 0 then
         head := request_buffer[k].entry[0];
         if head.write then
-          assert write_passes(head, released) = write_passes(head, reference_released)
-            "write check agrees with the released counts";
-          issue[k] := write_passes(head, released) & queue_credit[k][head.bank] > 0;
+          issue[k] := request_buffer[k].write_pass[0] & queue_credit[k][head.bank] > 0;
+          if issue[k] then
+            assert write_passes(head, released) "a write is sent only while its check still passes";
+          endif;
         else
           assert read_passes(head, view) = read_passes(head, reference_committed)
             "read check sees every commit completed in the cycle before";
@@ -408,6 +430,22 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
                     & return_credit[head.bank] > 0;
         endif;
       endif;
+    endfor;
+
+    -- write check of every skid buffer entry, registered for the next cycle
+    for k : core_t do
+      for i : 0..BUFFER_DEPTH-1 do
+        if i < request_buffer[k].count then
+          if request_buffer[k].entry[i].write then
+            pass := write_passes(request_buffer[k].entry[i], released);
+            assert pass = write_passes(request_buffer[k].entry[i], reference_released)
+              "write check agrees with the released counts";
+            request_buffer[k].write_waited[i] := !pass
+              | (request_buffer[k].write_waited[i] & !request_buffer[k].write_pass[i]);
+            request_buffer[k].write_pass[i] := pass;
+          endif;
+        endif;
+      endfor;
     endfor;
 
     clearing := message_register[WRITER].valid & message_register[WRITER].kind = CLEAR_SLOT;
@@ -728,6 +766,11 @@ cover "read passes in the cycle after its commit completed"
 
 cover "write waits at the head for a release"
   request_buffer[WRITER].count > 0 & !write_passes(request_buffer[WRITER].entry[0], released);
+
+cover "write is sent in the second cycle after the release it waited for"
+  request_buffer[WRITER].count > 0 & request_buffer[WRITER].write_waited[0]
+  & request_buffer[WRITER].write_pass[0]
+  & queue_credit[WRITER][request_buffer[WRITER].entry[0].bank] > 0;
 
 cover "commit waits for its own write in the skid buffer"
   commit_queue.count > 0 & !commit_queue.entry[0].void & commit_queue.entry[0].buffered > 0;

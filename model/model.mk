@@ -16,6 +16,7 @@ model_breaks := \
   mfs_stall_pipeline.SHARED_WRITE_COUNT \
   mfs_stall_pipeline.SNAPSHOT_MISSES_BUFFER \
   mfs_stall_pipeline.READY_FROM_QUEUE_ONLY \
+  mfs_stall_pipeline.NEW_WRITE_PASSES \
   mfs_messages.RELEASE_HOLDS_CHANNEL \
   mfs_messages.CLEAR_WAITS_FOR_ROOM
 
@@ -35,6 +36,7 @@ model_expect.CLEAR_SPARES_MESSAGE_REGISTER := invariant "a clear leaves every co
 model_expect.SHARED_WRITE_COUNT := a row counts as committed only once written
 model_expect.SNAPSHOT_MISSES_BUFFER := a row counts as committed only once written
 model_expect.READY_FROM_QUEUE_ONLY := commit accepted only with room in the queue
+model_expect.NEW_WRITE_PASSES := a write is sent only while its check still passes
 model_expect.RELEASE_HOLDS_CHANNEL := deadlock
 model_expect.WRITES_KEEP_ORDER := deadlock
 model_expect.READS_KEEP_ORDER := deadlock
