@@ -11,11 +11,13 @@ include flow/mfs_bank.mk
 include flow/mfs_top.mk
 include model/model.mk
 
-.PHONY: help test mutants early early-ci check-floorplan signoff views scan-shift four-state flat-timing ir-spread skew-room
+.PHONY: help test mutants assertions assertions-negative early early-ci check-floorplan signoff views scan-shift four-state flat-timing ir-spread skew-room
 
 help:
 	@echo "make test             sign-off of lock, design and bench at both levels"
 	@echo "make mutants          mutant runs of the bench at both levels"
+	@echo "make assertions       every bench test with the RTL's assertions checked"
+	@echo "make assertions-negative  the same on a broken copy of the RTL, which must fail"
 	@echo "make ci-bank          bank synthesis through global placement, with the flow checks"
 	@echo "make early            sign-off's early checks on each level's placed database"
 	@echo "make early-ci         the same on the placed bank and the synthesized top"
@@ -37,6 +39,14 @@ test:
 mutants:
 	signoff run signoff/mfs_bank.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_mfs_bank
 	signoff run signoff/mfs_top.toml --only mutants -j 4 --out $(BUILD)/signoff/mutants_mfs_top
+
+# every test of the bench, one run each, built with --assert
+assertions:
+	scripts/assertions.sh
+
+# the same on a copy of the RTL with a fault that an assertion must catch
+assertions-negative:
+	scripts/assertions.sh --negative
 
 early: bank-place top-place
 	signoff run signoff/mfs_bank.toml --early $(BUILD)/flow/mfs_bank/3_place.odb -j $(SIGNOFF_JOBS) --out $(BUILD)/signoff/early_mfs_bank

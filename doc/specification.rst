@@ -667,6 +667,20 @@ is reset before each further test of a run.
      - a release offered behind commits, and a release applied while four
        waiting commits hold ``c0_msg_ready`` low
 
+The sign-off command builds the testbench without Verilator's
+``--assert``, so the concurrent assertions of the RTL (the ports' skid
+buffers and write check, the scoreboard's commit queues, the bank queues
+and the sideband's launch registers) are checked by ``make assertions``.
+It builds the testbench with ``--assert``, runs every test of ``run_test``
+alone at the package's ``QUEUE_DEPTH``, and fails on a failed build, a
+bench error, a fired assertion or a log that does not end on the test's
+summary and ``BENCH PASS``. The kit cells in the RTL are simulated from
+models written from their Liberty functions, because the kit's own flop
+model loses a reset pulse shorter than a cycle in a Verilator build.
+``make assertions-negative`` runs the same on a copy of the RTL in which a
+newly written port entry loads a passing write check, and passes only if
+that copy fails on ``write_pass_still_holds``.
+
 The project's own scripts cover a scan shift simulation through every
 chain, a four-state simulation (Icarus) in which no control output is
 unknown after reset, flat timing with both levels' netlists and

@@ -184,6 +184,7 @@ files) and `rumur` (the protocol models).
 |---|---|
 | `make test` | the test command: sign-off's lock, design and bench checks at both levels |
 | `make mutants` | sign-off's mutant check at both levels |
+| `make assertions`, `make assertions-negative` | every test of the bench alone, built with Verilator's `--assert` so that the RTL's concurrent assertions are checked, and the same on a copy of the RTL with a fault in the ports' write check, which passes only if that copy fails on `write_pass_still_holds` |
 | `make ci-bank` | the bank from synthesis through global placement, failing on an unconstrained endpoint, an unmatched constraint, an illegal macro or an unconnected supply |
 | `make early-ci` | sign-off's early checks on the placed bank and the synthesized top |
 | `make check-floorplan` | the placed designs against the floorplan and scan targets |
@@ -199,7 +200,7 @@ files) and `rumur` (the protocol models).
 | `make views` | the hand-off views of both levels (GDS, LEF, Liberty for each corner, netlist, SPEF, SDC) in `build/views/` |
 | `make signoff` | every level from a clean checkout to GDS, then sign-off and the project's own scripts |
 
-`.ci/run` installs what it uses and runs the first five rows. `build/` is
+`.ci/run` installs what it uses and runs the first six rows. `build/` is
 where every stage writes; it can be a link to a cache folder.
 
 ## Layout of the repository
