@@ -194,3 +194,8 @@ bank-signoff-q,mfs_bank,signoff,8524092,,,,,,,,signoff run signoff/mfs_bank.toml
 top-levels-v12,mfs_top,signoff,8524092,,,,,,,,signoff run signoff/mfs_top.toml --only levels after bank-signoff-q: PASS 1 of 1
 top-skew-room-v12,mfs_top,report,8fa1ba7,-85.2,,,,,,,make skew-room NUM_CORES=4 on top-final-v12 (2 min): 124 registers miss setup at SS and 90 of them have room for a later clock that covers the miss (the worst u_broadcast.core[0].bank[2].valid_q with 96.8 ps); 34 have none (port 0's write out-pointer copies at -57.5 to -70.6 ps also launch missing paths); 5 other endpoints miss
 ci-8fa1ba7,both,ci,8fa1ba7,,,,,,,,.ci/run in a clone with an empty HOME (16 min): test ci-bank early check-floorplan mutants pass
+top-bench-d,mfs_top,bench,5bb6c0a,,,,,,,,"signoff --only lock,design,bench on the RTL with both skid-buffer entries checked and the write result registered: PASS (lock 2, design 14, bench 16 of 16); 4.00 accesses per cycle, read latency 8"
+top-bench-e,mfs_top,bench,f1c441b,,,,,,,,"signoff --only lock,design,bench with the reset synchronizer's own last stage for the ready outputs: PASS (bench 16 of 16, 288 s); 4.00 accesses per cycle, read latency 8"
+model-n,both,model,5bb6c0a,,,,,,,,"make model MODEL_THREADS=3 with the pipeline model's registered write check: both models pass (pipeline 269,098 states, 185 s; messages 6,255,332 states, 154 s); all 16 expected failures fail with their text, NEW_WRITE_PASSES among them (601 states); 10 min in all"
+assertions-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions on the RTL at f1c441b: 16 of 16 tests pass with 12 assertions (69 instances) built in, 69 s"
+assertions-negative-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions-negative: the copy whose new entries load a passing write check fails 8 of 16 tests on write_pass_still_holds, so the target passes, 47 s"
