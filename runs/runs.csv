@@ -199,3 +199,4 @@ top-bench-e,mfs_top,bench,f1c441b,,,,,,,,"signoff --only lock,design,bench with 
 model-n,both,model,5bb6c0a,,,,,,,,"make model MODEL_THREADS=3 with the pipeline model's registered write check: both models pass (pipeline 269,098 states, 185 s; messages 6,255,332 states, 154 s); all 16 expected failures fail with their text, NEW_WRITE_PASSES among them (601 states); 10 min in all"
 assertions-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions on the RTL at f1c441b: 16 of 16 tests pass with 12 assertions (69 instances) built in, 69 s"
 assertions-negative-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions-negative: the copy whose new entries load a passing write check fails 8 of 16 tests on write_pass_still_holds, so the target passes, 47 s"
+bank-signoff-r,mfs_bank,signoff,5a28259,19.8,,5.6,,,11724,,"signoff run signoff/mfs_bank.toml -j 4 --record on bank-final-y at the RTL of f1c441b (48 min, beside the top's placement): SIGNOFF PASS with 27 checks passed; figures unchanged"
