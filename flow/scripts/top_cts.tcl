@@ -324,10 +324,12 @@ report_worst_slack -min
 # Repair would otherwise swap clock buffers to faster cells and undo the
 # balance above. The flag stays for the repair after global route.
 # global_connect skips a cell that is marked so (ODB-0383), so the tree's
-# supplies are joined first.
+# supplies are joined first. The clock gates are left free: their masters
+# are all in the dont-use list, so they cannot be swapped, and repair stops
+# with ODB-0370 when it buffers the enable of a held gate.
 global_connect
 foreach inst [$block getInsts] {
-  if {[string match ICG* [[$inst getMaster] getName]] || [regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
+  if {[regexp {^(clkbuf|delaybuf)} [$inst getName]]} {
     $inst setDoNotTouch 1
   }
 }
