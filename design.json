@@ -33,7 +33,7 @@
     "plusargs": [
       "+test=workload",
       "+test=latency,messages",
-      "+test=stall_rules",
+      "+test=stall_rules,ring_lookup",
       "+test=commit_order,clear_stalled",
       "+test=return_hold,return_order",
       "+test=commit_clear",

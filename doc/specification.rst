@@ -598,7 +598,8 @@ where they stand in the top. A run is selected with ``+test=NAME``, or
 with a comma-separated list of names run one after another. The sign-off
 command takes twelve runs at most, so ``return_order`` shares the run of
 ``return_hold``, ``messages`` that of ``latency``, ``clear_stalled`` that of
-``commit_order`` and ``reset_sensor`` that of ``reset_core``. The clk domain
+``commit_order``, ``reset_sensor`` that of ``reset_core`` and
+``ring_lookup`` that of ``stall_rules``. The clk domain
 is reset before each further test of a run.
 
 .. list-table::
@@ -620,6 +621,12 @@ is reset before each further test of a run.
      - reads of uncommitted rows and writes into unreleased ring rows wait,
        and pass in the cycle after the count changes, also where the reader
        has released every other slot and column
+   * - ``ring_lookup``
+     - for every writer, reader, row table entry and skid entry of the
+       writer's port, a write of the ring row that the reader holds at a
+       released count of 0 waits, so the reader's read of the older row
+       returns the older pair, and released counts of 1, 2, 4 and so on to
+       256 each let a write from both skid entries pass within 40 cycles
    * - ``commit_order``
      - a commit right after a write to a busy bank, and another core's read
        of that pair, and, behind up to three waiting commits, a commit whose

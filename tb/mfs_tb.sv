@@ -1145,6 +1145,134 @@ module mfs_tb;
       end
   endtask
 
+  // released-count lookup of the write check
+  // In each round every reader holds one column at a released count of 0,
+  // where the other readers have released row 254, and every core writes the
+  // held ring row from the skid entry that the round gives it. A count read
+  // with any bit as 1 lets that write pass early. In the first four rounds
+  // the counts 1, 2, 4 to 256 must then each let a write pass from both
+  // entries.
+  localparam int SWEEP_ROUNDS = 8;
+  localparam int SWEEP_PAIRS = 2048;
+  localparam int SWEEP_SCRATCH = 6144;
+  localparam int SWEEP_COUNT_BITS = 9;
+
+  longint sweep_first_write [CORES];
+  int sweep_scratch [CORES];
+
+  // the skid entry of the next write pushed for core k, counted from reset
+  function automatic int sweep_entry(int k);
+    return int'((writes_pushed[k] - sweep_first_write[k]) % 2);
+  endfunction
+
+  // row 0 is below every ring depth, so this write never waits
+  function automatic void sweep_filler(int k, int slot, int column);
+    void'(push_write(k, SWEEP_SCRATCH + (sweep_scratch[k] % 512) * BANKS + k, slot, column, 0));
+    sweep_scratch[k]++;
+  endfunction
+
+  task automatic test_ring_lookup();
+    int depths [SLOTS] = '{1, 5, 64, 255};
+    longint cleared [SLOTS] = '{default: -1};
+    int step = 0;
+
+    for (int k = 0; k < CORES; k++) begin
+      sweep_first_write[k] = writes_pushed[k];
+      sweep_scratch[k] = 0;
+    end
+    for (int slot = 0; slot < SLOTS; slot++)
+      configure_slot(slot, depths[slot], 4'b1111);
+    wait_messages(0);
+
+    for (int round = 0; round < SWEEP_ROUNDS; round++)
+      for (int slot = 0; slot < SLOTS; slot++) begin
+        while (cleared[slot] >= 0 && cycle <= cleared[slot] + CLEAR_GAP)
+          tick();
+        for (int column = 0; column < COLUMNS; column++)
+          for (int k = 0; k < CORES; k++)
+            if (k != (column + round) % CORES)
+              push_message(k, RELEASE, slot, column, 254);
+        for (int k = 0; k < CORES; k++)
+          wait_messages(k);
+
+        for (int column = 0; column < COLUMNS; column++) begin
+          sweep_held(slot, column, (column + round) % CORES, depths[slot], round, step);
+          if (round < CORES)
+            sweep_counts(slot, column, (column + round) % CORES, depths[slot]);
+          if (model.errors > 0)
+            return;
+          step++;
+        end
+
+        wait_idle();
+        clear_slot(slot);
+        cleared[slot] = clear_cycle;
+      end
+  endtask
+
+  // row 0 of four pairs, one in each bank, and each core's write of row depth
+  // into the pair of its own bank, held by the reader
+  task automatic sweep_held(int slot, int column, int reader, int depth, int round, int step);
+    int owner = (column + slot + round / 2) % CORES;
+    int base = SWEEP_PAIRS + step * BANKS;
+    int entry [CORES];
+    logic [127:0] older [$];
+    int ids [$];
+
+    older = write_row(owner, slot, column, 0, base, BANKS);
+    wait_writes(owner);
+    push_message(owner, COMMIT, slot, column, 0);
+    wait_messages(owner);
+    for (int k = 0; k < CORES; k++) begin
+      entry[k] = (round / CORES + column + k) % 2;
+      if (sweep_entry(k) != entry[k])
+        sweep_filler(k, slot, column);
+      void'(push_write(k, base + k, slot, column, depth));
+    end
+    for (int k = 0; k < CORES; k++)
+      wait_writes(k);
+
+    // a write that passes is in its SRAM well within this wait
+    tick(8);
+    ids = read_row(reader, slot, column, 0, base, BANKS);
+    wait_returned(ids, 60, "reads of a ring row that its reader holds");
+    foreach (ids[k])
+      expect_data(ids[k], older[k], $sformatf("%s, core %0d writing slot %0d column %0d row %0d from skid entry %0d, core %0d holding row 0 at released count 0",
+                                              RULE_RING, k, slot, column, depth, entry[k], reader));
+    push_message(reader, RELEASE, slot, column, 0);
+    wait_messages(reader);
+  endtask
+
+  // Each core writes row depth twice, from both skid entries, and then two
+  // fillers, so the last filler is accepted only once both writes have
+  // passed. The count changes only after that.
+  task automatic sweep_counts(int slot, int column, int reader, int depth);
+    for (int count_bit = 0; count_bit < SWEEP_COUNT_BITS; count_bit++) begin
+      push_message(reader, RELEASE, slot, column, (1 << count_bit) - 1);
+      wait_messages(reader);
+      for (int k = 0; k < CORES; k++) begin
+        for (int i = 0; i < 2; i++)
+          void'(push_write(k, SWEEP_SCRATCH + (sweep_scratch[k] % 512) * BANKS + k, slot, column, depth));
+        sweep_scratch[k]++;
+        sweep_filler(k, slot, column);
+        sweep_filler(k, slot, column);
+      end
+      for (int i = 0; i < 40; i++) begin
+        bit done = 1;
+        for (int k = 0; k < CORES; k++)
+          if (write_queue[k].size() > 0 || wr_valid[k])
+            done = 0;
+        if (done)
+          break;
+        tick();
+      end
+      for (int k = 0; k < CORES; k++)
+        if (write_queue[k].size() > 0 || wr_valid[k])
+          model.error($sformatf("cycle %0d: core %0d's write of slot %0d column %0d row %0d still waits 40 cycles after core %0d, the only reader short of row 254, raised its released count to %0d",
+                                cycle, k, slot, column, depth, reader, 1 << count_bit));
+    end
+  endtask
+
   // a commit right after a write to a busy bank, then a write to an idle bank
   task automatic test_commit_order();
     configure_slot(0, 8, 0);
@@ -3165,6 +3293,7 @@ module mfs_tb;
       "workload": test_workload();
       "latency": test_latency();
       "stall_rules": test_stall_rules();
+      "ring_lookup": test_ring_lookup();
       "commit_order": test_commit_order();
       "return_hold": test_return_hold();
       "return_order": test_return_order();
