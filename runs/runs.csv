@@ -200,3 +200,6 @@ model-n,both,model,5bb6c0a,,,,,,,,"make model MODEL_THREADS=3 with the pipeline 
 assertions-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions on the RTL at f1c441b: 16 of 16 tests pass with 12 assertions (69 instances) built in, 69 s"
 assertions-negative-a,mfs_top,assertions,6d78af3,,,,,,,,"make assertions-negative: the copy whose new entries load a passing write check fails 8 of 16 tests on write_pass_still_holds, so the target passes, 47 s"
 bank-signoff-r,mfs_bank,signoff,5a28259,19.8,,5.6,,,11724,,"signoff run signoff/mfs_bank.toml -j 4 --record on bank-final-y at the RTL of f1c441b (48 min, beside the top's placement): SIGNOFF PASS with 27 checks passed; figures unchanged"
+top-mutants-e,mfs_top,mutants,6d78af3,,,,,,,,"signoff --only coverage,mutants on the RTL at f1c441b: coverage PASS (3 of 3); mutants 29 of 30 (1 set aside by rule) and 20 of 20 control; survivor 22, bit 2 of a released-count lookup in core 1's write entry 0 stuck at 1"
+top-bench-f,mfs_top,bench,e95cad0,,,,,,,,"signoff --only lock,design,bench with ring_lookup in the run of stall_rules: PASS (bench 16 of 16, 308 s; the shared run 28,350 cycles, 0.74 s)"
+top-mutants-f,mfs_top,mutants,e95cad0,,,,,,,,"signoff --only mutants with ring_lookup: 30 of 30 (1 set aside by rule) and 20 of 20 control mutants caught, 578 s; survivor 22 caught in the run of stall_rules,ring_lookup"
