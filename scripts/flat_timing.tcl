@@ -136,6 +136,23 @@ if {[catch {read_sdc $flat_sdc} message]} {
   fail "read_sdc $flat_sdc: $message"
 }
 
+# scan enable in shift
+# OpenSTA passes no rising edge through a clock gate whose SE is held at 1,
+# which would leave every register behind a gate without a clock. The case
+# value moves from the scan_en port to the SE pin of each scan flop, and the
+# gates' SE pins follow scan_en as a signal, so that each gate passes the
+# clock as it does with SE high.
+if {$mode eq "shift"} {
+  unset_case_analysis [get_ports scan_en]
+  set scan_flops [get_cells -hierarchical -filter "ref_name =~ SDF*"]
+  set gates [get_cells -hierarchical -filter "ref_name =~ ICG*"]
+  if {[llength $scan_flops] == 0 || [llength $gates] == 0} {
+    fail "shift: [llength $scan_flops] scan flops and [llength $gates] clock gates found"
+  }
+  set_case_analysis 1 [get_pins -of_objects $scan_flops -filter "lib_pin_name == SE"]
+  puts "flat: $mode $corner scan_en held at the SE pins of [llength $scan_flops] scan flops, free at [llength $gates] clock gates"
+}
+
 # The SRAM inside each bank has a typical view only, so it takes the 10%
 # derate that the bank's own constraints give it.
 set_timing_derate -early 0.90 -cell_delay [get_lib_cells */fakeram_256x128]
