@@ -269,16 +269,19 @@ release_nets $held
 
 # setup
 # The route stage repairs setup on global-route parasitics and stops after
-# 100 moves. Here the worst fifth of the failing endpoints are repaired on
-# the extracted layout, by sizing and buffering, for at most 120 moves, so
-# that the ECO route stays small; hold is repaired after it.
+# 100 moves. Here every failing endpoint is repaired on the extracted
+# layout to a margin of 5 ps, for at most 400 moves; hold is repaired after
+# it. The ECO route routes every net again along its guide, so the number
+# of changed nets does not bound the moves. The margin covers the distance
+# between this stage's estimate and sign-off's extraction: on top-final-v12
+# this stage read -72.8 ps and sign-off -85.2 ps.
 # Sizing only: a buffering move builds its tree from the global routes,
 # and on top-final-v5 one net's routes did not reach its pins (RSZ-0074
 # at fanout37947), which stopped the stage. Should the repair stop all
 # the same, the stage goes on from where it stopped and says so.
 if {[sta::worst_slack -corner slow -max] < 0} {
   set held [hold_nets_into_held_cells]
-  if {[catch {repair_timing -setup -setup_margin 0 -repair_tns 20 -max_iterations 120 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose} message]} {
     puts "eco: setup repair stopped: $message"
   }
   release_nets $held
@@ -293,9 +296,9 @@ repair_timing -hold -hold_margin 10 -verbose
 
 # ECO route
 # The placer legalizes the new cells. Every net whose pins changed, or
-# whose cells moved or changed size, loses its wire and is routed again;
-# the rest keep theirs, and the router's passes after the first stay at
-# the changed nets.
+# whose cells moved or changed size, loses its wire here and gets a new
+# global-route guide; the ECO route session then routes every net again
+# along its guide (top_eco_route.tcl).
 # Cells that the repairs left as they were are locked while the placer
 # legalizes, so that only new and resized cells move, and placed again
 # after it.

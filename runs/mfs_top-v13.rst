@@ -1,0 +1,91 @@
+The send decision without the released-count lookup, and the top's layout v13
+============================================================================
+
+This record covers the RTL change that took the write check's lookup off
+the send decision's path, the reset synchronizer's own last stage for the
+ready outputs, the bench and model work that came with them, and the new
+layout of the top. The bank's layout is unchanged. The figures of each run
+are in ``runs/runs.csv`` under the run's name. Slack before routing is the
+flow's, with estimated parasitics, so it is an estimate.
+
+The send decision
+-----------------
+
+Sign-off on top-final-v12 (top-signoff-v12) missed setup in ``func`` at SS
+by 85.2 ps on 141 endpoints, every one behind the send decision. The worst
+path ran from a port's write column copy through the released-count
+lookup of the four readers and the write check (some 560 ps at SS) into
+``send_write`` and a broadcast valid register. In the same session the
+read check's path from ``read_select_pointer`` missed by 58 ps, 137 ps of
+it in the pointer's buffer tree in front of the committed-count lookup::
+
+   Startpoint: core[0].u_port.write_column_copy_q[46]$_DFFE_PP_
+   Endpoint: u_broadcast.core[0].bank[2].valid_q$_SDFF_PP0_
+     0.7036 ^ core[0].u_port.write_column_copy_q[46]$_DFFE_PP_/CLK (SDFHx2_ASAP7_75t_L)
+     1.2084 v _57698_/Y (OR3x1_ASAP7_75t_SL)
+     1.4348 ^ _59963_/Y (AND4x2_ASAP7_75t_SL)
+     1.6360 ^ u_broadcast.core[0].bank[2].valid_q$_SDFF_PP0_/D (SDFHx2_ASAP7_75t_R)
+    -0.0852   slack (VIOLATED)
+
+Fix (``5bb6c0a``): the scoreboard checks both entries of each skid buffer
+in every cycle. A write is sent on its entry's result of the cycle before,
+which the port holds in a register for each entry (``write_pass_q``), so
+it leaves its channel one cycle later than before. A read selects its
+head's result behind the check with its own pointer copy. The workload run
+still gives 4.00 accesses per cycle and the read latency stays 8
+(top-bench-d). The one-cycle-old result is still true when used, because a
+released count only rises except at a clear, which drops the waiting
+writes of its slot. The assertion ``write_pass_still_holds`` states it,
+and ``make assertions`` now checks every assertion of the RTL in every
+bench test, since sign-off's bench builds without ``--assert``
+(assertions-a, 16 of 16; assertions-negative-a, where a copy whose new
+entries load a passing check fails 8 of 16 tests on that assertion). The
+pipeline model follows the change and passes, and its new break
+``NEW_WRITE_PASSES`` fails as expected (model-n).
+
+Sign-off's mutant check on the new RTL caught 29 of 30 (top-mutants-e):
+bit 2 of one reader's lookup in core 1's write entry 0, stuck at 1,
+survived, since the bench's ring cases paired each writer with one last
+reader per slot. The bench's new ``ring_lookup`` holds a write for every
+writer, reader, row table entry and skid entry at a released count of 0,
+and lets counts of 1, 2, 4 and so on to 256 pass; the mutant check then
+caught 30 of 30 and 20 of 20 (top-mutants-f).
+
+The reset synchronizer
+----------------------
+
+On v12 the four paths from ``rst_n`` to core 2's ready outputs missed
+their one-cycle bound by 13.7 ps. Synthesis had folded the inversion of
+the synchronizer's last stage into the spine's logic, so its QN drove some
+2,000 loads, and core 2's ready inverter hung three buffers deep in that
+tree::
+
+   0.8637 ^ u_reset_sync.u_second/QN (DFFASRHQNx1_ASAP7_75t_SL)
+   1.0201 ^ fanout48013/Y (BUFx4_ASAP7_75t_SL)
+   1.0688 v core[2].u_ready_reset/Y (INVx2_ASAP7_75t_SL)
+   1.1475 v c2_rd_ready (out)
+  -0.0137   slack (VIOLATED)
+
+Fix (``f1c441b``): the core clock's synchronizer has a third cell, a copy
+of the last stage, whose QN drives the four ready inverters alone.
+
+The top's layout v13
+--------------------
+
+``make top-place NUM_CORES=10`` (82 minutes with synthesis; 54,385 cells
+synthesized, 3,400 more than v12 for the second check of each entry) gave
+-21.7 ps in the flow's estimate on two endpoints, where v12 had read
+-87.4 ps: core 3's registered write check (``write_pass_q``) and a return
+select. The send decision is no longer among the worst paths.
+
+The tree stage stopped once with ODB-0370: its repair buffered the enable
+of a return payload clock gate, which the stage had marked do-not-touch
+with the clock buffers. The gates' masters are all in the dont-use list,
+so the mark now stays on the clock and delay buffers alone (``d7f4988``).
+The second start (10 minutes; top-cts-v13) ended at -36.9 ps with hold
+met at both corners (+24.0 ps SS, +9.5 ps FF). The worst paths are core
+2's inputs (``c2_ret_ready`` into the return payload gate's enable,
+``c2_msg_column`` into ``message_select``) and the return credit
+registers. The global route (32 minutes; top-grt-v13) ended at -16.4 ps
+with 0.12 ns of negative slack in all and no congestion marker, and
+detailed routing went ahead on it.
