@@ -93,7 +93,8 @@ Structure
      - wrapper of the ICG cell (``ICGx1_ASAP7_75t_R``)
    * - ``mfs_reset_sync``
      - both
-     - two-stage reset synchronizer on ``DFFASRHQNx1_ASAP7_75t_R``
+     - two-stage reset synchronizer on ``DFFASRHQNx1_ASAP7_75t_R``; that
+       of ``clk`` has a copy of its last stage for the ready outputs
 
 Port
 ~~~~
@@ -447,13 +448,15 @@ other running.
 ASAP7 scan flops have no asynchronous reset. All registers of the design
 except the synchronizers therefore have a synchronous reset. Each
 ``mfs_reset_sync`` uses two ``DFFASRHQNx1_ASAP7_75t_R``, which are left off
-the scan chains because the cell has no scan input. The synchronizer output
-asserts with its reset input and releases two edges after it.
+the scan chains because the cell has no scan input; that of ``clk`` has a
+third, a copy of its last stage fed from the same first stage. The
+synchronizer output asserts with its reset input and releases two edges
+after it.
 
 The synchronizer output of ``clk`` is ANDed into each ``*_ready`` output and
-each ``c<k>_ret_valid``, through an inverter for each core on the
-synchronizer's last stage, apart from the buffers that carry the reset to
-the spine's registers. That of ``sensor_clk`` is ANDed into the ``enable``
+each ``c<k>_ret_valid``, through an inverter for each core on the copy of
+the synchronizer's last stage, which drives these four inverters alone,
+apart from the buffers that carry the reset to the spine's registers. That of ``sensor_clk`` is ANDed into the ``enable``
 and ``channel`` inputs of the sensor. These signals therefore drop before the
 next rising edge of ``clk`` after a reset that asserts at one, whether or
 not the clock runs (a later assertion may reach a core one edge later), and
@@ -738,7 +741,15 @@ behind the check (sections Port, Pipeline and latency, and Commit path and
 bypass; the interface changed in section Timing of the rules). At
 ``68e8047`` the scoreboard's loop over the commits that complete reads the
 queues' flags as flat vectors, which Icarus Verilog elaborates for the
-four-state run. The function is unchanged. The RTL stands at ``5bb6c0a``.
+four-state run. The function is unchanged.
+
+The change at ``f1c441b`` came from the same report: the four paths from
+``rst_n`` to core 2's ready outputs missed their one-cycle bound by
+13.7 ps, since synthesis had folded the inversion of the synchronizer's
+last stage into the spine's logic and the ready inverters hung deep in the
+buffer tree of a net with some 2,000 loads. The core clock's synchronizer
+now has a copy of its last stage that drives the four ready inverters
+alone (section Resets). The RTL stands at ``f1c441b``.
 
 The change at ``c52db8c``, ``8c747d1`` and ``56f1519`` came from the
 sign-off command's slack report on the top's layout top-final-v6 (run

@@ -31,143 +31,105 @@ one Liberty view and is an estimate too.
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v12 on bank-final-y and top-place-v12 |
 | SLVT share | at most 32% | bank 10.8%, top 12.3% placed | top-floorplan-v12 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.77% (VDD), 1.13% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v12 (as on v10 and v11), top-ir-spread-v12 |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 50,963 synthesized on the RTL at `1d53ac7`; top 63,712 in its final layout | ORFS synthesis (sign-off's size figure, top-signoff-v12); top-final-v12 |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 54,385 synthesized on the RTL at `f1c441b` (50,963 at `1d53ac7`); top 63,712 in its final layout on `1d53ac7` | ORFS synthesis (sign-off's size figure, bank-signoff-r, top-signoff-v12); top-place-v13; top-final-v12 |
 | DRC, LVS | clean | bank clean; top on `1d53ac7`: sign-off's DRC, LVS and routing checks pass, router 0 markers | bank-signoff-p; top-eco-v12b, top-signoff-v12 |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20; lines and branches covered at both levels (top 467 of 467 lines, 166 of 166 branches) | bank-signoff-p at `89dae11`; top-mutants-d and top-bench-c on the RTL at `1d53ac7` |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20 on the present RTL; lines and branches covered at both levels | bank-signoff-r on the RTL at `f1c441b`; top-mutants-f (`e95cad0`) and top-bench-e (`f1c441b`) |
 
 ## Status
 
-The design is not signed off. Figures below name their runs; those of the
-top's layout come from the flow at `1cb5582` on the RTL at `1d53ac7`.
+The design is not signed off. The RTL stands at `f1c441b`; the top's
+layout figures in the table above come from its last complete layout,
+top-final-v12, on the RTL at `1d53ac7` (flow `1cb5582`), and are those of
+the RTL before the two changes below.
 
-The RTL, the top's constraints and the sensor's views changed at
-`e1a0f47` and `1d53ac7` (run record *Row progress without hangs, the
-reset path in one cycle, and the sensor's earliest output*): a commit now
-waits only for its own row's writes, every queued commit completes on its
-own, a release or other message that waits on a full commit queue gets
-`ready` in the next cycle, each path from `rst_n` to a ready or
-`c<k>_ret_valid` output is timed in one cycle with `rst_n` on the south
-edge between cores 2 and 3, and the sensor's outputs may change from the
-clock edge on. Three bench runs drive the sequences that stopped the store
-before the change and fail on that RTL; the protocol models were changed
-with the design and pass (model-m). Sign-off's lock, design, bench,
-coverage and mutant checks pass at the top on the new RTL (top-bench-c,
-top-mutants-d), and CI passed in a clone at `8fa1ba7`.
+Two RTL changes came from the sign-off command's slack report on
+top-final-v12 (run record *The send decision without the released-count
+lookup, and the top's layout v13*; the specification's section RTL
+freeze). At `5bb6c0a` the scoreboard checks both entries of each port
+skid buffer in every cycle and a write is sent on its entry's registered
+result, which takes the released-count lookup off the send decision's
+path; at `f1c441b` the core clock's reset synchronizer has a copy of its
+last stage that drives the four ready inverters alone. The workload run
+still gives 4.00 accesses per cycle and the read latency is 8
+(top-bench-e); sign-off's mutant check catches 30 of 30 and 20 of 20
+with the bench's `ring_lookup` run (top-mutants-f); every concurrent
+assertion of the RTL is checked in every bench test by `make assertions`
+(assertions-a), which fails on a copy with a fault in the write check
+(assertions-negative-a); the protocol models follow the change and pass
+(model-n); the four-state run passes on the RTL and the synthesized
+netlist (four-state-i). The bank on this RTL has a whole sign-off run
+that reads SIGNOFF PASS (bank-signoff-r on bank-final-y).
 
-Both levels were laid out again for it. The bank, rebuilt from an empty
-build folder, has its figures of before to the digit and a whole sign-off
-run reads SIGNOFF PASS (bank-final-y, bank-signoff-p). The top was placed,
-clock-tree built, globally routed without overflow and detailed-routed
-with 0 violations (top-place-v12 to top-route-v12). Its ECO stage clocked
-157 registers later and sized and repaired hold on the extracted routed
-layout (top-eco-v12); its ECO route now routes every net again along its
-guide, since routing the changed nets alone stopped at pins without
-access point, and ends with 0 router markers (top-eco-v12b), then the
-final stage and the views (top-final-v12).
+Layout v13 of the top on this RTL reached the global route at -16.4 ps in
+the flow's estimate, where v12 had read -91.5 ps, with no congestion
+(top-place-v13 to top-grt-v13); its detailed route and ECO stage ran, and
+the machine was replaced during its ECO route, so no final layout and no
+sign-off figure of it exists. Both levels are being built again from an
+empty build folder on this machine, the bank at 8 threads (bank-final-z)
+and then the top (v14), with the ECO stage's setup repair taken to every
+failing endpoint with 5 ps of margin (`284b5a9`).
 
-A whole sign-off run on top-final-v12 (top-signoff-v12, 82 minutes) reads
-SIGNOFF FAIL with 26 checks passed, DRC, LVS, routing, clocks,
-electrical, crossings, equivalence, the function checks and `shift` mode
-among them. The slack check is open on -85.2 ps of setup in `func` at SS
-(141 endpoints, behind the send decision) and -13.7 ps on four reset
-paths to core 2's ready outputs; the ir check's `tool:` row is open as on
-v10 and v11; the levels check failed because the bank's report predated
-the port change at `1d53ac7`, and reads the bank's repeated whole run
-(bank-signoff-q) in a run of its own (top-levels-v12). Its figures are in
-`runs/signoff.csv`. Flat timing reads the same setup miss, meets hold in `func`, and fails
-in `shift`, where OpenSTA leaves 19,616 endpoints behind clock gates
-untimed (top-flat-v12); the scan shift through all 24 chains and the project's IR
-check pass (top-scan-v12, top-ir-spread-v12). The four-state run passes on
-the synthesized netlist and fails on the RTL, which Icarus Verilog does
-not elaborate (four-state-h).
+On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
+passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
+function checks and `shift` mode among them; slack was open at -85.2 ps
+of setup in `func` at SS behind the send decision and -13.7 ps on four
+reset paths to core 2's ready outputs, which the two RTL changes address
+(top-signoff-v12). The figures are in `runs/signoff.csv`.
 
-On the RTL before the change (`56f1519`), top-final-v11 had read -25.7 ps
-of setup at sign-off with every other check but the ir row passing
-(top-signoff-v11, 81 minutes). The row-progress change lengthened the
-write check's path into the send decision: the flow's estimate at
-placement went from -46.4 ps (top-place-v9) to -87.4 ps (top-place-v12).
-
-The RTL was frozen at `ae7f8e7` and has changed four times since: for
-the row-progress hangs and the reset path at `e1a0f47` and `1d53ac7`
-(above), and on reasons from the top's sign-off slack reports at
-`1d1f622`, at
-`35837d5` (the return payload behind its own clock gate, one copy of the
-write head's select for each reader's lookup) and at `56f1519` (each port
-skid buffer's two requests held in two entries under pointers). The
-specification's section RTL freeze gives each change and why.
-
-`mfs_bank` has a SIGNOFF PASS: a whole sign-off run from the project
-folder, lock included, on its layout rebuilt from an empty build folder
-by `make bank-final bank-views NUM_CORES=4` (bank-final-x, 149.688 x
-184.68 um, 53.04% placed; bank-signoff-n, +19.8 ps setup and +5.6 ps
-hold; its figures in `runs/signoff.csv` from bank-signoff-o).
+`mfs_bank` has a SIGNOFF PASS on the present RTL (bank-signoff-r, on
+bank-final-y: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
+hold).
 
 Closed:
 
 * the specification, interface, floorplan, budgets, protocol models,
   design review and integration notes in `doc/`;
 * both Murphi models (`make model`, outside CI);
-* the full RTL at `QUEUE_DEPTH` 6 and the testbench with twelve runs
-  against its reference model: sign-off's lock, design, bench, coverage
-  and mutant checks pass at both levels, every line and branch covered
-  and every mutant caught (bank-signoff-p, top-bench-c, top-mutants-d);
+* the full RTL at `QUEUE_DEPTH` 6 and the testbench with its runs against
+  the reference model: sign-off's lock, design, bench, coverage and
+  mutant checks pass at both levels, every line and branch covered and
+  every mutant caught (bank-signoff-r, top-bench-e, top-mutants-f); the
+  RTL's assertions checked in every test (assertions-a);
+* the four-state run on the RTL and the netlist (four-state-i);
 * the bank from synthesis to GDS with the team's own stages, signed off,
   and its hand-off views, each corner in a session of its own, with the
   bank's clock tree in every arc;
-* the top from synthesis to GDS: scan stitching (seven spine chains and
-  one on `sensor_clk`, with the banks' chains 24 in all), its clock tree
-  balanced against the banks' insertion delay, global routing without
-  overflow, detailed routing and the ECO route without a router marker,
-  fill, the GDS with the banks' layout, extraction, and its hand-off
-  views; sign-off's DRC, LVS, routing, clocks and electrical checks pass
-  on it (top-signoff-v12);
+* the top from synthesis to GDS on the previous RTL (top-final-v12):
+  scan stitching (seven spine chains and one on `sensor_clk`, with the
+  banks' chains 24 in all), its clock tree balanced against the banks'
+  insertion delay, routing and the ECO route without a router marker,
+  fill, the GDS with the banks' layout, extraction and hand-off views;
+  sign-off's DRC, LVS, routing, clocks and electrical checks passed on it
+  (top-signoff-v12);
 * the flow's port budgets count from the mean clock arrival as sign-off
   does (`align_port_budgets` in `constraints/mfs_top/flow.sdc`);
-* hold: sign-off meets it at the top in both modes (+3.7 ps at FF,
-  top-signoff-v12), and flat timing across both levels meets it in `func`
-  (+0.7 ps at FF, top-flat-v12);
-* flat timing counts the port budgets from the reference pins that the
-  top alone gives, as sign-off does (its worst input path equals
-  sign-off's, -30.3 ps at `c2_ret_ready`).
+* hold at the top in both modes on top-final-v12 (+3.7 ps at FF,
+  top-signoff-v12), and flat across both levels in `func` (+0.7 ps at FF,
+  top-flat-v12).
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* **setup at the top** (row `mfs_top:slack`): top-final-v12 misses by
-  85.2 ps in `func` at SS on 141 endpoints (top-signoff-v12). The worst
-  path runs from a port's write column copy through the released-count
-  lookup and the write check into the send decision and a broadcast
-  valid register; the launching register is clocked 85 ps after the
-  capturing one. Useful skew alone cannot close it: on the final layout
-  90 of the 124 registers that miss have room for a later clock (the
-  broadcast register 96.8 ps, which the ECO stage left alone), but port 0's write out-pointer copies
-  (-70.6 ps) have none, since their own launched paths miss too
-  (top-skew-room-v12). Four reset paths
-  from `rst_n` to core 2's ready outputs miss by up to 13.7 ps. Closing
-  needs a shorter send decision in the RTL, or the port registers clocked
-  earlier, and a new layout;
-* **flat timing in `shift`** (row `flat-timing`): OpenSTA passes no
-  rising edge through a clock gate whose SE is held at 1, so 19,616
-  endpoints behind the spine's and the banks' clock gates are untimed in
-  the flat `shift` sessions, which fail on it (top-flat-v12); earlier flat
-  runs reported that mode as met. Sign-off times those registers in
-  `shift` and meets setup and hold;
-* **four-state** (row `four-state`): Icarus Verilog 13 does not elaborate
-  the scoreboard's completion loop, which indexes the queues' flags,
-  assigned element by element, with loop variables. A text that reads the
-  flags as flat vectors is proven equal (scoreboard-equiv-a) and passes
-  the four-state run (four-state-fs); it goes into the RTL with the next
-  layout, since it changes the routed top's synthesized netlist;
+* **setup at the top** (row `mfs_top:slack`): top-final-v12 missed by
+  85.2 ps; the layout on the present RTL has no sign-off figure yet (see
+  above);
+* **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
+  missed setup with the path above, and `shift` left 19,616 endpoints
+  behind clock gates untimed, since OpenSTA passes no rising edge through
+  a clock gate whose SE is held at 1. The flat script now holds the scan
+  enable at the scan flops' SE pins and leaves the clock gates free
+  (`0d2ef1c`); on top-final-v12 in `shift` at SS every endpoint was then
+  timed and met (flat-try-shift). The whole `make flat-timing` has not
+  run with it;
 * **rules for the cores**: the models' limit runs show that in-order
   channels of two cores that each hold back the other's next row, and a
   release held across a clear of its slot, stop the store; no finite
   design removes the first, and the interface states both as rules;
 * **IR drop at the top** (`tool:` row `mfs_top:ir`): sign-off's ir check
-  reads 2.13% (VDD) and 2.53% (VSS) in the whole run, each worst at the
-  centre of a bank's outline, as if each bank's current entered the grid
-  at one point, again on top-final-v12; the project's `make ir-spread`
-  stands in for it and reads 0.77% and 1.13% with each bank's current fed
-  along its straps (top-ir-spread-v12). Run alone on an older layout the
-  same check had read 0.70% and 1.15% (top-ir-retry-d).
+  read 2.13% (VDD) and 2.53% (VSS) on top-final-v10 to v12, each worst at
+  the centre of a bank's outline, as if each bank's current entered the
+  grid at one point; the project's `make ir-spread` stands in for it and
+  read 0.77% and 1.13% with each bank's current fed along its straps
+  (top-ir-spread-v12).
 
 ## Tools
 
