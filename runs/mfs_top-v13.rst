@@ -89,3 +89,19 @@ met at both corners (+24.0 ps SS, +9.5 ps FF). The worst paths are core
 registers. The global route (32 minutes; top-grt-v13) ended at -16.4 ps
 with 0.12 ns of negative slack in all and no congestion marker, and
 detailed routing went ahead on it.
+
+The detailed route (71 minutes; top-route-v13) ended with 0 violations
+and 0 antenna violations. The ECO stage (top-eco-v13) read -16.7 ps of
+setup at SS and -12.3 ps of hold at FF on the extracted routed layout,
+clocked seven registers later (all on port paths, where the skew window
+bounds the move), sized the setup misses down to -7.85 ps on nine
+endpoints (the worst a return select of core 3) and repaired hold to
++10.0 ps with 208 buffers. Its ECO route of every net was in its second
+iteration when the machine was replaced, and layout v13 has no final
+database and no sign-off figure.
+
+The ECO stage's setup repair had stopped at 120 moves and a margin of
+0, a limit set while the ECO route routed the changed nets alone. Since
+the ECO route routes every net again, the repair now runs to every
+failing endpoint with 5 ps of margin for up to 400 moves (``284b5a9``):
+on top-final-v12 sign-off had read 12.4 ps worse than the ECO stage.
