@@ -103,5 +103,5 @@ database and no sign-off figure.
 The ECO stage's setup repair had stopped at 120 moves and a margin of
 0, a limit set while the ECO route routed the changed nets alone. Since
 the ECO route routes every net again, the repair now runs to every
-failing endpoint with 5 ps of margin for up to 400 moves (``284b5a9``):
+failing endpoint with 12 ps of margin for up to 400 moves:
 on top-final-v12 sign-off had read 12.4 ps worse than the ECO stage.

@@ -270,18 +270,19 @@ release_nets $held
 # setup
 # The route stage repairs setup on global-route parasitics and stops after
 # 100 moves. Here every failing endpoint is repaired on the extracted
-# layout to a margin of 5 ps, for at most 400 moves; hold is repaired after
-# it. The ECO route routes every net again along its guide, so the number
-# of changed nets does not bound the moves. The margin covers the distance
-# between this stage's estimate and sign-off's extraction: on top-final-v12
-# this stage read -72.8 ps and sign-off -85.2 ps.
+# layout to a margin of 12 ps, for at most 400 moves; hold is repaired
+# after it. The ECO route routes every net again along its guide, so the
+# number of changed nets does not bound the moves. The margin covers the
+# distance between this stage's estimate and the layout after the ECO
+# route: on top-final-v12 this stage read -72.8 ps, and the extracted
+# layout after its ECO route and sign-off both read -85.2 ps.
 # Sizing only: a buffering move builds its tree from the global routes,
 # and on top-final-v5 one net's routes did not reach its pins (RSZ-0074
 # at fanout37947), which stopped the stage. Should the repair stop all
 # the same, the stage goes on from where it stopped and says so.
 if {[sta::worst_slack -corner slow -max] < 0} {
   set held [hold_nets_into_held_cells]
-  if {[catch {repair_timing -setup -setup_margin 5 -repair_tns 100 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose} message]} {
+  if {[catch {repair_timing -setup -setup_margin 12 -repair_tns 100 -max_iterations 400 -skip_pin_swap -skip_gate_cloning -skip_buffer_removal -skip_buffering -verbose} message]} {
     puts "eco: setup repair stopped: $message"
   }
   release_nets $held

@@ -67,7 +67,7 @@ the machine was replaced during its ECO route, so no final layout and no
 sign-off figure of it exists. Both levels are being built again from an
 empty build folder on this machine, the bank at 8 threads (bank-final-z)
 and then the top (v14), with the ECO stage's setup repair taken to every
-failing endpoint with 5 ps of margin (`284b5a9`).
+failing endpoint with 12 ps of margin.
 
 On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
 passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
