@@ -105,3 +105,27 @@ The ECO stage's setup repair had stopped at 120 moves and a margin of
 the ECO route routes every net again, the repair now runs to every
 failing endpoint with 12 ps of margin for up to 400 moves:
 on top-final-v12 sign-off had read 12.4 ps worse than the ECO stage.
+
+Layout v14: both levels again on a new machine
+----------------------------------------------
+
+The machine was replaced, and both levels were built again from an empty
+build folder with the flow as committed. ``make bank-final bank-views
+NUM_CORES=8`` (1 h 17 min; bank-final-z) gave the figures of bank-final-y
+to the digit, with its ECO route in two starts as before, and the whole
+sign-off run reads SIGNOFF PASS (bank-signoff-s, 42 minutes). The top's
+synthesized netlist, placement and tree equal those of v13 to the digit
+(top-place-v14, top-cts-v14); its global route reads -16.7 ps where v13
+read -16.4 ps (top-grt-v14), and its detailed route ends with 0
+violations (63 minutes at 14 threads; top-route-v14).
+
+The ECO stage (top-eco-v14) read far worse figures on the extracted
+routed layout than v13's had: -51.4 ps of setup at SS and -29.4 ps of
+hold at FF, against -16.7 ps and -12.3 ps. The worst setup path leaves
+bank 0's ``ret_core[0]`` at 851.8 ps and spends 225 ps in four BUFx12f
+wire buffers before the return select's logic; the worst hold paths end
+at bank 3's request data inputs, whose view asks 134.5 ps of hold at FF.
+Sizing took the first path out within eight moves, and the repair ended
+at -13.8 ps at ``u_return.core[3].select[4]`` (an input path from core 3's
+``c3_ret_ready``), 22 endpoints within the margin of 12 ps; hold was
+repaired to +10.0 ps with 417 buffers, against 208 on v13.

@@ -64,10 +64,19 @@ Layout v13 of the top on this RTL reached the global route at -16.4 ps in
 the flow's estimate, where v12 had read -91.5 ps, with no congestion
 (top-place-v13 to top-grt-v13); its detailed route and ECO stage ran, and
 the machine was replaced during its ECO route, so no final layout and no
-sign-off figure of it exists. Both levels are being built again from an
-empty build folder on this machine, the bank at 8 threads (bank-final-z)
-and then the top (v14), with the ECO stage's setup repair taken to every
-failing endpoint with 12 ps of margin.
+sign-off figure of it exists. Both levels were built again from an empty
+build folder on this machine. The bank, at 8 threads, has the figures of
+bank-final-y to the digit, and its whole sign-off run reads SIGNOFF PASS
+(bank-final-z, bank-signoff-s). The top (v14) matched v13 to the digit
+through the tree, and its global route to within 0.3 ps (-16.7 ps, no
+congestion); its detailed route ends with 0 violations (top-route-v14).
+The ECO stage now repairs setup at every failing endpoint with 12 ps of
+margin; on the extracted routed layout it read -51.4 ps before the
+repair, on bank 0's return output through four wire buffers, and -29.4 ps
+of hold at FF at bank 3's request inputs, and left -13.8 ps at a return
+select of core 3 in its estimate, with hold at +10.0 ps (top-eco-v14).
+Its ECO route, the final stage and sign-off follow; no sign-off figure of
+v14 exists yet.
 
 On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
 passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
