@@ -126,6 +126,17 @@ bank 0's ``ret_core[0]`` at 851.8 ps and spends 225 ps in four BUFx12f
 wire buffers before the return select's logic; the worst hold paths end
 at bank 3's request data inputs, whose view asks 134.5 ps of hold at FF.
 Sizing took the first path out within eight moves, and the repair ended
-at -13.8 ps at ``u_return.core[3].select[4]`` (an input path from core 3's
-``c3_ret_ready``), 22 endpoints within the margin of 12 ps; hold was
-repaired to +10.0 ps with 417 buffers, against 208 on v13.
+at -13.8 ps at ``u_return.core[3].select[4]``, 22 endpoints within the
+margin of 12 ps; hold was repaired to +10.0 ps with 417 buffers, against
+208 on v13. Timed on the repaired database with the routed layout's
+parasitics and the new nets estimated (a session of its own, beside the
+ECO route), that endpoint reads -17.6 ps on a path from bank 0's
+``ret_core[0]`` through the same four wire buffers (225 ps at SS after a
+clock-to-output of 419.3 ps), and the worst reads -22.8 ps at
+``u_return.core[2].select[3]``; ten endpoints miss, all return selects
+and return credit registers::
+
+   u_return.core[2].select[3]$_SDFF_PP0_/D        1475.9 1498.7  -22.8 (VIOLATED)
+   u_return.core[3].select[4]$_SDFF_PP0_/D        1469.7 1487.2  -17.6 (VIOLATED)
+   u_return.core[2].select[2]$_SDFF_PP0_/D        1478.3 1491.3  -13.0 (VIOLATED)
+   u_broadcast.core[2].bank[1].return_count[1]$_SDFF_PP1_/D  1465.0 1473.3  -8.4 (VIOLATED)
