@@ -133,7 +133,7 @@ parasitics and the new nets estimated (a session of its own, beside the
 ECO route), that endpoint reads -17.6 ps on a path from bank 0's
 ``ret_core[0]`` through the same four wire buffers (225 ps at SS after a
 clock-to-output of 419.3 ps), and the worst reads -22.8 ps at
-``u_return.core[2].select[3]``; ten endpoints miss, all return selects
+``u_return.core[2].select[3]``; the twelve endpoints that the report listed all miss, return selects
 and return credit registers::
 
    u_return.core[2].select[3]$_SDFF_PP0_/D        1475.9 1498.7  -22.8 (VIOLATED)
