@@ -140,3 +140,15 @@ and return credit registers::
    u_return.core[3].select[4]$_SDFF_PP0_/D        1469.7 1487.2  -17.6 (VIOLATED)
    u_return.core[2].select[2]$_SDFF_PP0_/D        1478.3 1491.3  -13.0 (VIOLATED)
    u_broadcast.core[2].bank[1].return_count[1]$_SDFF_PP1_/D  1465.0 1473.3  -8.4 (VIOLATED)
+
+After the ECO route (0 violations, one start of 79 minutes) the flow read
+-26.2 ps of setup at SS and +8.7 ps of hold at FF (top-final-v14). The
+timing checks of sign-off (top-signoff-v14-timing) read the same -26.2 ps
+in ``func`` at SS on 36 endpoints, every one on the return path, with the
+other 35 slack items passing. The skew-room report (top-skew-room-v14)
+finds every one of the 28 missing registers with 50 to 81 ps of room for a
+later clock. The ECO stage had given them none: its slack search took the
+first path of a search that returns one path for each group, which for the
+return selects was a reset path of the max-delay group at +694.6 ps, so the
+loop that adds clock stages never started (probe-eco-skew-v14). The search
+now takes the worst over every group; that change has not run on a layout.

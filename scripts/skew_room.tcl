@@ -39,12 +39,17 @@ foreach corner {slow fast} {
   read_spef -corner $corner $::env(TOP_BUILD)/6_final.spef
 }
 
+# the worst slack over every path group: a search returns one path for
+# each group, and the first need not be the worst
 proc worst {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return ""
+  set worst ""
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set slack [expr {[$path slack] * 1e12}]
+    if {$worst eq "" || $slack < $worst} {
+      set worst $slack
+    }
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return $worst
 }
 proc ps {value} {
   if {$value eq ""} {

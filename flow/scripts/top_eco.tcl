@@ -149,12 +149,17 @@ read_spef_for_corners ${report_prefix}_before.spef
 # within 37 ps of the mean clock arrival at SS and FF, 10 ps inside
 # sign-off's port skew limit of 47.15 ps. Hold is repaired after this as
 # before.
+# the worst slack over every path group: a search returns one path for
+# each group, and the first need not be the worst. On top-eco-v14 the
+# return selects' first path was a reset path of the max-delay group
+# (+694.6 ps at u_return.core[0].select[2]), so the register that missed
+# by 51.4 ps in the clock's group got no later clock.
 proc worst_ps {args} {
-  set paths [find_timing_paths {*}$args -group_path_count 1]
-  if {[llength $paths] == 0} {
-    return 1e6
+  set worst 1e6
+  foreach path [find_timing_paths {*}$args -group_path_count 1] {
+    set worst [expr {min($worst, [$path slack] * 1e12)}]
   }
-  return [expr {[[lindex $paths 0] slack] * 1e12}]
+  return $worst
 }
 proc skew_room_ps {inst} {
   set data [get_pins [get_full_name $inst]/D]

@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top final layout on the RTL at 1d53ac7 (top-final-v12): the four banks in mirrored pairs about the spine, the sensor at its south end and the logic in the corridor by the core ports](runs/mfs_top-final-v12.png)
+![mfs_top final layout on the RTL at f1c441b (top-final-v14): the four banks in mirrored pairs about the spine, the notch at the north-east, the sensor at the spine's south end and the logic in the corridor by the core ports](runs/mfs_top-final-v14.png)
 
 ## Targets and measured results
 
@@ -73,10 +73,28 @@ congestion); its detailed route ends with 0 violations (top-route-v14).
 The ECO stage now repairs setup at every failing endpoint with 12 ps of
 margin; on the extracted routed layout it read -51.4 ps before the
 repair, on bank 0's return output through four wire buffers, and -29.4 ps
-of hold at FF at bank 3's request inputs, and left -13.8 ps at a return
-select of core 3 in its estimate, with hold at +10.0 ps (top-eco-v14).
-Its ECO route, the final stage and sign-off follow; no sign-off figure of
-v14 exists yet.
+of hold at FF at bank 3's request inputs (top-eco-v14). After the ECO
+route (0 violations) and the final stage, the flow reads -26.2 ps of
+setup at SS and hold met at +8.7 ps (FF) (top-final-v14, picture
+`runs/mfs_top-final-v14.png`). Sign-off's timing checks on top-final-v14
+(top-signoff-v14-timing, `--only timing`, 22 minutes) read setup -26.2 ps
+in `func` at SS on 36 of 23,125 endpoints (0.345 ns in all), from
+`u_bank0/ret_core[0]` to `u_return.core[2].select[3]`; the other 35 slack
+items pass, hold and `shift` among them, and the reset paths' max-delay
+group, which holds the paths from `rst_n` to the ready and return-valid
+outputs, meets with +247.9 ps at its worst. A whole sign-off run
+on v14 was started and had not ended at this landing.
+
+The skew-room report on top-final-v14 (top-skew-room-v14) finds all 28
+registers that miss in `u_return` with room for a later clock that covers
+the miss (50 to 81 ps against misses up to 26.2 ps). The ECO stage gave
+them none because its slack search took the first path group that a
+search returned, a reset path of the max-delay group (+694.6 ps at
+`u_return.core[0].select[2]`), not the worst; it now takes the worst
+over every group (`flow/scripts/top_eco.tcl`, and the same in
+`scripts/skew_room.tcl`). That fix has not run on a layout: the next step
+is `make top-final` from the saved detailed route, which reruns the ECO
+stage, the ECO route and the final stage, then the whole sign-off run.
 
 On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
 passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
@@ -118,9 +136,9 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
-* **setup at the top** (row `mfs_top:slack`): top-final-v12 missed by
-  85.2 ps; the layout on the present RTL has no sign-off figure yet (see
-  above);
+* **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
+  present RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
+  path (top-signoff-v14-timing); the ECO stage's fix above has not run;
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
