@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the RTL at `1d53ac7` (top-final-v12), whole sign-off run: -85.2 ps setup (SS, `func`, 141 of 23,140 endpoints, 3.20 ns in all) and -13.7 ps from `rst_n` to `c2_rd_ready` (4 of 571 outputs), hold met (+3.7 ps, FF), `shift` met; flat across both levels: -85.2 ps setup (SS), hold met (+0.7 ps, FF); on the RTL before it (`56f1519`), top-final-v11: -25.7 ps setup, hold +4.2 ps | bank: bank-signoff-p at `89dae11`; top: top-signoff-v12 and top-flat-v12 on top-final-v12 (flow `1cb5582`); top-signoff-v11-timing on top-final-v11 (flow `b1e2306`) |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the present RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-s on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
@@ -37,10 +37,11 @@ one Liberty view and is an estimate too.
 
 ## Status
 
-The design is not signed off. The RTL stands at `f1c441b`; the top's
-layout figures in the table above come from its last complete layout,
-top-final-v12, on the RTL at `1d53ac7` (flow `1cb5582`), and are those of
-the RTL before the two changes below.
+The design is not signed off. The RTL stands at `f1c441b`. In the table
+above, the core clock row gives the top's layout on this RTL,
+top-final-v14 (flow `bfa4d9b`, figures at `83830b3`); the other layout
+rows of the top come from top-final-v12, on the RTL at `1d53ac7` (flow
+`1cb5582`), since the whole sign-off run on v14 has not ended.
 
 Two RTL changes came from the sign-off command's slack report on
 top-final-v12 (run record *The send decision without the released-count
