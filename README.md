@@ -84,7 +84,9 @@ in `func` at SS on 36 of 23,125 endpoints (0.345 ns in all), from
 items pass, hold and `shift` among them, and the reset paths' max-delay
 group, which holds the paths from `rst_n` to the ready and return-valid
 outputs, meets with +247.9 ps at its worst. A whole sign-off run
-on v14 was started and had not ended at this landing.
+on v14 had passed 16 checks, LVS among them, read slack open and failed
+crossings (see Open) when this landing was made; DRC and the rest had not
+reported (top-signoff-v14).
 
 The skew-room report on top-final-v14 (top-skew-room-v14) finds all 28
 registers that miss in `u_return` with room for a later clock that covers
@@ -137,6 +139,12 @@ Closed:
 
 Open (the top's items stand in `signoff/pending` with their reasons):
 
+* **reset synchronizer structure** (row `mfs_top:crossings`): the whole
+  sign-off run on v14 fails the crossings check on `rst_n`, since the
+  ready outputs' copy of the synchronizer's last stage, added at
+  `f1c441b`, takes its input from the first stage, which then feeds two
+  flip-flops (top-signoff-v14, not ended at this landing). The RTL needs
+  the copy fed otherwise, keeping the reset path's one-cycle bound;
 * **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
   present RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
   path (top-signoff-v14-timing); the ECO stage's fix above has not run;
