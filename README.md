@@ -84,7 +84,7 @@ in `func` at SS on 36 of 23,125 endpoints (0.345 ns in all), from
 items pass, hold and `shift` among them, and the reset paths' max-delay
 group, which holds the paths from `rst_n` to the ready and return-valid
 outputs, meets with +247.9 ps at its worst. A whole sign-off run
-on v14 had passed 16 checks, LVS among them, read slack open and failed
+on v14 had passed 18 checks, LVS and power among them, read slack open and failed
 crossings (see Open) when this landing was made; DRC and the rest had not
 reported (top-signoff-v14).
 
