@@ -32,7 +32,7 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=latency,messages",
+      "+test=latency,messages,write_rate",
       "+test=stall_rules,ring_lookup",
       "+test=commit_order,clear_stalled",
       "+test=return_hold,return_order",

@@ -40,7 +40,7 @@
     "instance": "dut.u_bank0",
     "plusargs": [
       "+test=workload",
-      "+test=latency,messages",
+      "+test=latency,messages,write_rate",
       "+test=stall_rules",
       "+test=commit_order,clear_stalled",
       "+test=return_hold,return_order",

@@ -9,6 +9,10 @@ package mfs_pkg;
   localparam int QUEUE_DEPTH = 6;
   localparam int RETURN_CREDITS = 2;
 
+  // a write is checked in the cycle after its transfer and sent at the
+  // earliest in the one after that, so a third entry keeps one write a cycle
+  localparam int WRITE_ENTRIES = 3;
+
   localparam int ADDR_BITS = 13;
   localparam int BANK_ADDR_BITS = 11;
   localparam int DATA_BITS = 128;

@@ -34,18 +34,15 @@ module mfs_port
 
   output logic [SLOTS-1:0]          write_slot,
   output logic [ROW_BITS-1:0]       write_row,
-  output logic [1:0][SLOTS-1:0]     write_entry_slot,
-  output logic [1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
-  output logic [1:0][ROW_BITS-1:0]  write_entry_row,
-  input  logic [1:0]                write_entry_pass,
+  output logic [WRITE_ENTRIES-1:0][SLOTS-1:0] write_entry_slot,
+  output logic [WRITE_ENTRIES-1:0][COLUMNS-1:0] write_entry_column,
+  output logic [WRITE_ENTRIES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
+  output logic [WRITE_ENTRIES-1:0][ROW_BITS-1:0] write_entry_row,
+  output logic [WRITE_ENTRIES-1:0]  write_entry_open,
+  input  logic [WRITE_ENTRIES-1:0]  write_entry_pass,
 
-  output logic                      write_head_open,
   output logic [BANKS-1:0]          write_head_bank,
   output logic [COLUMNS-1:0]        write_head_column,
-  output logic                      write_second_open,
-  output logic [SLOTS-1:0]          write_second_slot,
-  output logic [COLUMNS-1:0]        write_second_column,
-  output logic [ROW_BITS-1:0]       write_second_row,
 
   output logic                      message_valid,
   output logic [1:0]                message_type,
@@ -102,27 +99,25 @@ module mfs_port
 
   write_entry_t write_arriving;
   write_entry_t write_head;
-  write_entry_t write_second;
   logic         write_head_valid;
   logic         write_second_valid;
+  logic         write_third_valid;
   logic         write_head_dropped;
-  logic         write_second_dropped;
-  logic         write_head_dropped_now;
-  logic         write_second_dropped_now;
+  logic         write_head_pass;
   logic         write_ready_q;
   logic         write_enqueue;
   logic         write_dequeue;
   logic         write_drop;
-  logic         write_head_load;
-  logic         write_second_load;
-  write_entry_t [1:0] write_entry_q;
-  logic [1:0][DATA_BITS-1:0] write_data_q;
-  logic         write_in_pointer;
-  logic         write_out_pointer;
-  logic         write_data_pointer;
-  logic [CORES-1:0][1:0][SLOTS-1:0] write_slot_copy_q;
-  logic [CORES-1:0][1:0][COLUMNS-1:0] write_column_copy_q;
-  logic [1:0]   write_pass_q;
+  write_entry_t [WRITE_ENTRIES-1:0] write_entry_q;
+  logic [WRITE_ENTRIES-1:0][DATA_BITS-1:0] write_data_q;
+  logic [WRITE_ENTRIES-1:0] write_entry_valid;
+  logic [WRITE_ENTRIES-1:0] write_entry_dropped;
+  logic [WRITE_ENTRIES-1:0] write_in_pointer;
+  logic [WRITE_ENTRIES-1:0] write_out_pointer;
+  logic [WRITE_ENTRIES-1:0] write_data_pointer;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][SLOTS-1:0] write_slot_copy_q;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][COLUMNS-1:0] write_column_copy_q;
+  logic [WRITE_ENTRIES-1:0] write_pass_q;
 
   read_entry_t  read_arriving;
   read_entry_t  read_head;
@@ -159,12 +154,12 @@ module mfs_port
   assign msg_ready = message_ready_q && ready_rst_n;
 
   // write buffer
-  // The two writes that the buffer holds stay in two entries, and the head
-  // is the entry under write_out_pointer, so the send decision moves one
-  // pointer and not the head's registers. An entry is written in every cycle
-  // in which the buffer has room, so its load follows a register alone: with
-  // room, the second entry is empty, and the entry under write_in_pointer
-  // holds no waiting write.
+  // The three writes that the buffer holds stay in three entries, and the
+  // head is the entry under the one-hot write_out_pointer, so the send
+  // decision moves one pointer and not the head's registers. An entry is
+  // written in every cycle in which the buffer has room, so its load follows
+  // a register alone: with room, the entry under write_in_pointer holds no
+  // waiting write.
   assign write_arriving.addr = wr_addr;
   assign write_arriving.bank = BANKS'(1) << wr_addr[1:0];
   assign write_arriving.slot = SLOTS'(1) << wr_slot;
@@ -174,25 +169,54 @@ module mfs_port
   assign write_enqueue = wr_valid && wr_ready;
   assign write_drop = write_head_valid && write_head_dropped;
   assign write_dequeue = send_write || write_drop;
-  // the dropped flags follow the head and the second place, not the entries
-  assign write_head_load = write_second_valid ? write_dequeue : (write_enqueue && (!write_head_valid || write_dequeue));
-  assign write_second_load = write_enqueue && write_head_valid;
 
-  assign write_head_dropped_now = write_head_dropped || ((write_head.slot & clear_slots) != '0);
-  assign write_second_dropped_now = write_second_dropped || ((write_second.slot & clear_slots) != '0);
+  for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : write_entry
+    always_ff @(posedge clk) begin
+      if (write_ready_q && write_in_pointer[i]) begin
+        write_entry_q[i] <= write_arriving;
+        write_data_q[i] <= wr_data;
+      end
+    end
 
-  always_ff @(posedge clk) begin
-    if (write_ready_q) begin
-      write_entry_q[write_in_pointer] <= write_arriving;
-      write_data_q[write_in_pointer] <= wr_data;
+    always_ff @(posedge clk) begin
+      if (!rst_n)
+        write_entry_valid[i] <= 1'b0;
+      else
+        write_entry_valid[i] <= (write_entry_valid[i] && !(write_dequeue && write_out_pointer[i])) || (write_enqueue && write_in_pointer[i]);
+    end
+
+    // a clear drops the waiting writes of its slot, but not one that
+    // transfers in the clear's cycle
+    always_ff @(posedge clk) begin
+      if (write_ready_q && write_in_pointer[i])
+        write_entry_dropped[i] <= 1'b0;
+      else
+        write_entry_dropped[i] <= write_entry_dropped[i] || ((write_entry_q[i].slot & clear_slots) != '0);
+    end
+
+    assign write_entry_open[i] = write_entry_valid[i] && !write_entry_dropped[i];
+    assign write_entry_column[i] = write_entry_q[i].column;
+  end
+
+  // head select
+  always_comb begin
+    write_head = '0;
+    write_head_dropped = 1'b0;
+    write_head_pass = 1'b0;
+    send_data = '0;
+    for (int i = 0; i < WRITE_ENTRIES; i++) begin
+      if (write_out_pointer[i]) begin
+        write_head = write_head | write_entry_q[i];
+        write_head_dropped = write_head_dropped | write_entry_dropped[i];
+        write_head_pass = write_head_pass | write_pass_q[i];
+      end
+      if (write_data_pointer[i])
+        send_data = send_data | write_data_q[i];
     end
   end
 
-  assign write_head = write_entry_q[write_out_pointer];
-  assign write_second = write_entry_q[!write_out_pointer];
-
   // write check
-  // The scoreboard checks both entries in every cycle, and each entry's
+  // The scoreboard checks every entry in every cycle, and each entry's
   // result is registered, so the send decision reads one register and not
   // the released-count lookup. An entry that is written in a cycle has no
   // valid result in the next, and is checked then; a write is therefore
@@ -202,23 +226,23 @@ module mfs_port
   // readers change only while no request of their slot is in flight, so an
   // old pass is still a pass (assertion write_pass_still_holds below).
   // Each entry's select drives the released-count lookup of every reader,
-  // 36 loads a bit; each reader's lookup has its own copy of both entries'
+  // 36 loads a bit; each reader's lookup has its own copy of every entry's
   // slot and column, and keep stops synthesis from merging the copies again.
   for (genvar j = 0; j < CORES; j++) begin : write_select_copy
-    (* keep *)
-    always_ff @(posedge clk) begin
-      if (write_ready_q) begin
-        write_slot_copy_q[j][write_in_pointer] <= write_arriving.slot;
-        write_column_copy_q[j][write_in_pointer] <= COLUMNS'(1) << wr_column;
+    for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : entry
+      (* keep *)
+      always_ff @(posedge clk) begin
+        if (write_ready_q && write_in_pointer[i]) begin
+          write_slot_copy_q[j][i] <= write_arriving.slot;
+          write_column_copy_q[j][i] <= COLUMNS'(1) << wr_column;
+        end
       end
-    end
 
-    for (genvar i = 0; i < 2; i++) begin : entry
       assign write_entry_select[i][j] = entry_select(write_slot_copy_q[j][i], write_column_copy_q[j][i]);
     end
   end
 
-  for (genvar i = 0; i < 2; i++) begin : write_check
+  for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : write_check
     assign write_entry_slot[i] = write_entry_q[i].slot;
     assign write_entry_row[i] = write_entry_q[i].row;
 
@@ -226,71 +250,58 @@ module mfs_port
       if (!rst_n)
         write_pass_q[i] <= 1'b0;
       else
-        write_pass_q[i] <= write_entry_pass[i] && !(write_ready_q && (write_in_pointer == 1'(i)));
+        write_pass_q[i] <= write_entry_pass[i] && !(write_ready_q && write_in_pointer[i]);
     end
   end
 
+  // occupancy
+  // head, second and third valid stand for one, two and three writes held
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_head_valid <= 1'b0;
       write_second_valid <= 1'b0;
+      write_third_valid <= 1'b0;
       write_ready_q <= 1'b0;
     end
     else begin
       write_head_valid <= write_second_valid || (write_head_valid && !write_dequeue) || write_enqueue;
-      write_second_valid <= (write_second_valid || (write_head_valid && write_enqueue)) && !write_dequeue;
-      write_ready_q <= write_dequeue || !(write_second_valid || (write_head_valid && write_enqueue));
+      write_second_valid <= write_third_valid || (write_second_valid && (write_enqueue || !write_dequeue)) || (write_head_valid && write_enqueue && !write_dequeue);
+      write_third_valid <= (write_third_valid || (write_second_valid && write_enqueue)) && !write_dequeue;
+      write_ready_q <= write_dequeue || !(write_third_valid || (write_second_valid && write_enqueue));
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (write_head_load)
-      write_head_dropped <= write_second_valid && write_second_dropped_now;
-    else
-      write_head_dropped <= write_head_dropped_now;
-    if (write_second_load)
-      write_second_dropped <= 1'b0;
-    else
-      write_second_dropped <= write_second_dropped_now;
-  end
-
-  always_ff @(posedge clk) begin
-    if (!rst_n)
-      write_in_pointer <= 1'b0;
-    else if (write_enqueue)
-      write_in_pointer <= !write_in_pointer;
-  end
-
-  // the out pointer has a copy for the head's fields and pass, which lie on
+  // pointers
+  // The out pointer has a copy for the head's fields and pass, which lie on
   // the send decision's path, and one for the 128-bit data; keep stops
-  // synthesis from merging them
-  (* keep *)
+  // synthesis from merging them.
   always_ff @(posedge clk) begin
     if (!rst_n)
-      write_out_pointer <= 1'b0;
-    else if (write_dequeue)
-      write_out_pointer <= !write_out_pointer;
+      write_in_pointer <= WRITE_ENTRIES'(1);
+    else if (write_enqueue)
+      write_in_pointer <= {write_in_pointer[WRITE_ENTRIES-2:0], write_in_pointer[WRITE_ENTRIES-1]};
   end
 
   (* keep *)
   always_ff @(posedge clk) begin
     if (!rst_n)
-      write_data_pointer <= 1'b0;
+      write_out_pointer <= WRITE_ENTRIES'(1);
     else if (write_dequeue)
-      write_data_pointer <= !write_data_pointer;
+      write_out_pointer <= {write_out_pointer[WRITE_ENTRIES-2:0], write_out_pointer[WRITE_ENTRIES-1]};
+  end
+
+  (* keep *)
+  always_ff @(posedge clk) begin
+    if (!rst_n)
+      write_data_pointer <= WRITE_ENTRIES'(1);
+    else if (write_dequeue)
+      write_data_pointer <= {write_data_pointer[WRITE_ENTRIES-2:0], write_data_pointer[WRITE_ENTRIES-1]};
   end
 
   assign write_slot = write_head.slot;
   assign write_row = write_head.row;
-
-  // the writes still in the buffer, which a commit of their row waits for
-  assign write_head_open = write_head_valid && !write_head_dropped;
   assign write_head_bank = write_head.bank;
   assign write_head_column = write_head.column;
-  assign write_second_open = write_second_valid && !write_second_dropped;
-  assign write_second_slot = write_second.slot;
-  assign write_second_column = write_second.column;
-  assign write_second_row = write_second.row;
 
   // read buffer
   // as for writes, the two reads stay in two entries, the head is the entry
@@ -430,7 +441,7 @@ module mfs_port
 
   // request choice
   assign read_ok = read_head_valid && (read_head_cleared || read_entry_pass[read_select_pointer]) && ((queue_available & return_available & read_head.bank) != '0);
-  assign write_ok = write_head_valid && !write_head_dropped && write_pass_q[write_out_pointer] && ((queue_available & write_head.bank) != '0);
+  assign write_ok = write_head_valid && !write_head_dropped && write_head_pass && ((queue_available & write_head.bank) != '0);
   assign send_read = read_ok && (!write_ok || turn_read);
   assign send_write = write_ok && (!read_ok || !turn_read);
 
@@ -452,21 +463,28 @@ module mfs_port
   assign address_write = turn_read ? !read_ok : write_ok;
   assign send_addr = address_write ? {write_head.addr[12:10], write_head.addr[9:2]} : {read_head.addr[12:10], read_head.addr[9:2]};
   assign send_tag = read_head.tag;
-  assign send_data = write_data_q[write_data_pointer];
   assign send_data_valid = write_head_valid;
 
   // Icarus Verilog, which runs the four-state simulation, does not parse
   // concurrent assertions; the bench's simulator checks them.
 `ifndef __ICARUS__
-  // The data entries rest on two facts of the buffer: with room, the second
-  // entry is empty, so the entry under write_in_pointer holds no waiting
-  // write; and a write leaves only from a valid head.
-  room_leaves_second_empty: assert property (
-    @(posedge clk) disable iff (!rst_n) write_ready_q |-> !write_second_valid
+  // The entries rest on two facts of the buffer: with room, the third place
+  // is empty, so the entry under write_in_pointer holds no waiting write;
+  // and a write leaves only from a valid head.
+  room_leaves_third_empty: assert property (
+    @(posedge clk) disable iff (!rst_n) write_ready_q |-> !write_third_valid
+  );
+
+  in_entry_free_with_room: assert property (
+    @(posedge clk) disable iff (!rst_n) write_ready_q |-> (write_entry_valid & write_in_pointer) == '0
   );
 
   dequeue_from_valid_head: assert property (
-    @(posedge clk) disable iff (!rst_n) write_dequeue |-> write_head_valid
+    @(posedge clk) disable iff (!rst_n) write_dequeue |-> (write_entry_valid & write_out_pointer) != '0
+  );
+
+  write_count_follows_entries: assert property (
+    @(posedge clk) disable iff (!rst_n) $countones(write_entry_valid) == 32'(write_head_valid) + 32'(write_second_valid) + 32'(write_third_valid)
   );
 
   // Both second entries load without the send decision, which is right only
@@ -476,10 +494,14 @@ module mfs_port
   );
 
   // The pointers stand as far apart as the buffer holds entries, so the
-  // head is the entry under the out pointer and the second the other one,
-  // and every copy of an out pointer equals the pointer.
+  // head is the entry under the out pointer, and every copy of an out
+  // pointer equals the pointer.
   write_pointers_follow_count: assert property (
-    @(posedge clk) disable iff (!rst_n) (write_in_pointer ^ write_out_pointer) == (write_head_valid ^ write_second_valid)
+    @(posedge clk) disable iff (!rst_n)
+      (write_head_valid || write_in_pointer == write_out_pointer)
+      && (!write_head_valid || write_second_valid || write_in_pointer == {write_out_pointer[WRITE_ENTRIES-2:0], write_out_pointer[WRITE_ENTRIES-1]})
+      && (!write_second_valid || write_third_valid || write_out_pointer == {write_in_pointer[WRITE_ENTRIES-2:0], write_in_pointer[WRITE_ENTRIES-1]})
+      && (!write_third_valid || write_in_pointer == write_out_pointer)
   );
 
   read_pointers_follow_count: assert property (
@@ -494,7 +516,7 @@ module mfs_port
   // the entry as it stands in the cycle of the send passes too, since the
   // counts that it reads have not fallen since.
   write_pass_still_holds: assert property (
-    @(posedge clk) disable iff (!rst_n) send_write |-> write_entry_pass[write_out_pointer]
+    @(posedge clk) disable iff (!rst_n) send_write |-> (write_entry_pass & write_out_pointer) != '0
   );
 
   read_pointer_copies_agree: assert property (

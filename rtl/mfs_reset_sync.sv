@@ -4,8 +4,8 @@ module mfs_reset_sync #(
   input  logic clk,
   input  logic rst_n,
   output logic rst_sync_n,
-  // a last stage of its own for the ready outputs' reset, so that those
-  // paths do not wait behind the buffers of the reset's fanout
+  // a stage of its own for the ready outputs' reset, so that those paths
+  // do not wait behind the buffers of the reset's fanout
   output logic rst_sync_qn
 );
 
@@ -32,16 +32,20 @@ module mfs_reset_sync #(
 
   assign rst_sync_n = ~second_qn;
 
-  if (READY_COPY) begin : ready_copy
+  // The ready stage follows the last stage, since a first stage that fed
+  // two flops could let them leave reset in different cycles. It asserts
+  // with the reset input and releases one edge after the last stage, in the
+  // cycle in which the port buffers' ready registers first rise.
+  if (READY_COPY) begin : ready_stage
     DFFASRHQNx1_ASAP7_75t_R u_ready (
       .CLK(clk),
-      .D(first_qn),
+      .D(rst_sync_n),
       .SETN(1'b1),
       .RESETN(rst_n),
       .QN(rst_sync_qn)
     );
   end
-  else begin : no_ready_copy
+  else begin : no_ready_stage
     assign rst_sync_qn = second_qn;
   end
 

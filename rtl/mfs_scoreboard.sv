@@ -10,19 +10,16 @@ module mfs_scoreboard
 
   input  logic [CORES-1:0][SLOTS-1:0]             write_slot,
   input  logic [CORES-1:0][ROW_BITS-1:0]          write_row,
-  input  logic [CORES-1:0][1:0][SLOTS-1:0]        write_entry_slot,
-  input  logic [CORES-1:0][1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
-  input  logic [CORES-1:0][1:0][ROW_BITS-1:0]     write_entry_row,
-  output logic [CORES-1:0][1:0]                   write_entry_pass,
+  input  logic [CORES-1:0][WRITE_ENTRIES-1:0][SLOTS-1:0] write_entry_slot,
+  input  logic [CORES-1:0][WRITE_ENTRIES-1:0][COLUMNS-1:0] write_entry_column,
+  input  logic [CORES-1:0][WRITE_ENTRIES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select,
+  input  logic [CORES-1:0][WRITE_ENTRIES-1:0][ROW_BITS-1:0] write_entry_row,
+  input  logic [CORES-1:0][WRITE_ENTRIES-1:0]     write_entry_open,
+  output logic [CORES-1:0][WRITE_ENTRIES-1:0]     write_entry_pass,
 
   input  logic [CORES-1:0]                        write_send,
-  input  logic [CORES-1:0]                        write_head_open,
   input  logic [CORES-1:0][BANKS-1:0]             write_head_bank,
   input  logic [CORES-1:0][COLUMNS-1:0]           write_head_column,
-  input  logic [CORES-1:0]                        write_second_open,
-  input  logic [CORES-1:0][SLOTS-1:0]             write_second_slot,
-  input  logic [CORES-1:0][COLUMNS-1:0]           write_second_column,
-  input  logic [CORES-1:0][ROW_BITS-1:0]          write_second_row,
   input  logic [CORES-1:0][BANKS-1:0]             write_done,
 
   input  logic [CORES-1:0]                        message_valid,
@@ -108,8 +105,7 @@ module mfs_scoreboard
     logic [2:0]                                         queue_taken;
 
     logic                                               arriving;
-    logic                                               head_match;
-    logic                                               second_match;
+    logic [WRITE_ENTRIES-1:0]                           entry_match;
     logic [1:0]                                         arriving_port_wait;
     logic                                               arriving_written;
     logic [COUNT_BITS-1:0]                              message_count;
@@ -136,12 +132,12 @@ module mfs_scoreboard
     end
 
     // write check
-    // Each of the port's two write entries is checked in every cycle, and
+    // Each of the port's write entries is checked in every cycle, and
     // the port registers the results. released + depth > row is tested as
     // released + depth + ~row >= 256 in one carry-save step, so the depth
     // select and the row run beside the lookup and only one carry chain
     // follows it.
-    for (genvar i = 0; i < 2; i++) begin : write_entry
+    for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : write_entry
       logic [ROW_BITS-1:0]              write_depth;
       logic                             write_below;
       logic [CORES-1:0]                 write_readers;
@@ -231,9 +227,11 @@ module mfs_scoreboard
     // a message of type 3.
     assign arriving = is_commit[k] && !(clear_valid && (message_slot[k] == clear_slot));
 
-    assign head_match = write_head_open[k] && write_slot[k][message_slot[k]] && write_head_column[k][message_column[k]] && (write_row[k] == message_row[k]);
-    assign second_match = write_second_open[k] && write_second_slot[k][message_slot[k]] && write_second_column[k][message_column[k]] && (write_second_row[k] == message_row[k]);
-    assign arriving_port_wait = 2'(head_match) + 2'(second_match);
+    for (genvar i = 0; i < WRITE_ENTRIES; i++) begin : port_entry
+      assign entry_match[i] = write_entry_open[k][i] && write_entry_slot[k][i][message_slot[k]] && write_entry_column[k][i][message_column[k]] && (write_entry_row[k][i] == message_row[k]);
+    end
+
+    assign arriving_port_wait = 2'($countones(entry_match));
     assign arriving_written = (pending_next == '0) && (arriving_port_wait == '0);
 
     always_comb begin

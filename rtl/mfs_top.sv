@@ -153,17 +153,14 @@ module mfs_top
   logic [CORES-1:0][1:0]                   read_entry_pass;
   logic [CORES-1:0][SLOTS-1:0]             write_slot;
   logic [CORES-1:0][ROW_BITS-1:0]          write_row;
-  logic [CORES-1:0][1:0][SLOTS-1:0]        write_entry_slot;
-  logic [CORES-1:0][1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select;
-  logic [CORES-1:0][1:0][ROW_BITS-1:0]     write_entry_row;
-  logic [CORES-1:0][1:0]                   write_entry_pass;
-  logic [CORES-1:0]                        write_head_open;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][SLOTS-1:0] write_entry_slot;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][COLUMNS-1:0] write_entry_column;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][CORES-1:0][SLOTS*COLUMNS-1:0] write_entry_select;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0][ROW_BITS-1:0] write_entry_row;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0]     write_entry_open;
+  logic [CORES-1:0][WRITE_ENTRIES-1:0]     write_entry_pass;
   logic [CORES-1:0][BANKS-1:0]             write_head_bank;
   logic [CORES-1:0][COLUMNS-1:0]           write_head_column;
-  logic [CORES-1:0]                        write_second_open;
-  logic [CORES-1:0][SLOTS-1:0]             write_second_slot;
-  logic [CORES-1:0][COLUMNS-1:0]           write_second_column;
-  logic [CORES-1:0][ROW_BITS-1:0]          write_second_row;
   logic [CORES-1:0][BANKS-1:0]             write_done;
   logic [CORES-1:0]                        message_valid;
   logic [CORES-1:0][1:0]                   message_type;
@@ -258,7 +255,7 @@ module mfs_top
 
   // port buffers
   // Each core's ready and return-valid outputs are gated by an inverter of
-  // their own on the synchronizer's last stage, so they see the reset's
+  // their own on the synchronizer's ready stage, so they see the reset's
   // assertion at once and do not wait behind the buffers of its fanout to
   // the spine's registers.
   for (genvar k = 0; k < CORES; k++) begin : core
@@ -298,16 +295,13 @@ module mfs_top
       .write_slot(write_slot[k]),
       .write_row(write_row[k]),
       .write_entry_slot(write_entry_slot[k]),
+      .write_entry_column(write_entry_column[k]),
       .write_entry_select(write_entry_select[k]),
       .write_entry_row(write_entry_row[k]),
+      .write_entry_open(write_entry_open[k]),
       .write_entry_pass(write_entry_pass[k]),
-      .write_head_open(write_head_open[k]),
       .write_head_bank(write_head_bank[k]),
       .write_head_column(write_head_column[k]),
-      .write_second_open(write_second_open[k]),
-      .write_second_slot(write_second_slot[k]),
-      .write_second_column(write_second_column[k]),
-      .write_second_row(write_second_row[k]),
       .message_valid(message_valid[k]),
       .message_type(message_type[k]),
       .message_slot(message_slot[k]),
@@ -340,17 +334,14 @@ module mfs_top
     .write_slot(write_slot),
     .write_row(write_row),
     .write_entry_slot(write_entry_slot),
+    .write_entry_column(write_entry_column),
     .write_entry_select(write_entry_select),
     .write_entry_row(write_entry_row),
+    .write_entry_open(write_entry_open),
     .write_entry_pass(write_entry_pass),
     .write_send(send_write),
-    .write_head_open(write_head_open),
     .write_head_bank(write_head_bank),
     .write_head_column(write_head_column),
-    .write_second_open(write_second_open),
-    .write_second_slot(write_second_slot),
-    .write_second_column(write_second_column),
-    .write_second_row(write_second_row),
     .write_done(write_done),
     .message_valid(message_valid),
     .message_type(message_type),

@@ -947,6 +947,162 @@ module mfs_tb;
                                              (i / 2) % SRAMS, i / (2 * SRAMS)));
   endtask
 
+  // write channel rate
+  // Every write of a case is queued at once, so the bench holds wr_valid
+  // high until the last one transfers, and a cycle without a transfer is a
+  // cycle with wr_ready low.
+  localparam int RATE_WRITES = 400;
+  localparam int RATE_STRIDE = 7;
+
+  task automatic test_write_rate();
+    for (int k = 0; k < CORES; k++)
+      rate_after_reset(k);
+
+    for (int k = 0; k < CORES; k++) begin
+      longint cycles [BANKS];
+      bit slow = 0;
+      for (int bank = 0; bank < BANKS; bank++) begin
+        rate_one_bank(k, bank, cycles[bank]);
+        slow |= cycles[bank] != RATE_WRITES;
+      end
+      if (slow)
+        model.error($sformatf("write_rate, one idle bank: c%0d_wr_ took %0d, %0d, %0d and %0d cycles for %0d writes to bank 0, 1, 2 and 3 with c%0d_wr_valid held high; a core that holds valid high transfers once a cycle (Core ports)",
+                              k, cycles[0], cycles[1], cycles[2], cycles[3], RATE_WRITES, k));
+    end
+
+    rate_all_cores();
+  endtask
+
+  // wr_valid is already high when rst_n rises, so the first write transfers
+  // in the first cycle in which wr_ready is high
+  task automatic rate_after_reset(int k);
+    string what = "after a reset, each write to the next bank";
+    int first;
+    int pairs [$];
+    logic [127:0] data [$];
+
+    wait_idle();
+    tick();
+    #(clk_low_ps * 1ps / 2);
+    rst_n = 1'b0;
+    first = model.writes.size();
+    for (int i = 0; i < RATE_WRITES; i++) begin
+      pairs.push_back(i * RATE_STRIDE);
+      data.push_back(push_write(k, i * RATE_STRIDE, 0, 6, 0));
+    end
+    tick(4);
+    #(clk_low_ps * 1ps / 2);
+    rst_n = 1'b1;
+    wait_ready(12);
+    wait_writes(k, 4 * RATE_WRITES);
+    expect_rate(k, write_span(k, first, -1, what), what);
+    rate_read_back(k, pairs, data, 0, 6, 0);
+  endtask
+
+  // rows 0 to 3 of slot 1, column k, one row for each bank
+  task automatic rate_one_bank(int k, int bank, output longint cycles);
+    int first;
+    longint offered;
+    int pairs [$];
+    logic [127:0] data [$];
+
+    wait_idle();
+    tick(20);
+    first = model.writes.size();
+    offered = cycle + 1;
+    for (int i = 0; i < RATE_WRITES; i++) begin
+      pairs.push_back(bank + BANKS * (RATE_WRITES * k + i));
+      data.push_back(push_write(k, pairs[i], 1, k, bank));
+    end
+    wait_writes(k, 4 * RATE_WRITES);
+    cycles = write_span(k, first, offered, $sformatf("every write to bank %0d", bank));
+    rate_read_back(k, pairs, data, 1, k, bank, 8);
+  endtask
+
+  // core k writes bank (i + k) % 4 with its write i, so the four cores meet
+  // at four different banks in every cycle
+  task automatic rate_all_cores();
+    string what = "all four cores at once, each in another bank";
+    int first;
+    longint offered;
+    longint finish = 0;
+    int total = 0;
+    int pairs [CORES][$];
+    logic [127:0] data [CORES][$];
+
+    wait_idle();
+    tick(20);
+    first = model.writes.size();
+    offered = cycle + 1;
+    for (int k = 0; k < CORES; k++)
+      for (int i = 0; i < RATE_WRITES; i++) begin
+        pairs[k].push_back(BANKS * (RATE_WRITES * k + i) + (i + k) % BANKS);
+        data[k].push_back(push_write(k, pairs[k][i], 2, k, 0));
+      end
+    for (int k = 0; k < CORES; k++)
+      wait_writes(k, 4 * RATE_WRITES);
+    for (int k = 0; k < CORES; k++)
+      expect_rate(k, write_span(k, first, offered, what), what);
+
+    foreach (model.writes[id])
+      if (id >= first) begin
+        total++;
+        if (model.writes[id].cycle > finish)
+          finish = model.writes[id].cycle;
+      end
+    $display("write_rate: %s, %0d writes in %0d cycles, %0.2f accesses per cycle", what, total,
+             finish - offered + 1, real'(total) / real'(finish - offered + 1));
+    for (int k = 0; k < CORES; k++)
+      rate_read_back(k, pairs[k], data[k], 2, k, 0);
+  endtask
+
+  // cycles from the offer of core k's first write from write id first on
+  // to the transfer of its last, or from the first transfer if offered is
+  // negative; a write that never transfers fails in wait_writes
+  function automatic longint write_span(int k, int first, longint offered, string what);
+    longint start = -1;
+    longint finish = -1;
+    int count = 0;
+
+    foreach (model.writes[id])
+      if (id >= first && model.writes[id].core == k) begin
+        if (start < 0)
+          start = model.writes[id].cycle;
+        finish = model.writes[id].cycle;
+        count++;
+      end
+    if (offered < 0)
+      offered = start;
+    $display("write_rate: %s: core %0d, %0d writes in %0d cycles, cycles %0d to %0d", what, k, count,
+             finish - offered + 1, offered, finish);
+    return finish - offered + 1;
+  endfunction
+
+  function automatic void expect_rate(int k, longint cycles, string what);
+    if (cycles != RATE_WRITES)
+      model.error($sformatf("write_rate, %s: c%0d_wr_ took %0d cycles for %0d writes with c%0d_wr_valid held high, so c%0d_wr_ready was low in %0d of them; a core that holds valid high transfers once a cycle (Core ports)",
+                            what, k, cycles, RATE_WRITES, k, k, cycles - RATE_WRITES));
+  endfunction
+
+  // the writer commits the row, and the cores take turns to read back every
+  // step-th pair and the last
+  task automatic rate_read_back(int k, int pairs [$], logic [127:0] data [$], int slot, int column, int row,
+                                int step = 1);
+    int ids [$];
+    int picked [$];
+
+    push_message(k, COMMIT, slot, column, row);
+    foreach (pairs[i])
+      if (i % step == 0 || i == pairs.size() - 1) begin
+        ids.push_back(push_read(ids.size() % CORES, pairs[i], slot, column, row));
+        picked.push_back(i);
+      end
+    wait_returned(ids, 8 * RATE_WRITES, "write_rate, pairs read back after their commit");
+    foreach (ids[i])
+      expect_data(ids[i], data[picked[i]], $sformatf("%s, core %0d pair %0d of slot %0d column %0d row %0d",
+                                                    RULE_COMMIT, k, pairs[picked[i]], slot, column, row));
+  endtask
+
   task automatic test_stall_rules();
     int base = SCRATCH;
     logic [127:0] row_data [4][$];
@@ -3292,6 +3448,7 @@ module mfs_tb;
     case (name)
       "workload": test_workload();
       "latency": test_latency();
+      "write_rate": test_write_rate();
       "stall_rules": test_stall_rules();
       "ring_lookup": test_ring_lookup();
       "commit_order": test_commit_order();
