@@ -55,9 +55,11 @@ protocol models*.
        check instead leaves about 445 ps for the row table, compare and
        select inside the 470 ps output budget.
      - medium
-     - A two-entry skid buffer on each input channel, with ``ready`` from a
-       register.
-     - run ``workload``, placed timing of the ``c<k>_*_ready`` outputs
+     - A skid buffer on each input channel, with ``ready`` from a
+       register: two entries for reads, and three for writes, whose check
+       result is held for a cycle.
+     - runs ``workload`` and ``write_rate``, placed timing of the
+       ``c<k>_*_ready`` outputs
    * - R5
      - Core 0 sends a commit of slot 2 that waits for a busy bank, then a
        clear of slot 2. The clear zeroes the counts and the late commit

@@ -56,8 +56,8 @@ Structure
      - function
    * - ``mfs_port``
      - spine
-     - two-entry skid buffer on each input channel of one core, ``ready``
-       from a register, and the choice between the core's passing read and
+     - skid buffers of three writes and two reads, ``ready`` from a
+       register, and the choice between the core's passing read and
        write for its request bus
    * - ``mfs_scoreboard``
      - spine
@@ -94,45 +94,49 @@ Structure
    * - ``mfs_reset_sync``
      - both
      - two-stage reset synchronizer on ``DFFASRHQNx1_ASAP7_75t_R``; that
-       of ``clk`` has a copy of its last stage for the ready outputs
+       of ``clk`` has a third stage for the ready outputs
 
 Port
 ~~~~
 
-The write and read channels of a core each have a two-entry skid buffer.
-Its ``ready`` output is a register that is high while the buffer has a free
-entry, so a core can transfer once a cycle without a combinational path from
-the stall check to the port. The scoreboard checks both entries of each
-buffer in every cycle. A read is sent on its head entry's check of the same
-cycle. A write is sent on its head entry's check of the cycle before,
-which the port holds in a register for each entry, so the send decision
-does not wait for the released-count lookup. An entry that is written in a
-cycle has no held result in the next, so a write is sent at the earliest
-in the second cycle after its transfer. The held result is one cycle old
-and still true when it is used, because a released count only rises,
-except at a clear, which drops the waiting writes of its slot, and
-``depth`` and ``readers`` change only while no request of their slot is in
-flight. When the heads of both channels pass in one cycle, the port
-alternates between them and the loser waits for the next cycle.
-Each buffer holds its two requests in two entries, and a pointer names the
-head's entry, so the head is the entry under the out pointer and the second
-request the other one. An entry is written from the channel's inputs in
-every cycle in which the buffer has room, since the entry under the in
-pointer then holds no waiting request, so its load follows the ``ready``
-register alone; a send moves only the out pointer, and no load waits for
-the send decision. Each entry holds its slot and column one-hot and its
-bank as a one-hot select, set when the request is accepted; an entry's row
-table entry select is the AND of a slot bit and a column bit, and the
-pointer selects the head's result behind the check. Each write entry's
-select drives the released-count lookup of all four readers in the
-scoreboard, so the write entries' slot and column are held in four copies,
-one for each reader's lookup. The 128-bit data of the two writes stays in
-two data entries under the same pointers. The out pointers have further
-copies, so that the head's fields, which lie on the send decision's path,
-share theirs with no wide load: the write data and the read check's result
-select each have their own. Synthesis keeps every copy apart. The flags
-that mark a waiting write to be dropped or a waiting read as cleared follow
-the head and the second place, not the entries.
+The write channel of a core has a skid buffer of three entries and the read
+channel one of two. Each ``ready`` output is a register that is high while
+the buffer has a free entry, so a core can transfer once a cycle without a
+combinational path from the stall check to the port. The scoreboard checks
+every entry of each buffer in every cycle. A read is sent on its head
+entry's check of the same cycle. A write is sent on its head entry's check
+of the cycle before, which the port holds in a register for each entry, so
+the send decision does not wait for the released-count lookup. An entry
+that is written in a cycle has no held result in the next, so a write is
+sent at the earliest in the second cycle after its transfer and holds its
+entry for two cycles. The third write entry takes the write of the next
+cycle meanwhile, so the write channel also takes one write a cycle. The
+held result is one cycle old and still true when it is used, because a
+released count only rises, except at a clear, which drops the waiting
+writes of its slot, and ``depth`` and ``readers`` change only while no
+request of their slot is in flight. When the heads of both channels pass
+in one cycle, the port alternates between them and the loser waits for the
+next cycle.
+
+Each buffer holds its requests in entries under an in and an out pointer
+(one-hot for the write entries), so the head is the entry under the out
+pointer. An entry is written from the channel's inputs in every cycle in
+which the buffer has room, since the entry under the in pointer then holds
+no waiting request, so its load follows the ``ready`` register alone; a
+send moves only the out pointer, and no load waits for the send decision.
+Each entry holds its slot and column one-hot and its bank as a one-hot
+select, set when the request is accepted; an entry's row table entry
+select is the AND of a slot bit and a column bit, and the pointer selects
+the head's result behind the check. Each write entry's select drives the
+released-count lookup of all four readers in the scoreboard, so the write
+entries' slot and column are held in four copies, one for each reader's
+lookup. The 128-bit data of the writes stays in three data entries under
+the same pointers. The out pointers have further copies, so that the
+head's fields, which lie on the send decision's path, share theirs with no
+wide load: the write data and the read check's result select each have
+their own. Synthesis keeps every copy apart. Each write entry has a flag
+that marks its write to be dropped, while the flags that mark a waiting
+read as cleared follow the head and the second place.
 
 The message channel has a single register, which the scoreboard empties in
 the cycle after each transfer. Its ``ready`` register counts the free
@@ -449,13 +453,14 @@ ASAP7 scan flops have no asynchronous reset. All registers of the design
 except the synchronizers therefore have a synchronous reset. Each
 ``mfs_reset_sync`` uses two ``DFFASRHQNx1_ASAP7_75t_R``, which are left off
 the scan chains because the cell has no scan input; that of ``clk`` has a
-third, a copy of its last stage fed from the same first stage. The
-synchronizer output asserts with its reset input and releases two edges
-after it.
+third, the ready stage, fed from the synchronized reset. The synchronizer
+output asserts with its reset input and releases two edges after it. The
+ready stage asserts with it and releases one edge later, in the cycle in
+which the ports' ``ready`` registers first rise.
 
 The synchronizer output of ``clk`` is ANDed into each ``*_ready`` output and
-each ``c<k>_ret_valid``, through an inverter for each core on the copy of
-the synchronizer's last stage, which drives these four inverters alone,
+each ``c<k>_ret_valid``, through an inverter for each core on the
+synchronizer's ready stage, which drives these four inverters alone,
 apart from the buffers that carry the reset to the spine's registers. That of ``sensor_clk`` is ANDed into the ``enable``
 and ``channel`` inputs of the sensor. These signals therefore drop before the
 next rising edge of ``clk`` after a reset that asserts at one, whether or
@@ -564,7 +569,7 @@ The spine's registers are counted the same way.
    * - return holding entries
      - 4,224
    * - skid buffers (4 cores)
-     - about 1,600
+     - about 2,450
    * - row table and configuration
      - about 1,500
    * - broadcast registers
@@ -576,7 +581,7 @@ The spine's registers are counted the same way.
    * - commit queues and write counts
      - about 700
    * - total
-     - about 9,700
+     - about 10,550
 
 With this many registers the spine will exceed its estimate of 16,000
 cells. Its planned size is corrected from the first synthesis.
@@ -600,7 +605,7 @@ reference model, and asserts the rules for the cores given in
 where they stand in the top. A run is selected with ``+test=NAME``, or
 with a comma-separated list of names run one after another. The sign-off
 command takes twelve runs at most, so ``return_order`` shares the run of
-``return_hold``, ``messages`` that of ``latency``, ``clear_stalled`` that of
+``return_hold``, ``messages`` and ``write_rate`` that of ``latency``, ``clear_stalled`` that of
 ``commit_order``, ``reset_sensor`` that of ``reset_core`` and
 ``ring_lookup`` that of ``stall_rules``. The clk domain
 is reset before each further test of a run.
@@ -676,6 +681,12 @@ is reset before each further test of a run.
    * - ``release_full_queue``
      - a release offered behind commits, and a release applied while four
        waiting commits hold ``c0_msg_ready`` low
+   * - ``write_rate``
+     - 400 writes that pass their check, offered back to back, transfer in
+       400 consecutive cycles: each core alone over the four banks, each
+       core into each bank alone, and the four cores at once in four
+       different banks (4.00 accesses a cycle); the pairs are then
+       committed and read back
 
 The sign-off command builds the testbench without Verilator's
 ``--assert``, so the concurrent assertions of the RTL (the ports' skid
@@ -717,6 +728,17 @@ RTL freeze
 The RTL was frozen at commit ``ae7f8e7``. From then on, an RTL change needs
 a reason from a report, a review or a failing test.
 
+The change at ``4e31e41`` came from two reports. The bench's
+``write_rate`` run showed a core's write channel taking two writes in
+three cycles (400 writes in 599 cycles), since a write held one of two
+entries for the two cycles of its check and send. The write channel now
+has three entries (section Port), and the run reads 400 cycles. The
+whole sign-off run on the top's layout top-final-v14 (run top-signoff-v14)
+failed the crossings check on ``rst_n``, since the ready outputs' stage
+took its D from the synchronizer's first stage, which then fed two flops.
+That stage now follows the last stage (section Resets). The RTL stands at
+``4e31e41``.
+
 The change at ``e1a0f47`` and ``1d53ac7`` lets each queued commit
 complete on its own, so that cores that keep every rule of
 *Camogli-MFS interface*, section Rules for the cores, cannot stop the
@@ -748,8 +770,8 @@ The change at ``f1c441b`` came from the same report: the four paths from
 13.7 ps, since synthesis had folded the inversion of the synchronizer's
 last stage into the spine's logic and the ready inverters hung deep in the
 buffer tree of a net with some 2,000 loads. The core clock's synchronizer
-now has a copy of its last stage that drives the four ready inverters
-alone (section Resets). The RTL stands at ``f1c441b``.
+got a stage of its own that drives the four ready inverters alone
+(section Resets).
 
 The change at ``c52db8c``, ``8c747d1`` and ``56f1519`` came from the
 sign-off command's slack report on the top's layout top-final-v6 (run
