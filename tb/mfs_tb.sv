@@ -8,6 +8,7 @@ module mfs_tb;
   localparam int SCRATCH = 4096;
   localparam int SRAMS = 8;
   localparam int RETURN_CREDITS = 2;
+  localparam int WRITE_ENTRIES = 3;
 
   // clocks and resets
   real period_ns = 0.943;
@@ -1305,20 +1306,23 @@ module mfs_tb;
   // In each round every reader holds one column at a released count of 0,
   // where the other readers have released row 254, and every core writes the
   // held ring row from the skid entry that the round gives it. A count read
-  // with any bit as 1 lets that write pass early. In the first four rounds
-  // the counts 1, 2, 4 to 256 must then each let a write pass from both
-  // entries.
-  localparam int SWEEP_ROUNDS = 8;
+  // with any bit as 1 lets that write pass early. A reader holds the same
+  // column in every fourth round, and each time the write comes from the
+  // next skid entry, so the rounds cover every writer, reader, row table
+  // entry and skid entry. In the first four rounds the counts 1, 2, 4 to 256
+  // must then each let a write pass from every entry.
+  localparam int SWEEP_ROUNDS = CORES * WRITE_ENTRIES;
   localparam int SWEEP_PAIRS = 2048;
   localparam int SWEEP_SCRATCH = 6144;
   localparam int SWEEP_COUNT_BITS = 9;
 
   longint sweep_first_write [CORES];
   int sweep_scratch [CORES];
+  bit sweep_covered [CORES][CORES][SLOTS][COLUMNS][WRITE_ENTRIES];
 
   // the skid entry of the next write pushed for core k, counted from reset
   function automatic int sweep_entry(int k);
-    return int'((writes_pushed[k] - sweep_first_write[k]) % 2);
+    return int'((writes_pushed[k] - sweep_first_write[k]) % longint'(WRITE_ENTRIES));
   endfunction
 
   // row 0 is below every ring depth, so this write never waits
@@ -1332,6 +1336,8 @@ module mfs_tb;
     longint cleared [SLOTS] = '{default: -1};
     int step = 0;
 
+    if (WRITE_ENTRIES != mfs_pkg::WRITE_ENTRIES)
+      model.error($sformatf("the bench assumes %0d write skid entries and the design has %0d", WRITE_ENTRIES, mfs_pkg::WRITE_ENTRIES));
     for (int k = 0; k < CORES; k++) begin
       sweep_first_write[k] = writes_pushed[k];
       sweep_scratch[k] = 0;
@@ -1364,6 +1370,25 @@ module mfs_tb;
         clear_slot(slot);
         cleared[slot] = clear_cycle;
       end
+
+    // coverage
+    for (int writer = 0; writer < CORES; writer++) begin
+      string line = "";
+      for (int reader = 0; reader < CORES; reader++) begin
+        line = {line, $sformatf(" reader %0d", reader)};
+        for (int entry = 0; entry < WRITE_ENTRIES; entry++) begin
+          int hits = 0;
+          for (int slot = 0; slot < SLOTS; slot++)
+            for (int column = 0; column < COLUMNS; column++)
+              hits += sweep_covered[writer][reader][slot][column][entry];
+          line = {line, $sformatf("%s%0d", entry == 0 ? " " : "/", hits)};
+          if (hits != SLOTS * COLUMNS)
+            model.error($sformatf("core %0d wrote from skid entry %0d against reader %0d in %0d of %0d row table entries",
+                                  writer, entry, reader, hits, SLOTS * COLUMNS));
+        end
+      end
+      $display("ring_lookup writer %0d, row table entries per skid entry:%s", writer, line);
+    end
   endtask
 
   // row 0 of four pairs, one in each bank, and each core's write of row depth
@@ -1380,9 +1405,10 @@ module mfs_tb;
     push_message(owner, COMMIT, slot, column, 0);
     wait_messages(owner);
     for (int k = 0; k < CORES; k++) begin
-      entry[k] = (round / CORES + column + k) % 2;
-      if (sweep_entry(k) != entry[k])
+      entry[k] = (round / CORES + column + k) % WRITE_ENTRIES;
+      while (sweep_entry(k) != entry[k])
         sweep_filler(k, slot, column);
+      sweep_covered[k][reader][slot][column][sweep_entry(k)] = 1;
       void'(push_write(k, base + k, slot, column, depth));
     end
     for (int k = 0; k < CORES; k++)
@@ -1399,19 +1425,19 @@ module mfs_tb;
     wait_messages(reader);
   endtask
 
-  // Each core writes row depth twice, from both skid entries, and then two
-  // fillers, so the last filler is accepted only once both writes have
-  // passed. The count changes only after that.
+  // Each core writes row depth once from every skid entry, and then as many
+  // fillers, so the last filler is accepted only once every one of these
+  // writes has passed. The count changes only after that.
   task automatic sweep_counts(int slot, int column, int reader, int depth);
     for (int count_bit = 0; count_bit < SWEEP_COUNT_BITS; count_bit++) begin
       push_message(reader, RELEASE, slot, column, (1 << count_bit) - 1);
       wait_messages(reader);
       for (int k = 0; k < CORES; k++) begin
-        for (int i = 0; i < 2; i++)
+        for (int i = 0; i < WRITE_ENTRIES; i++)
           void'(push_write(k, SWEEP_SCRATCH + (sweep_scratch[k] % 512) * BANKS + k, slot, column, depth));
         sweep_scratch[k]++;
-        sweep_filler(k, slot, column);
-        sweep_filler(k, slot, column);
+        for (int i = 0; i < WRITE_ENTRIES; i++)
+          sweep_filler(k, slot, column);
       end
       for (int i = 0; i < 40; i++) begin
         bit done = 1;
