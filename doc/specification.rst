@@ -634,7 +634,7 @@ is reset before each further test of a run.
        writer's port, a write of the ring row that the reader holds at a
        released count of 0 waits, so the reader's read of the older row
        returns the older pair, and released counts of 1, 2, 4 and so on to
-       256 each let a write from both skid entries pass within 40 cycles
+       256 each let a write from every skid entry pass within 40 cycles
    * - ``commit_order``
      - a commit right after a write to a busy bank, and another core's read
        of that pair, and, behind up to three waiting commits, a commit whose
