@@ -1,0 +1,55 @@
+One write a cycle again, the reset synchronizer's ready stage, and the top's layout v15
+=====================================================================================
+
+This record covers two RTL changes, the bench runs that came with them, and
+the new layout of the top on that RTL. The bank's RTL and layout are
+unchanged. The figures of each run are in ``runs/runs.csv`` under the
+run's name. Slack before routing is the flow's, with estimated
+parasitics, so it is an estimate.
+
+The write channel's rate
+------------------------
+
+Since the write check was registered (``5bb6c0a``), a write is checked in
+the cycle after its transfer and sent on that held result one cycle later
+at the earliest, so it holds its entry for two cycles. With two entries
+and ``ready`` from a register, the channel was full in every third cycle.
+The bench's new run ``write_rate`` offers 400 writes that pass their check
+back to back and counts the cycles of their transfers. On the RTL at
+``f1c441b`` it failed in every case (bench-write-rate-a)::
+
+   write_rate: after a reset, each write to the next bank: core 0, 400 writes in 599 cycles, cycles 1499 to 2097
+   write_rate: all four cores at once, each in another bank, 1600 writes in 599 cycles, 2.67 accesses per cycle
+   test write_rate: 16894 cycles, 9600 writes, 4016 reads, 4016 returns, 0 sensor results, 12 errors
+
+Fix (``4e31e41``): the write buffer has three entries under one-hot in and
+out pointers. Every entry is checked in every cycle and holds its result
+in a register, so the send decision still reads one register, and every
+entry still loads whenever ``ready`` is high, so no load waits for the send
+decision. A commit counts the open writes of its row in all three entries.
+The drop flag now belongs to the entry rather than to the head and second
+place. ``write_rate`` then reads 400 writes in 400 cycles in every case,
+4.00 accesses a cycle with four cores (bench-write-rate-b), and every bench
+test passes with every assertion of the RTL checked (assertions-b).
+
+The bench's ``ring_lookup`` run chose a write's skid entry from the parity
+of the core's write count, which no longer names the entry. It now counts
+modulo three over twelve rounds and checks that every writer, reader, row
+table entry and skid entry was held. Copies of the RTL with a fault in
+the third entry's check only (always passing, blind to reader 3, or
+missing count bit 8) fail the new run on that entry; the old run failed
+them too, but by chance and under another entry's name
+(bench-ring-entries-a). The shared run ``stall_rules,ring_lookup`` now
+takes 33,970 of the bench's 40,000 cycles.
+
+The ready stage of the reset synchronizer
+-----------------------------------------
+
+The whole sign-off run on top-final-v14 (top-signoff-v14) failed the
+crossings check on ``rst_n``: the ready outputs' stage of the core
+clock's synchronizer, added at ``f1c441b``, took its D from the first
+stage, which then fed two flops. Fix (``4e31e41``): that stage takes the
+synchronized reset instead. It still asserts with ``rst_n``, so the paths
+from ``rst_n`` to the ready and return-valid outputs are as before, and it
+releases one edge after the last stage, in the cycle in which the ports'
+``ready`` registers first rise. The ``reset_core`` run passes unchanged.
