@@ -1,7 +1,6 @@
 const
   BANKS : 2;
   ROWS : 4;
-  BUFFER_DEPTH : 2;
   QUEUE_DEPTH : 4;
   COMMIT_QUEUE_DEPTH : 2;
   RETURN_CREDITS : 2;
@@ -14,6 +13,10 @@ const
   SNAPSHOT_MISSES_BUFFER : false;
   READY_FROM_QUEUE_ONLY : false;
   NEW_WRITE_PASSES : false;
+  TWO_WRITE_ENTRIES : false;
+
+  WRITE_BUFFER_DEPTH : TWO_WRITE_ENTRIES ? 2 : 3;
+  READ_BUFFER_DEPTH : 2;
 
   WRITER : 0;
   READER : 1;
@@ -56,16 +59,17 @@ type
     row : row_t;
     void : boolean;
     remaining : array [bank_t] of remaining_t;
-    buffered : 0..BUFFER_DEPTH;
+    buffered : 0..WRITE_BUFFER_DEPTH;
   end;
 
   -- write_pass is the registered write check of an entry, and write_waited marks an entry whose check failed,
   -- up to the first cycle of its registered pass, for the cover
+  -- the read channel uses only its first READ_BUFFER_DEPTH entries
   request_buffer_t : record
-    count : 0..BUFFER_DEPTH;
-    entry : array [0..BUFFER_DEPTH-1] of request_t;
-    write_pass : array [0..BUFFER_DEPTH-1] of boolean;
-    write_waited : array [0..BUFFER_DEPTH-1] of boolean;
+    count : 0..WRITE_BUFFER_DEPTH;
+    entry : array [0..WRITE_BUFFER_DEPTH-1] of request_t;
+    write_pass : array [0..WRITE_BUFFER_DEPTH-1] of boolean;
+    write_waited : array [0..WRITE_BUFFER_DEPTH-1] of boolean;
   end;
 
   bank_queue_t : record
@@ -171,12 +175,12 @@ begin
   return total;
 end;
 
-function buffered_writes(r : row_t) : 0..BUFFER_DEPTH;
+function buffered_writes(r : row_t) : 0..WRITE_BUFFER_DEPTH;
 var
-  n : 0..BUFFER_DEPTH;
+  n : 0..WRITE_BUFFER_DEPTH;
 begin
   n := 0;
-  for i : 0..BUFFER_DEPTH-1 do
+  for i : 0..WRITE_BUFFER_DEPTH-1 do
     if i < request_buffer[WRITER].count then
       if request_buffer[WRITER].entry[i].row = r then
         n := n + 1;
@@ -193,7 +197,7 @@ end;
 
 procedure pop_request(k : core_t);
 var
-  i : 0..BUFFER_DEPTH;
+  i : 0..WRITE_BUFFER_DEPTH;
 begin
   i := 1;
   while i < request_buffer[k].count do
@@ -241,7 +245,7 @@ end;
 
 procedure push_request(k : core_t; write : boolean; r : row_t; b : bank_t);
 var
-  n : 0..BUFFER_DEPTH;
+  n : 0..WRITE_BUFFER_DEPTH;
 begin
   n := request_buffer[k].count;
   request_buffer[k].entry[n].write := write;
@@ -410,8 +414,23 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
     chosen : message_t;
     accepted_commit : boolean;
     stopped : boolean;
+    write_ready : boolean;
+    read_ready : boolean;
+    checked : array [0..WRITE_BUFFER_DEPTH-1] of boolean;
   begin
     view := committed_view();
+
+    -- ready registers, high while the buffer has a free entry at the start of the cycle
+    write_ready := request_buffer[WRITER].count < WRITE_BUFFER_DEPTH;
+    read_ready := request_buffer[READER].count < READ_BUFFER_DEPTH;
+
+    -- write entries that hold a registered check
+    for i : 0..WRITE_BUFFER_DEPTH-1 do
+      checked[i] := false;
+      if i < request_buffer[WRITER].count then
+        checked[i] := request_buffer[WRITER].write_pass[i] | request_buffer[WRITER].write_waited[i];
+      endif;
+    endfor;
 
     -- stall check of the channel heads
     for k : core_t do
@@ -434,7 +453,7 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
 
     -- write check of every skid buffer entry, registered for the next cycle
     for k : core_t do
-      for i : 0..BUFFER_DEPTH-1 do
+      for i : 0..WRITE_BUFFER_DEPTH-1 do
         if i < request_buffer[k].count then
           if request_buffer[k].entry[i].write then
             pass := write_passes(request_buffer[k].entry[i], released);
@@ -631,7 +650,7 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
       while request_buffer[WRITER].count > 0 do
         pop_request(WRITER);
       endwhile;
-      for j : 0..BUFFER_DEPTH-1 do
+      for j : 0..READ_BUFFER_DEPTH-1 do
         if j < request_buffer[READER].count then
           request_buffer[READER].entry[j].cleared := true;
         endif;
@@ -699,7 +718,7 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
 
     -- the core commits row r before it writes row r + depth
     if writer_writes & !stopped & write_row < ROWS & commit_row + depth > write_row
-       & request_buffer[WRITER].count < BUFFER_DEPTH then
+       & write_ready then
       push_request(WRITER, true, write_row, write_bank);
       if write_bank = BANKS-1 then
         write_bank := 0;
@@ -716,9 +735,20 @@ ruleset writer_writes : boolean; writer_action : writer_action_t; reader_offers 
         message_register[READER].row := release_row;
         returned[release_row] := false;
         release_row := release_row + 1;
-      elsif read_row < ROWS & request_buffer[READER].count < BUFFER_DEPTH then
+      elsif read_row < ROWS & read_ready then
         push_request(READER, false, read_row, read_row % BANKS);
         read_row := read_row + 1;
+      endif;
+    endif;
+
+    -- Ready falls for the next cycle only on a full write buffer, and its head must then have held a registered
+    -- check at the start of this cycle, which puts it past its earliest send. A core whose writes go in the second
+    -- cycle after their transfer then transfers one write a cycle.
+    if request_buffer[WRITER].count = WRITE_BUFFER_DEPTH then
+      if issue[WRITER] then
+        assert checked[1] "write ready falls only behind a write past its earliest send";
+      else
+        assert checked[0] "write ready falls only behind a write past its earliest send";
       endif;
     endif;
 
@@ -771,6 +801,9 @@ cover "write is sent in the second cycle after the release it waited for"
   request_buffer[WRITER].count > 0 & request_buffer[WRITER].write_waited[0]
   & request_buffer[WRITER].write_pass[0]
   & queue_credit[WRITER][request_buffer[WRITER].entry[0].bank] > 0;
+
+cover "write channel full behind a waiting write"
+  request_buffer[WRITER].count = WRITE_BUFFER_DEPTH & request_buffer[WRITER].write_waited[0];
 
 cover "commit waits for its own write in the skid buffer"
   commit_queue.count > 0 & !commit_queue.entry[0].void & commit_queue.entry[0].buffered > 0;

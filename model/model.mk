@@ -17,6 +17,7 @@ model_breaks := \
   mfs_stall_pipeline.SNAPSHOT_MISSES_BUFFER \
   mfs_stall_pipeline.READY_FROM_QUEUE_ONLY \
   mfs_stall_pipeline.NEW_WRITE_PASSES \
+  mfs_stall_pipeline.TWO_WRITE_ENTRIES \
   mfs_messages.RELEASE_HOLDS_CHANNEL \
   mfs_messages.CLEAR_WAITS_FOR_ROOM
 
@@ -37,6 +38,7 @@ model_expect.SHARED_WRITE_COUNT := a row counts as committed only once written
 model_expect.SNAPSHOT_MISSES_BUFFER := a row counts as committed only once written
 model_expect.READY_FROM_QUEUE_ONLY := commit accepted only with room in the queue
 model_expect.NEW_WRITE_PASSES := a write is sent only while its check still passes
+model_expect.TWO_WRITE_ENTRIES := write ready falls only behind a write past its earliest send
 model_expect.RELEASE_HOLDS_CHANNEL := deadlock
 model_expect.WRITES_KEEP_ORDER := deadlock
 model_expect.READS_KEEP_ORDER := deadlock
