@@ -31,20 +31,20 @@ with the expected failure. The target is not part of CI.
    * - ``mfs_messages``
      - 6,255,332
      - 38,369,581
-     - 234 s
+     - 227 s
    * - ``mfs_stall_pipeline``
-     - 269,098
-     - 9,687,528
-     - 185 s
+     - 303,427
+     - 10,923,372
+     - 255 s
 
-The figures of the message model are from ``make -j2 model`` with rumur
-2025.02.02, so two runs of two threads each shared the machine with other
-work. Those of the pipeline model are from ``make model MODEL_THREADS=3``,
-one run at a time, in which the whole target, with the sixteen expected
-failures and the C compilations, took 10 min. Most of the pipeline model's
-time goes to its liveness proof. The figures of each expected failure are
-given with it below. They vary from run to run, since the threads race to
-the first error.
+The figures are from ``make model`` at commit ``c5e3ee0`` with rumur
+2025.02.02, one verifier of two threads at a time, on a machine that ran
+other work. The whole target, with the seventeen expected failures and the
+C compilations, took 18 min. The pipeline model explores its states in
+about 75 s and spends the rest on its liveness proof, which leaves it 45 s
+inside the limit. The figures of each expected failure are given with it
+below. They vary from run to run, since the threads race to the first
+error.
 
 Message model
 -------------
@@ -82,7 +82,7 @@ this model for good.
      - 4, 8, 256
    * - write and read channel of a core
      - one of each for each column, 1 entry
-     - one of each, 2 entries
+     - one of each, 3 write entries and 2 read entries
    * - message channel of a core
      - the message that the core holds while ready is low
      - register, and the message that the core holds
@@ -145,9 +145,9 @@ chosen as in the message model.
    * - item
      - size in the model
    * - port buffers
-     - 2 entries on the write and read channels, ``ready`` from the count
-       at the start of the cycle, and a registered write check for each
-       write entry
+     - 3 entries on the write channel and 2 on the read channel, ``ready``
+       from the count at the start of the cycle, and a registered write
+       check for each write entry
    * - message channel
      - message register emptied in every cycle, ``ready`` register, and a
        register that samples a release waiting on a low ``ready``
@@ -164,7 +164,7 @@ chosen as in the message model.
      - 4, 1 or 2
 
 In every cycle the model checks the read at the head of its channel and
-both entries of the write skid buffer against the row table, completes the
+every entry of the write skid buffer against the row table, completes the
 queued commits that can complete, serves one queued request in each free
 bank, moves the acknowledge and return registers on, moves each broadcast
 register into its bank queue and issues the requests that may go. A
@@ -179,7 +179,13 @@ its entry in the cycle before, which is registered with the entry and is
 false in the cycle after the entry's transfer. A write is therefore sent
 at the earliest in the second cycle after its transfer, and a write that
 waits for a release is sent in the second cycle after the release is
-applied.
+applied. Each write holds its entry for two cycles, and ``ready`` is high
+in a cycle only when the buffer has a free entry at its start, so the write
+channel needs three entries to take one write a cycle. The model asserts
+that write ``ready`` is low only while the head of the buffer is past its
+earliest send. A core whose writes pass their checks and find queue
+credits therefore transfers one write in every cycle in which it offers
+one.
 
 A commit takes, when it is handled, the number of the core's writes in
 flight to each bank and the number of its own row's writes still in the
@@ -240,6 +246,10 @@ Properties
        specification give in that cycle
      - assertion at the compare
      - pipeline model
+   * - write ``ready`` is low only while the head of the write buffer is
+       past its earliest send
+     - assertion at the end of the cycle
+     - pipeline model
 
 In the message model every rule moves a request or message one step on, so
 there is no cycle in the state graph. With no deadlock and no cycle, every
@@ -263,9 +273,10 @@ a low ``ready``, a release falls due while its core's ``ready`` is low, a
 commit waits for a row below it, a write waits for a release, and a clear
 voids a queued commit and releases a waiting read. In the pipeline model a
 read waits for a commit and passes in the cycle after it completes, a write
-waits for a release and is sent in the second cycle after it is applied, a
-commit waits for its row's write in the skid buffer, a waiting release is
-applied while ``ready`` is low, and a clear meets a queued commit.
+waits for a release and is sent in the second cycle after it is applied,
+the write buffer fills behind a waiting write, a commit waits for its row's
+write in the skid buffer, a waiting release is applied while ``ready`` is
+low, and a clear meets a queued commit.
 
 Decisions
 ---------
@@ -291,10 +302,11 @@ Breaks
 
 Each break sets one constant of a model to true. The clean models pass, and
 every break fails as listed, which also shows that the checks can fail. The
-first three and the last two put back an old behaviour of the scoreboard
-or the port. The last two are why a message other than a commit that waits
-on a full queue gets ``ready`` in the next cycle. The states and
-times are those of the runs that give the figures above.
+first three, ``TWO_WRITE_ENTRIES`` and the last two put back an old
+behaviour of the scoreboard or the port. The last two are why a message
+other than a commit that waits on a full queue gets ``ready`` in the next
+cycle. The states and times are those of the run that gives the figures
+above.
 
 .. list-table::
    :header-rows: 1
@@ -310,7 +322,7 @@ times are those of the runs that give the figures above.
        column 1 row 0. That release is queued in core 0 behind its commit
        of column 1 row 1, held on a low ``ready``, and the queue stays full
        (deadlock).
-     - 6,359,807, 97 s
+     - 6,415,333, 93 s
      - ``commit_other_slot``
    * - ``OLDEST_COMMIT_ONLY``
      - Only the oldest entry of a queue can complete. At depth 1, core 0's
@@ -318,7 +330,7 @@ times are those of the runs that give the figures above.
        0's release of column 1 row 0. Its commit of column 0 row 0 is
        written but waits behind it, so the queue stays full and core 0's
        next commit holds the channel ahead of that release (deadlock).
-     - 3,739,133, 53 s
+     - 3,669,439, 49 s
      - ``commit_out_of_order``
    * - ``RELEASE_WAITS_FOR_ROOM``
      - A release waits in the channel like a commit and is not applied. At
@@ -326,58 +338,65 @@ times are those of the runs that give the figures above.
        ``ready``, and each queue is full with commits that wait, through
        their own writes or through lower rows, for those releases or for
        releases that the cores can send only after them (deadlock).
-     - 6,940,221, 104 s
+     - 6,875,756, 95 s
      - ``release_full_queue``
    * - ``RELEASE_EARLY``
      - Core 1 releases column 0 row 0 once its read has left the channel.
        At depth 1, its own write of row 1 then passes and reaches the SRAM
        before the read (data).
-     - 97,139, 1 s
+     - 96,466, 1 s
      - ``stall_rules``
    * - ``NO_COMMIT_BYPASS``
      - The compare reads only the row table. A read of the row whose commit
        completed in cycle ``n`` still fails its check in cycle ``n + 1``.
-     - 11,310, 1 s
+     - 30,092, 4 s
      - ``stall_rules``
    * - ``CLEAR_KEEPS_COMMIT_WRITE``
      - A commit completes in cycle ``n`` and the clear is handled in
        ``n + 1``. The table write from the commit register lands after the
        clear and leaves ``committed`` at 1.
-     - 12,073, 1 s
+     - 40,903, 7 s
      - ``commit_clear``
    * - ``CLEAR_SPARES_MESSAGE_REGISTER``
      - A message in a register when the clear is handled is applied after
        it. Core 1's release, accepted in the cycle of the clear's transfer,
        leaves ``released`` above zero after the clear.
-     - 16,367, 1 s
+     - 102,912, 21 s
      - ``commit_clear``
    * - ``SHARED_WRITE_COUNT``
      - A commit keeps one count for all banks. The acknowledges of core 0's
        later writes to one bank count it down while its own pair in the
        other bank is still queued, and the row counts as committed before
        it is written (order).
-     - 45,113, 5 s
+     - 39,555, 5 s
      - ``commit_order``
    * - ``SNAPSHOT_MISSES_BUFFER``
      - A commit takes only the writes in flight. At depth 1, the pairs of
        row 1 wait in the skid buffer for the releases of row 0 when the
        commit of row 1 is handled, and the commit completes without them
        (order).
-     - 12,121, 1 s
+     - 30,434, 4 s
      - ``commit_order``
    * - ``READY_FROM_QUEUE_ONLY``
      - ``ready`` counts only the queue. Commits of rows 0, 1 and 2
        transfer in three consecutive cycles, and the third reaches a full
        queue of two entries.
-     - 30,441, 3 s
+     - 28,344, 3 s
      - none
    * - ``NEW_WRITE_PASSES``
      - A write entry has a passing result in the cycle after its transfer.
        At depth 1, core 0's write of row 1 transfers in the cycle of its
        commit of row 0 and is sent in the next cycle, before any core has
        released row 0.
-     - 601, below 1 s
+     - 199, below 1 s
      - none
+   * - ``TWO_WRITE_ENTRIES``
+     - The write buffer has two entries. Core 0's two writes of row 0
+       transfer in consecutive cycles, and ``ready`` is low in the next
+       cycle, in which the first of them is due to be sent. The channel
+       takes two writes in three cycles.
+     - 14, below 1 s
+     - ``write_rate``
    * - ``RELEASE_HOLDS_CHANNEL``
      - A release on a low ``ready`` is applied as it waits, but holds the
        channel until the queue has room. At depth 1, both queues are full.
@@ -387,14 +406,14 @@ times are those of the runs that give the figures above.
        holds its release of column 1 row 0, with its release of column 0
        row 0 due behind it, and its commit of column 0 row 1 waits in the
        same way. The other two commits wait for those rows (deadlock).
-     - 11,668,673, 173 s
+     - 11,741,618, 166 s
      - none
    * - ``CLEAR_WAITS_FOR_ROOM``
      - A clear on a low ``ready`` waits for room in the queue. Core 0's
        queue is full with commits that wait for rows and releases not yet sent, the
        clear waits for room, and no core sends more of the slot
        (deadlock).
-     - 462,620, 4 s
+     - 466,623, 4 s
      - none
 
 Limits
@@ -418,7 +437,7 @@ of ``make model`` and must fail as listed.
        row 2 is ahead of it and waits for the releases of column 1 row 1.
        Core 0 has not written that row, because its writes of column 1 are
        behind its waiting write (deadlock). No read or commit takes part.
-     - 496,032, 5 s
+     - 504,752, 6 s
    * - ``READS_KEEP_ORDER``
      - A core's reads of both columns share one channel in order. At
        depth 1, core 0's read of column 1 row 2 waits for that row, which
@@ -426,13 +445,13 @@ of ``make model`` and must fail as listed.
        0. Core 1's read of that row is behind its read of column 0 row 2,
        whose write waits for core 0's release of column 0 row 1, and core
        0's read of that row is behind its first read (deadlock).
-     - 2,678,553, 37 s
+     - 2,705,405, 35 s
    * - ``CLEAR_MEETS_HELD_MESSAGE``
      - Core 0 may send its clear while another core holds a message. Core 1
        holds a release of column 0 row 0 on a low ``ready`` when the clear
        is handled. The clear voids core 1's queued commits, ``ready``
        rises, and the release sets ``released`` to 1 after the clear.
-     - 556,676, 6 s
+     - 549,009, 5 s
 
 The first two need nothing that the design lacks, only two cores that
 write and read two entries of the row table. A write or a read that waits
@@ -456,12 +475,13 @@ What the models leave out
 * Two cores that commit the same row, and more than one pair in a row of
   the message model.
 * In the message model, the bank queues of writes, the return entries, a
-  held ``ret_ready``, the second entry of each channel, the turn-taking of
-  a core's channels, and all timing. A commit queue of 2 entries is too
-  small for a core to fill it with commits that wait for its own releases
-  and hold one more commit, so that case is not explored.
-* In the pipeline model, a second writer or reader, a held ``ret_ready``,
-  the credit loops' own delay (a queue credit returns in the cycle of the
-  access), the exact bank latency, and commit queues of the design's four
-  entries.
+  held ``ret_ready``, the further entries of each channel, the
+  turn-taking of a core's channels, and all timing. A commit queue of 2
+  entries is too small for a core to fill it with commits that wait for its
+  own releases and hold one more commit, so that case is not explored.
+* In the pipeline model, a second writer or reader, a core that both
+  writes and reads (its channels take turns on its request bus), a held
+  ``ret_ready``, the credit loops' own delay (a queue credit returns in the
+  cycle of the access), the exact bank latency, and commit queues of the
+  design's four entries.
 * Reset, which neither model contains.
