@@ -37,7 +37,7 @@ with the expected failure. The target is not part of CI.
      - 10,923,372
      - 255 s
 
-The figures are from ``make model`` at commit ``c5e3ee0`` with rumur
+The figures are from ``make model`` at commit ``4a572bc`` with rumur
 2025.02.02, one verifier of two threads at a time, on a machine that ran
 other work. The whole target, with the seventeen expected failures and the
 C compilations, took 18 min. The pipeline model explores its states in
