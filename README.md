@@ -11,7 +11,7 @@ hardened bank partitions (`mfs_bank`) around a spine of top-level logic
 (`mfs_top`), with the analog team's temperature and voltage sensor at the
 spine's south end. It is implemented in ASAP7 at 943 ps.
 
-![mfs_top final layout on the RTL at f1c441b (top-final-v14): the four banks in mirrored pairs about the spine, the notch at the north-east, the sensor at the spine's south end and the logic in the corridor by the core ports](runs/mfs_top-final-v14.png)
+![mfs_top final layout on the previous RTL, at f1c441b (top-final-v14): the four banks in mirrored pairs about the spine, the notch at the north-east, the sensor at the spine's south end and the logic in the corridor by the core ports](runs/mfs_top-final-v14.png)
 
 ## Targets and measured results
 
@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the present RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-s on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-s on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
@@ -31,73 +31,46 @@ one Liberty view and is an estimate too.
 | channels between partitions | at most 12 um | 10.008 um | top-floorplan-v12 on bank-final-y and top-place-v12 |
 | SLVT share | at most 32% | bank 10.8%, top 12.3% placed | top-floorplan-v12 |
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.77% (VDD), 1.13% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v12 (as on v10 and v11), top-ir-spread-v12 |
-| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 54,385 synthesized on the RTL at `f1c441b` (50,963 at `1d53ac7`); top 63,712 in its final layout on `1d53ac7` | ORFS synthesis (sign-off's size figure, bank-signoff-r, top-signoff-v12); top-place-v13; top-final-v12 |
+| cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 61,652 synthesized on the RTL at `4e31e41` (54,385 at `f1c441b`); top 63,712 in its final layout on `1d53ac7` | ORFS synthesis (sign-off's size figure, bank-signoff-r, top-signoff-v12); top-place-v15, top-place-v13; top-final-v12 |
 | DRC, LVS | clean | bank clean; top on `1d53ac7`: sign-off's DRC, LVS and routing checks pass, router 0 markers | bank-signoff-p; top-eco-v12b, top-signoff-v12 |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20 on the present RTL; lines and branches covered at both levels | bank-signoff-r on the RTL at `f1c441b`; top-mutants-f (`e95cad0`) and top-bench-e (`f1c441b`) |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20 on the present RTL; lines and branches covered at both levels | bank-signoff-r on the RTL at `f1c441b`; top-mutants-g (`5c70d43`); coverage: top-bench-e (`f1c441b`) |
 
 ## Status
 
-The design is not signed off. The RTL stands at `f1c441b`. In the table
-above, the core clock row gives the top's layout on this RTL,
-top-final-v14 (flow `bfa4d9b`, figures at `83830b3`); the other layout
-rows of the top come from top-final-v12, on the RTL at `1d53ac7` (flow
-`1cb5582`), since the whole sign-off run on v14 has not ended.
+The design is not signed off. The RTL stands at `4e31e41`. No layout of
+the top on this RTL has finished yet: in the table above, the core clock
+row gives the top's layout on the previous RTL (`f1c441b`),
+top-final-v14 (flow `bfa4d9b`, figures at `83830b3`), and the other
+layout rows of the top come from top-final-v12, on the RTL at `1d53ac7`
+(flow `1cb5582`).
 
-Two RTL changes came from the sign-off command's slack report on
-top-final-v12 (run record *The send decision without the released-count
-lookup, and the top's layout v13*; the specification's section RTL
-freeze). At `5bb6c0a` the scoreboard checks both entries of each port
-skid buffer in every cycle and a write is sent on its entry's registered
-result, which takes the released-count lookup off the send decision's
-path; at `f1c441b` the core clock's reset synchronizer has a copy of its
-last stage that drives the four ready inverters alone. The workload run
-still gives 4.00 accesses per cycle and the read latency is 8
-(top-bench-e); sign-off's mutant check catches 30 of 30 and 20 of 20
-with the bench's `ring_lookup` run (top-mutants-f); every concurrent
-assertion of the RTL is checked in every bench test by `make assertions`
-(assertions-a), which fails on a copy with a fault in the write check
-(assertions-negative-a); the protocol models follow the change and pass
-(model-n); the four-state run passes on the RTL and the synthesized
-netlist (four-state-i). The bank on this RTL has a whole sign-off run
-that reads SIGNOFF PASS (bank-signoff-r on bank-final-y).
+Two RTL changes came at `4e31e41` (run record *One write a cycle again,
+the reset synchronizer's ready stage, and the top's layout v15*; the
+specification's section RTL freeze). The write channel of each port has
+three entries, so a core can write once a cycle again: the bench's new
+`write_rate` run read 400 writes in 599 cycles on the previous RTL and
+reads 400 in 400 now, in every case (bench-write-rate-a,
+bench-write-rate-b). The reset synchronizer's stage for the ready outputs
+takes the synchronized reset, where it took the first stage, which then
+fed two flops and failed the crossings check (top-signoff-v14). On this
+RTL, sign-off's lock, design and bench checks pass at both levels
+(top-bench-f), the mutant check catches 30 of 30 and 20 of 20
+(top-mutants-g), every assertion is checked in every bench test
+(assertions-b), the `ring_lookup` run covers all three write entries
+(bench-ring-entries-a), and the protocol models follow the change and
+pass (model-o). The top's layout v15 on this RTL and the bank's whole
+sign-off run on the present bench are running at this landing.
 
-Layout v13 of the top on this RTL reached the global route at -16.4 ps in
-the flow's estimate, where v12 had read -91.5 ps, with no congestion
-(top-place-v13 to top-grt-v13); its detailed route and ECO stage ran, and
-the machine was replaced during its ECO route, so no final layout and no
-sign-off figure of it exists. Both levels were built again from an empty
-build folder on this machine. The bank, at 8 threads, has the figures of
-bank-final-y to the digit, and its whole sign-off run reads SIGNOFF PASS
-(bank-final-z, bank-signoff-s). The top (v14) matched v13 to the digit
-through the tree, and its global route to within 0.3 ps (-16.7 ps, no
-congestion); its detailed route ends with 0 violations (top-route-v14).
-The ECO stage now repairs setup at every failing endpoint with 12 ps of
-margin; on the extracted routed layout it read -51.4 ps before the
-repair, on bank 0's return output through four wire buffers, and -29.4 ps
-of hold at FF at bank 3's request inputs (top-eco-v14). After the ECO
-route (0 violations) and the final stage, the flow reads -26.2 ps of
-setup at SS and hold met at +8.7 ps (FF) (top-final-v14, picture
-`runs/mfs_top-final-v14.png`). Sign-off's timing checks on top-final-v14
-(top-signoff-v14-timing, `--only timing`, 22 minutes) read setup -26.2 ps
-in `func` at SS on 36 of 23,125 endpoints (0.345 ns in all), from
-`u_bank0/ret_core[0]` to `u_return.core[2].select[3]`; the other 35 slack
-items pass, hold and `shift` among them, and the reset paths' max-delay
-group, which holds the paths from `rst_n` to the ready and return-valid
-outputs, meets with +247.9 ps at its worst. A whole sign-off run
-on v14 had passed 18 checks, LVS and power among them, read slack open and failed
-crossings (see Open) when this landing was made; DRC and the rest had not
-reported (top-signoff-v14).
-
-The skew-room report on top-final-v14 (top-skew-room-v14) finds all 28
-registers that miss in `u_return` with room for a later clock that covers
-the miss (50 to 81 ps against misses up to 26.2 ps). The ECO stage gave
-them none because its slack search took the first path group that a
-search returned, a reset path of the max-delay group (+694.6 ps at
-`u_return.core[0].select[2]`), not the worst; it now takes the worst
-over every group (`flow/scripts/top_eco.tcl`, and the same in
-`scripts/skew_room.tcl`). That fix has not run on a layout: the next step
-is `make top-final` from the saved detailed route, which reruns the ECO
-stage, the ECO route and the final stage, then the whole sign-off run.
+On the previous RTL, sign-off's timing checks on top-final-v14
+(top-signoff-v14-timing) read setup -26.2 ps in `func` at SS on 36 of
+23,125 endpoints, all on the return path from `u_bank0/ret_core[0]` to
+`u_return.core[2].select[3]`; hold, `shift` and the reset paths'
+max-delay group passed. The skew-room report on it (top-skew-room-v14)
+found every missing register in `u_return` with room for a later clock
+that covers its miss; the ECO stage gave them none, since its slack
+search took the first path group returned, a reset path, rather than the
+worst. It now takes the worst over every group (`flow/scripts/top_eco.tcl`
+and `scripts/skew_room.tcl`), first run on layout v15.
 
 On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
 passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
@@ -106,8 +79,8 @@ of setup in `func` at SS behind the send decision and -13.7 ps on four
 reset paths to core 2's ready outputs, which the two RTL changes address
 (top-signoff-v12). The figures are in `runs/signoff.csv`.
 
-`mfs_bank` has a SIGNOFF PASS on the present RTL (bank-signoff-r, on
-bank-final-y: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
+`mfs_bank` has a SIGNOFF PASS with the bench before `4e31e41`
+(bank-signoff-s, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
 hold).
 
 Closed:
@@ -140,14 +113,11 @@ Closed:
 Open (the top's items stand in `signoff/pending` with their reasons):
 
 * **reset synchronizer structure** (row `mfs_top:crossings`): the whole
-  sign-off run on v14 fails the crossings check on `rst_n`, since the
-  ready outputs' copy of the synchronizer's last stage, added at
-  `f1c441b`, takes its input from the first stage, which then feeds two
-  flip-flops (top-signoff-v14, not ended at this landing). The RTL needs
-  the copy fed otherwise, keeping the reset path's one-cycle bound;
+  sign-off run on v14 failed the crossings check on `rst_n`; the RTL at
+  `4e31e41` mends it, and the check has not yet run on a layout of it;
 * **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
-  present RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
-  path (top-signoff-v14-timing); the ECO stage's fix above has not run;
+  previous RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
+  path (top-signoff-v14-timing); no layout of the present RTL has finished;
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
