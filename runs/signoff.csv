@@ -8,7 +8,7 @@ mfs_bank,excepted_endpoints,0
 mfs_bank,exceptions,2
 mfs_bank,hold_slack_ns,0.005551
 mfs_bank,period_ns,0.943
-mfs_bank,power_mw,58.3772
+mfs_bank,power_mw,58.1119
 mfs_bank,setup_slack_ns,0.019839
 mfs_bank,synth_cells,11724
 mfs_bank,timed_endpoints,20104
