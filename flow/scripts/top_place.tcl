@@ -16,6 +16,17 @@ source $::env(SET_RC_TCL)
 # against 50 ps more setup uncertainty on clk than the constraints give.
 set_clock_uncertainty -setup [expr {28 + 50}] [get_clocks clk]
 
+# The tree clocks every clock gate 180 to 220 ps ahead of the spine's
+# registers (top-cts-v15: 430 to 471 ps against a mean of 652 ps at SS),
+# so a gate's enable from a core's ret_ready input has that much less of
+# the cycle than placement with ideal clocks sees. In top-place-v15 the
+# return payload gates and the logic in front of them sat up to 250 um
+# from their ret_ready pins, and after the tree core 2's gate missed by
+# 143 ps. The gates' clock pins get that latency here, and every register
+# keeps none, since a pin latency reaches the registers behind a gate.
+set_clock_latency 0 [all_registers -clock_pins]
+set_clock_latency -200 [get_pins -of_objects [get_cells -hierarchical -filter "ref_name =~ ICG*"] -filter "lib_pin_name == CLK"]
+
 set_dont_use {*x1p*_ASAP7* *xp*_ASAP7* ICG* DFFHQx4_ASAP7* DFFLQx4_ASAP7*}
 set_routing_layers -signal M2-M7 -clock M4-M7
 
