@@ -53,3 +53,42 @@ synchronized reset instead. It still asserts with ``rst_n``, so the paths
 from ``rst_n`` to the ready and return-valid outputs are as before, and it
 releases one edge after the last stage, in the cycle in which the ports'
 ``ready`` registers first rise. The ``reset_core`` run passes unchanged.
+
+Layout v15: the return payload gates after the tree
+----------------------------------------------------
+
+On the RTL at ``4e31e41`` synthesis gives 61,652 cells (54,385 at
+``f1c441b``), most of the growth in the third write entry's data and in
+the scoreboard's write check of it. Placement read -20.0 ps, on the
+broadcast address registers behind core 0's read check
+(top-place-v15), but after the tree setup read -143.2 ps and after the
+global route -130.7 ps with 587 failing endpoints, nearly all in the
+fanout of ``c2_ret_ready`` and ``c3_ret_ready`` (top-cts-v15,
+top-grt-v15)::
+
+   Startpoint: c2_ret_ready (input port clocked by clk)
+   Endpoint: u_return.core[2].u_payload_gate.u_icg
+                       469.1 1173.2 ^ input external delay
+      1   18.6  147.6   77.4 1250.7 ^ c2_ret_ready (in)
+      1   35.1   29.1   33.7 1284.4 ^ wire54928/Y (BUFx12f_ASAP7_75t_SL)
+      1    1.3   67.9  107.8 1392.2 v _073344_/Y (NOR2x2_ASAP7_75t_SL)
+                 61.0   16.1 1455.5 ^ u_return.core[2].u_payload_gate.u_icg/ENA (ICGx1_ASAP7_75t_R)
+                       469.3 1412.3   clock network delay (propagated)
+                             -143.2   slack (VIOLATED)
+
+The tree clocks each of the 36 clock gates 180 to 220 ps ahead of the
+spine's registers (430 to 471 ps against a mean of 652 ps at SS), since
+each gate drives a subtree of its own. With ideal clocks placement saw
+the payload gates' enables with room to spare (+117.8 ps with the
+constraints' uncertainty) and left core 2's output-valid register, the
+NOR and the inverter in front of its gate at x = 190 um, y = 100 um, some
+250 um from ``c2_ret_ready`` at x = 34 um on the south edge. On
+top-final-v14 the same cells sat at about x = 146 um, y = 55 um. The
+route was not started.
+
+Fix (``12eaf0f``): the placement session sets a latency of -200 ps on
+every clock gate's clock pin and of 0 on every register's, since a pin
+latency otherwise reaches the registers behind a gate. On
+top-place-v15's database the gate's enable then reads -82.2 ps with the
+constraints' uncertainty, so timing-driven placement and the repair after
+it see the path.
