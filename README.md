@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-s on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-t on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
@@ -57,9 +57,19 @@ RTL, sign-off's lock, design and bench checks pass at both levels
 (top-bench-f), the mutant check catches 30 of 30 and 20 of 20
 (top-mutants-g), every assertion is checked in every bench test
 (assertions-b), the `ring_lookup` run covers all three write entries
-(bench-ring-entries-a), and the protocol models follow the change and
-pass (model-o). The top's layout v15 on this RTL and the bank's whole
-sign-off run on the present bench are running at this landing.
+(bench-ring-entries-a), the protocol models follow the change and pass
+(model-o), the four-state run passes on the RTL and its netlist
+(four-state-j), and CI passes (ci-v15). The bank's whole sign-off run with
+the present bench reads SIGNOFF PASS (bank-signoff-t on bank-final-z).
+
+The top's layout v15 on this RTL read -20.0 ps after placement but
+-130.7 ps after global route, nearly all in the fanout of `c2_ret_ready`
+and `c3_ret_ready` into the return payload gates (top-place-v15 to
+top-grt-v15), and was not routed. The tree clocks every clock gate some
+200 ps ahead of the spine's registers, which placement with ideal clocks
+did not see, and it left the logic in front of core 2's gate some 250 um
+from its pin. The placement session now gives the gates' clock pins that
+latency (`12eaf0f`); layout v15b runs from it.
 
 On the previous RTL, sign-off's timing checks on top-final-v14
 (top-signoff-v14-timing) read setup -26.2 ps in `func` at SS on 36 of
@@ -70,7 +80,7 @@ found every missing register in `u_return` with room for a later clock
 that covers its miss; the ECO stage gave them none, since its slack
 search took the first path group returned, a reset path, rather than the
 worst. It now takes the worst over every group (`flow/scripts/top_eco.tcl`
-and `scripts/skew_room.tcl`), first run on layout v15.
+and `scripts/skew_room.tcl`); no layout has reached the ECO stage since.
 
 On top-final-v12, a whole sign-off run read SIGNOFF FAIL with 26 checks
 passed, DRC, LVS, routing, clocks, electrical, crossings, equivalence, the
@@ -79,8 +89,8 @@ of setup in `func` at SS behind the send decision and -13.7 ps on four
 reset paths to core 2's ready outputs, which the two RTL changes address
 (top-signoff-v12). The figures are in `runs/signoff.csv`.
 
-`mfs_bank` has a SIGNOFF PASS with the bench before `4e31e41`
-(bank-signoff-s, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
+`mfs_bank` has a SIGNOFF PASS with the present RTL and bench
+(bank-signoff-t, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
 hold).
 
 Closed:
@@ -114,10 +124,12 @@ Open (the top's items stand in `signoff/pending` with their reasons):
 
 * **reset synchronizer structure** (row `mfs_top:crossings`): the whole
   sign-off run on v14 failed the crossings check on `rst_n`; the RTL at
-  `4e31e41` mends it, and the check has not yet run on a layout of it;
+  `4e31e41` mends it, and the check has not yet run on a layout of it,
+  since none is routed;
 * **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
   previous RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
-  path (top-signoff-v14-timing); no layout of the present RTL has finished;
+  path (top-signoff-v14-timing); layout v15 of the present RTL read
+  -130.7 ps at global route and was not routed (see Status);
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
