@@ -101,9 +101,10 @@ Closed:
 * the full RTL at `QUEUE_DEPTH` 6 and the testbench with its runs against
   the reference model: sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels, every line and branch covered and
-  every mutant caught (bank-signoff-r, top-bench-e, top-mutants-f); the
-  RTL's assertions checked in every test (assertions-a);
-* the four-state run on the RTL and the netlist (four-state-i);
+  every mutant caught (bank-signoff-t, top-bench-f, top-mutants-g; lines
+  and branches at the top last measured on the RTL at `f1c441b`,
+  top-bench-e); the RTL's assertions checked in every test (assertions-b);
+* the four-state run on the RTL and the netlist (four-state-j);
 * the bank from synthesis to GDS with the team's own stages, signed off,
   and its hand-off views, each corner in a session of its own, with the
   bank's clock tree in every arc;
