@@ -33,7 +33,7 @@ one Liberty view and is an estimate too.
 | static IR drop | bank 0.5%, top 1.5% (2% in all) | bank 0.26%; top, sign-off's ir check in the whole run: 2.13% (VDD) and 2.53% (VSS), each at a bank's centre, as if each bank's current entered at one point (a `tool:` row); the project's check with each bank's current along its straps: 0.77% (VDD), 1.13% (VSS), 0.05% (`VDD_SENSOR`) | bank-signoff-j; top-signoff-v12 (as on v10 and v11), top-ir-spread-v12 |
 | cells | bank about 20,000, spine about 16,000 | bank 11,724 at `QUEUE_DEPTH` 6; spine 61,652 synthesized on the RTL at `4e31e41` (54,385 at `f1c441b`); top 63,712 in its final layout on `1d53ac7` | ORFS synthesis (sign-off's size figure, bank-signoff-r, top-signoff-v12); top-place-v15, top-place-v13; top-final-v12 |
 | DRC, LVS | clean | bank clean; top on `1d53ac7`: sign-off's DRC, LVS and routing checks pass, router 0 markers | bank-signoff-p; top-eco-v12b, top-signoff-v12 |
-| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20 on the present RTL; lines and branches covered at both levels | bank-signoff-r on the RTL at `f1c441b`; top-mutants-g (`5c70d43`); coverage: top-bench-e (`f1c441b`) |
+| mutants, coverage | sign-off bars | bank 30 of 30 (all) and 20 of 20 (control); top 30 of 30 and 20 of 20 on the present RTL; lines and branches covered at both levels (top: 482 of 482, 167 of 167) | bank-signoff-t; top-mutants-g (`5c70d43`), top-coverage-g |
 
 ## Status
 
@@ -101,9 +101,9 @@ Closed:
 * the full RTL at `QUEUE_DEPTH` 6 and the testbench with its runs against
   the reference model: sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels, every line and branch covered and
-  every mutant caught (bank-signoff-t, top-bench-f, top-mutants-g; lines
-  and branches at the top last measured on the RTL at `f1c441b`,
-  top-bench-e); the RTL's assertions checked in every test (assertions-b);
+  every mutant caught (bank-signoff-t, top-bench-f, top-mutants-g,
+  top-coverage-g); the RTL's assertions checked in every test
+  (assertions-b);
 * the four-state run on the RTL and the netlist (four-state-j);
 * the bank from synthesis to GDS with the team's own stages, signed off,
   and its hand-off views, each corner in a session of its own, with the
