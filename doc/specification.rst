@@ -686,7 +686,10 @@ is reset before each further test of a run.
        400 consecutive cycles: each core alone over the four banks, each
        core into each bank alone, and the four cores at once in four
        different banks (4.00 accesses a cycle); the pairs are then
-       committed and read back
+       committed and read back. Each core also transfers 40 such writes in
+       40 consecutive cycles while its read channel is full and waits, once
+       for the commit of the row read and once for return space that its
+       low ``ret_ready`` holds.
 
 The sign-off command builds the testbench without Verilator's
 ``--assert``, so the concurrent assertions of the RTL (the ports' skid

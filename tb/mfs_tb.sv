@@ -954,6 +954,9 @@ module mfs_tb;
   // cycle with wr_ready low.
   localparam int RATE_WRITES = 400;
   localparam int RATE_STRIDE = 7;
+  localparam int BUSY_WRITES = 40;
+  localparam int BUSY_BASE = 6400;
+  localparam int HELD_READS = 6;
 
   task automatic test_write_rate();
     for (int k = 0; k < CORES; k++)
@@ -972,6 +975,11 @@ module mfs_tb;
     end
 
     rate_all_cores();
+
+    for (int k = 0; k < CORES; k++)
+      rate_read_waiting(k);
+    for (int k = 0; k < CORES; k++)
+      rate_returns_held(k);
   endtask
 
   // wr_valid is already high when rst_n rises, so the first write transfers
@@ -1056,6 +1064,109 @@ module mfs_tb;
     for (int k = 0; k < CORES; k++)
       rate_read_back(k, pairs[k], data[k], 2, k, 0);
   endtask
+
+  // a read stays in c<k>_rd_ while its row is not committed, and holds only
+  // that channel
+  task automatic rate_read_waiting(int k);
+    string what = "a read of the core waiting for its commit";
+    int base = BUSY_BASE + 128 * k;
+    int first;
+    longint offered;
+    int ids [$];
+    int pairs [$];
+    logic [127:0] data [$];
+    logic [127:0] read_data;
+
+    wait_idle();
+    tick(20);
+    read_data = push_write(k, base + BUSY_WRITES, 3, k, 0);
+    wait_writes(k);
+    for (int i = 0; i < 3; i++)
+      ids.push_back(push_read(k, base + BUSY_WRITES, 3, k, 0));
+    wait_read_held(k, what);
+
+    first = model.writes.size();
+    offered = cycle + 1;
+    for (int i = 0; i < BUSY_WRITES; i++) begin
+      pairs.push_back(base + i);
+      data.push_back(push_write(k, pairs[i], 0, k, 0));
+    end
+    wait_writes(k, 4 * BUSY_WRITES);
+    expect_busy_rate(k, first, offered, what);
+
+    push_message(k, COMMIT, 3, k, 0);
+    wait_returned(ids, 100, what);
+    foreach (ids[i])
+      expect_data(ids[i], read_data, $sformatf("write_rate, %s, core %0d read %0d", what, k, i));
+    rate_read_back(k, pairs, data, 0, k, 0);
+  endtask
+
+  // returns held by c<k>_ret_ready low use the core's return space in one
+  // bank, so its next reads wait in c<k>_rd_
+  task automatic rate_returns_held(int k);
+    string what = "returns of the core held by its ret_ready";
+    int base = BUSY_BASE + 128 * k + 64;
+    int first;
+    longint offered;
+    int ids [$];
+    int pairs [$];
+    logic [127:0] data [$];
+    logic [127:0] read_data [$];
+
+    wait_idle();
+    tick(20);
+    hold_return[k] = 1'b1;
+    for (int i = 0; i < HELD_READS; i++)
+      read_data.push_back(push_write(k, base + BUSY_WRITES + BANKS * i, 3, 4 + k, 0));
+    wait_writes(k);
+    push_message(k, COMMIT, 3, 4 + k, 0);
+    for (int i = 0; i < HELD_READS; i++)
+      ids.push_back(push_read(k, base + BUSY_WRITES + BANKS * i, 3, 4 + k, 0));
+    wait_read_held(k, what);
+    if (ret_valid[k] !== 1'b1)
+      model.error($sformatf("write_rate, %s: cycle %0d, c%0d_rd_ waits with c%0d_ret_valid low", what, cycle, k, k));
+
+    first = model.writes.size();
+    offered = cycle + 1;
+    for (int i = 0; i < BUSY_WRITES; i++) begin
+      pairs.push_back(base + i);
+      data.push_back(push_write(k, pairs[i], 0, 4 + k, 0));
+    end
+    wait_writes(k, 4 * BUSY_WRITES);
+    expect_busy_rate(k, first, offered, what);
+
+    hold_return[k] = 1'b0;
+    wait_returned(ids, 100, what);
+    foreach (ids[i])
+      expect_data(ids[i], read_data[i], $sformatf("write_rate, %s, core %0d read %0d", what, k, i));
+    rate_read_back(k, pairs, data, 0, 4 + k, 0);
+  endtask
+
+  // read channel full, head waiting
+  task automatic wait_read_held(int k, string what);
+    for (int i = 0; i < 100; i++) begin
+      tick();
+      if (rd_valid[k] && !rd_ready[k] && read_queue[k].size() == 0) begin
+        tick(10);
+        return;
+      end
+    end
+    model.error($sformatf("write_rate, %s: cycle %0d, c%0d_rd_ is not held with a read waiting", what, cycle, k));
+  endtask
+
+  function automatic void expect_busy_rate(int k, int first, longint offered, string what);
+    longint cycles = write_span(k, first, offered, what);
+    int early = 0;
+
+    foreach (model.writes[id])
+      if (id >= first && model.writes[id].core == k && model.writes[id].cycle < offered + BUSY_WRITES)
+        early++;
+    if (rd_valid[k] !== 1'b1 || rd_ready[k] !== 1'b0)
+      model.error($sformatf("write_rate, %s: cycle %0d, c%0d_rd_ no longer held after the writes", what, cycle, k));
+    if (cycles != BUSY_WRITES)
+      model.error($sformatf("write_rate, %s: c%0d_wr_ took %0d cycles for %0d writes with c%0d_wr_valid held high, and %0d of them transferred in the first %0d cycles; a waiting request holds only its own channel, and a core that holds valid high transfers once a cycle (Core ports)",
+                            what, k, cycles, BUSY_WRITES, k, early, BUSY_WRITES));
+  endfunction
 
   // cycles from the offer of core k's first write from write id first on
   // to the transfer of its last, or from the first transfer if offered is
