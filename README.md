@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-t on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-u on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
@@ -60,7 +60,7 @@ RTL, sign-off's lock, design and bench checks pass at both levels
 (bench-ring-entries-a), the protocol models follow the change and pass
 (model-o), the four-state run passes on the RTL and its netlist
 (four-state-j), and CI passes (ci-v15). The bank's whole sign-off run with
-the present bench reads SIGNOFF PASS (bank-signoff-t on bank-final-z).
+the present bench reads SIGNOFF PASS (bank-signoff-u on bank-final-z).
 
 The top's layout v15 on this RTL read -20.0 ps after placement but
 -130.7 ps after global route, nearly all in the fanout of `c2_ret_ready`
@@ -90,7 +90,7 @@ reset paths to core 2's ready outputs, which the two RTL changes address
 (top-signoff-v12). The figures are in `runs/signoff.csv`.
 
 `mfs_bank` has a SIGNOFF PASS with the present RTL and bench
-(bank-signoff-t, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
+(bank-signoff-u, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
 hold).
 
 Closed:
@@ -101,7 +101,7 @@ Closed:
 * the full RTL at `QUEUE_DEPTH` 6 and the testbench with its runs against
   the reference model: sign-off's lock, design, bench, coverage and
   mutant checks pass at both levels, every line and branch covered and
-  every mutant caught (bank-signoff-t, top-bench-f, top-mutants-g,
+  every mutant caught (bank-signoff-u, top-bench-g, top-mutants-g,
   top-coverage-g); the RTL's assertions checked in every test
   (assertions-b);
 * the four-state run on the RTL and the netlist (four-state-j);
