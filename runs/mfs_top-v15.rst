@@ -92,3 +92,18 @@ latency otherwise reaches the registers behind a gate. On
 top-place-v15's database the gate's enable then reads -82.2 ps with the
 constraints' uncertainty, so timing-driven placement and the repair after
 it see the path.
+
+Layout v15b ran from this placement session. Its global placement ends
+at the same iteration, HPWL and congestion as v15's, to the digit, so the
+placer's timing-driven mode does not use the latency; only the repair
+after global placement sees the enable paths. The gates' enables are
+structurally tight: a gate is clocked by its own subtree's delay ahead of
+its registers, and its enable comes from an input with a 470 ps budget,
+so the pin-to-gate wire and the gate-to-register subtree share what is
+left. On top-final-v14 the logic in front of core 2's gate sat about
+170 um from the pin and met; in v15 it sat 334 um away along its path.
+Keeping each core's return output stage near its pins (a placement
+region), or weighting the ``ret_ready`` nets in global placement, is the
+next step. A later clock at the payload gates alone cannot close it:
+their registers have 85 ps (core 2) and 69 ps (core 3) of launch-side
+room at the tree.

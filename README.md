@@ -49,12 +49,12 @@ the reset synchronizer's ready stage, and the top's layout v15*; the
 specification's section RTL freeze). The write channel of each port has
 three entries, so a core can write once a cycle again: the bench's new
 `write_rate` run read 400 writes in 599 cycles on the previous RTL and
-reads 400 in 400 now, in every case (bench-write-rate-a,
-bench-write-rate-b). The reset synchronizer's stage for the ready outputs
+reads 400 in 400 now, in every case, also while the core's read channel
+waits (bench-write-rate-a to bench-write-rate-c). The reset synchronizer's stage for the ready outputs
 takes the synchronized reset, where it took the first stage, which then
 fed two flops and failed the crossings check (top-signoff-v14). On this
 RTL, sign-off's lock, design and bench checks pass at both levels
-(top-bench-f), the mutant check catches 30 of 30 and 20 of 20
+(top-bench-g), the mutant check catches 30 of 30 and 20 of 20
 (top-mutants-g), every assertion is checked in every bench test
 (assertions-b), the `ring_lookup` run covers all three write entries
 (bench-ring-entries-a), the protocol models follow the change and pass
@@ -69,7 +69,10 @@ top-grt-v15), and was not routed. The tree clocks every clock gate some
 200 ps ahead of the spine's registers, which placement with ideal clocks
 did not see, and it left the logic in front of core 2's gate some 250 um
 from its pin. The placement session now gives the gates' clock pins that
-latency (`12eaf0f`); layout v15b runs from it.
+latency (`12eaf0f`). Layout v15b runs from it and was in its placement's
+repair at this landing; its global placement equals v15's to the digit,
+so the placer's timing-driven mode does not use the latency, and only the
+repair after it sees the path.
 
 On the previous RTL, sign-off's timing checks on top-final-v14
 (top-signoff-v14-timing) read setup -26.2 ps in `func` at SS on 36 of
