@@ -107,3 +107,14 @@ region), or weighting the ``ret_ready`` nets in global placement, is the
 next step. A later clock at the payload gates alone cannot close it:
 their registers have 85 ps (core 2) and 69 ps (core 3) of launch-side
 room at the tree.
+
+After the tree, v15b reads -123.2 ps where v15 read -143.2 ps
+(top-cts-v15b). Its worst endpoints are again core 2's payload gate
+enable, and also ordinary registers behind the core inputs: the broadcast
+return counters behind ``c2_ret_ready`` (-113.9 ps) and core 1's message
+ready register (-113.6 ps). The logic behind the core inputs therefore
+sits too far from the pins for the input budgets as a whole, not only at
+the gates. The placer's timing-driven iterations report a worst slack of
+about -2 ns (GPL-0106) in their virtual repair, so these paths may carry
+no weight there. Finding what that -2 ns is, and a placement region for
+each core's input logic, are the next things to try.

@@ -69,10 +69,17 @@ top-grt-v15), and was not routed. The tree clocks every clock gate some
 200 ps ahead of the spine's registers, which placement with ideal clocks
 did not see, and it left the logic in front of core 2's gate some 250 um
 from its pin. The placement session now gives the gates' clock pins that
-latency (`12eaf0f`). Layout v15b runs from it and was in its placement's
-repair at this landing; its global placement equals v15's to the digit,
-so the placer's timing-driven mode does not use the latency, and only the
-repair after it sees the path.
+latency (`12eaf0f`). Layout v15b ran from it: its global placement
+equals v15's to the digit, so the placer's timing-driven mode does not use
+the latency, and after the tree it reads -123.2 ps (top-place-v15b,
+top-cts-v15b). Its misses are not only at the gates: registers behind
+`c2_ret_ready` (the broadcast return counters, -113.9 ps) and core 1's
+message ready register (-113.6 ps) miss too, so the logic behind the core
+inputs sits too far from the pins for their 470 ps and 380 ps input
+budgets. The placer's own timing view reads a worst slack of about -2 ns
+in its virtual repair, which may be why these paths carry no weight
+there; that and a placement region for each core's input logic are the
+next things to try.
 
 On the previous RTL, sign-off's timing checks on top-final-v14
 (top-signoff-v14-timing) read setup -26.2 ps in `func` at SS on 36 of
