@@ -118,3 +118,6 @@ the gates. The placer's timing-driven iterations report a worst slack of
 about -2 ns (GPL-0106) in their virtual repair, so these paths may carry
 no weight there. Finding what that -2 ns is, and a placement region for
 each core's input logic, are the next things to try.
+
+After global route v15b reads -101.3 ps with no congestion, where v15 read
+-130.7 ps, and TNS -13.7 ns (top-grt-v15b). It was not routed.

@@ -71,8 +71,9 @@ did not see, and it left the logic in front of core 2's gate some 250 um
 from its pin. The placement session now gives the gates' clock pins that
 latency (`12eaf0f`). Layout v15b ran from it: its global placement
 equals v15's to the digit, so the placer's timing-driven mode does not use
-the latency, and after the tree it reads -123.2 ps (top-place-v15b,
-top-cts-v15b). Its misses are not only at the gates: registers behind
+the latency, and it reads -123.2 ps after the tree and -101.3 ps after
+global route, with no congestion (top-place-v15b to top-grt-v15b); it
+was not routed. Its misses are not only at the gates: registers behind
 `c2_ret_ready` (the broadcast return counters, -113.9 ps) and core 1's
 message ready register (-113.6 ps) miss too, so the logic behind the core
 inputs sits too far from the pins for their 470 ps and 380 ps input
