@@ -140,8 +140,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   since none is routed;
 * **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
   previous RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
-  path (top-signoff-v14-timing); layout v15 of the present RTL read
-  -130.7 ps at global route and was not routed (see Status);
+  path (top-signoff-v14-timing); layouts v15 and v15b of the present RTL
+  read -130.7 ps and -101.3 ps at global route and were not routed (see
+  Status);
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
