@@ -121,3 +121,9 @@ each core's input logic, are the next things to try.
 
 After global route v15b reads -101.3 ps with no congestion, where v15 read
 -130.7 ps, and TNS -13.7 ns (top-grt-v15b). It was not routed.
+
+Picture: ``runs/mfs_top-place-v15b.png``, the placement stage's image of
+v15b (``3_place.png``), scaled to 900 pixels wide with
+``convert 3_place.png -resize 900x -colors 64``. The spine's logic fills
+the south-west corner by the core ports and the lower corridor between
+the banks.
