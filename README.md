@@ -59,7 +59,7 @@ RTL, sign-off's lock, design and bench checks pass at both levels
 (assertions-b), the `ring_lookup` run covers all three write entries
 (bench-ring-entries-a), the protocol models follow the change and pass
 (model-o), the four-state run passes on the RTL and its netlist
-(four-state-j), and CI passes (ci-v15). The bank's whole sign-off run with
+(four-state-j), and CI passes (ci-v15, ci-v15b). The bank's whole sign-off run with
 the present bench reads SIGNOFF PASS (bank-signoff-u on bank-final-z).
 
 The top's layout v15 on this RTL read -20.0 ps after placement but
