@@ -33,22 +33,92 @@ set_routing_layers -signal M2-M7 -clock M4-M7
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# repair limits
+# The fanout limit makes repair_design build trees for scan_en and the
+# broadcast selects instead of long chains of buffers. The bank's timing
+# model gives its pins no transition limit, so the library's 320 ps is set
+# on the whole design. Otherwise the request buses reach the far banks as
+# unbuffered wires of several hundred microns. The limits stand before
+# global placement, whose timing-driven mode weights nets by the slack of
+# a virtual repair_design: without them that repair left those buses
+# unbuffered, read a worst slack of about -2 ns (GPL-0106 in
+# top-place-v15b), and the weights, scaled from the worst slack, gave the
+# paths from the core inputs none.
+set_max_fanout 16 [current_design]
+set_max_transition 320 [current_design]
+
 # global placement
 # Synthesis buffers are removed and rebuilt from the placement. The rows
 # hold many times the spine's cell area, so a moderate density keeps the
 # logic near its pins instead of spreading it over the spine.
 remove_buffers
+
+# core input stages
+# A core's valid and ready inputs have 380 ps (cores 0 and 1) or 470 ps
+# (cores 2 and 3) of the cycle outside, and the registers and clock gates
+# that take them through logic within the cycle are pulled by their wider
+# fan-in towards the spine. In top-place-v15b core 2's return payload gate
+# and the NOR in front of its enable sat 250 um from c2_ret_ready, behind
+# three wire buffers, and missed after the tree. Each such register of a
+# core's port, and the return output stage's valid register and payload
+# gate, are held at their input pin during global placement, in a lane of
+# their own per channel 6 um inside the edge, so that the logic in front
+# of them is placed at the pin too. They are free again for repair and
+# legalization. The return arbitration (selects, grants) and the return
+# buffers and credits at the banks are left out: they also take the banks'
+# return outputs within the cycle.
+proc input_stage_cells {port} {
+  set cells {}
+  foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
+    set name [get_full_name $pin]
+    if {[regexp {^(core\[[0-3]\]\.u_port\.|u_return\.core\[[0-3]\]\.(output_valid|u_payload_gate\.))} $name]} {
+      lappend cells [[sta::sta_to_db_pin $pin] getInst]
+    }
+  }
+  return [lsort -unique $cells]
+}
+set anchored {}
+set die [$block getDieArea]
+foreach core {0 1 2 3} {
+  set lane 0
+  foreach channel {wr_valid rd_valid msg_valid ret_ready} {
+    set port c${core}_$channel
+    set box [[$block findBTerm $port] getBBox]
+    set west [expr {[$box xMin] == [$die xMin]}]
+    set offset 0
+    foreach inst [input_stage_cells $port] {
+      if {[lsearch -exact $anchored $inst] >= 0} {
+        continue
+      }
+      set master [$inst getMaster]
+      if {$west} {
+        set x [expr {round((6 + 3 * $lane) * $dbu)}]
+        set y [expr {([$box yMin] + [$box yMax]) / 2 + $offset}]
+        incr offset [expr {2 * [$master getHeight]}]
+      } else {
+        set x [expr {([$box xMin] + [$box xMax]) / 2 + $offset}]
+        set y [expr {round((6 + 0.54 * $lane) * $dbu)}]
+        incr offset [expr {[$master getWidth] + round(0.5 * $dbu)}]
+      }
+      $inst setLocation $x $y
+      $inst setPlacementStatus FIRM
+      lappend anchored $inst
+    }
+    incr lane
+  }
+}
+if {[llength $anchored] == 0} {
+  error "place: no input stage cell found behind the core inputs"
+}
+puts "place: [llength $anchored] input stage cells held at their pins for global placement"
+
 global_placement -timing_driven -routability_driven -density 0.45 -pad_left 1 -pad_right 1 \
   -keep_resize_below_overflow 0
+foreach inst $anchored {
+  $inst setPlacementStatus PLACED
+}
 
 # repair
-# The fanout limit makes repair_design build trees for scan_en and the
-# broadcast selects instead of long chains of buffers. The bank's timing
-# model gives its pins no transition limit, so the library's 320 ps is set
-# on the whole design. Otherwise the request buses reach the far banks as
-# unbuffered wires of several hundred microns.
-set_max_fanout 16 [current_design]
-set_max_transition 320 [current_design]
 estimate_parasitics -placement
 repair_design -slew_margin 20
 repair_timing -setup -skip_pin_swap -repair_tns 0
