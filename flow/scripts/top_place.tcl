@@ -40,10 +40,9 @@ set dbu [$block getDbUnitsPerMicron]
 # on the whole design. Otherwise the request buses reach the far banks as
 # unbuffered wires of several hundred microns. The limits stand before
 # global placement, whose timing-driven mode weights nets by the slack of
-# a virtual repair_design: without them that repair left those buses
-# unbuffered, read a worst slack of about -2 ns (GPL-0106 in
-# top-place-v15b), and the weights, scaled from the worst slack, gave the
-# paths from the core inputs none.
+# a virtual repair_design, so that this repair works to the same limits.
+# Its worst slack (GPL-0106) still reads about -2 ns with them
+# (top-place-probe-v16a), as in top-place-v15b.
 set_max_fanout 16 [current_design]
 set_max_transition 320 [current_design]
 
