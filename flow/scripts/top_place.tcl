@@ -54,23 +54,29 @@ remove_buffers
 
 # core input stages
 # A core's valid and ready inputs have 380 ps (cores 0 and 1) or 470 ps
-# (cores 2 and 3) of the cycle outside, and the registers and clock gates
-# that take them through logic within the cycle are pulled by their wider
-# fan-in towards the spine. In top-place-v15b core 2's return payload gate
-# and the NOR in front of its enable sat 250 um from c2_ret_ready, behind
-# three wire buffers, and missed after the tree. Each such register of a
-# core's port, and the return output stage's valid register and payload
-# gate, are held at their input pin during global placement, in a lane of
-# their own per channel 6 um inside the edge, so that the logic in front
-# of them is placed at the pin too. They are free again for repair and
-# legalization. The return arbitration (selects, grants) and the return
-# buffers and credits at the banks are left out: they also take the banks'
-# return outputs within the cycle.
+# (cores 2 and 3) of the cycle outside. In top-place-v15b core 2's return
+# payload gate and the NOR in front of its enable sat 250 um from
+# c2_ret_ready, behind three wire buffers, and missed after the tree, as
+# did the message ready registers. The message registers of each core's
+# port, and the return output stage's valid register and payload gate,
+# whose enable and next value come from the core's message valid and
+# return ready inputs, are held at that input's pin during global
+# placement, in a lane of their own per channel 6 um inside the edge, so
+# that the logic in front of them is placed at the pin too. They are free
+# again for repair and legalization. The write and read channels'
+# registers are left free, and their lanes stay empty: held at the pins as
+# well (top-place-v16, -48.0 ps after placement), they drew the send
+# decision's paths from the spine out to the pins. On one set of bank
+# views, placement read -61.6 ps with no cell held
+# (top-place-probe-v16a) and -6.1 ps with these alone
+# (top-place-probe-v16b). The return arbitration (selects, grants) and the
+# return buffers and credits at the banks are left free too, since they
+# also take the banks' return outputs within the cycle.
 proc input_stage_cells {port} {
   set cells {}
   foreach pin [get_fanout -from [get_ports $port] -endpoints_only -flat] {
     set name [get_full_name $pin]
-    if {[regexp {^(core\[[0-3]\]\.u_port\.|u_return\.core\[[0-3]\]\.(output_valid|u_payload_gate\.))} $name]} {
+    if {[regexp {^(core\[[0-3]\]\.u_port\.message_|u_return\.core\[[0-3]\]\.(output_valid|u_payload_gate\.))} $name]} {
       lappend cells [[sta::sta_to_db_pin $pin] getInst]
     }
   }
