@@ -429,6 +429,16 @@ and 1 (``c0_wr_ready``), which no other free stretch of the two edges
 beats. The synchronizer ``u_reset_sync`` is left to the placer and should
 stand within about 10 um of the pin, at the south edge of the corridor.
 
+A core's valid and ready inputs leave 380 ps (cores 0 and 1) or 470 ps
+(cores 2 and 3) of the cycle inside, and a clock gate is clocked some
+200 ps ahead of the registers behind it. The placement stage therefore
+holds, during global placement only, each port's message registers and
+each core's return output stage (its valid register and payload clock
+gate) at the pin of the input that drives them (``c<k>_msg_valid``,
+``c<k>_ret_ready``), 6 um inside the edge, so that the logic in front of
+them is placed at the pin as well. Repair and legalization move them
+freely.
+
 The east edge and the two notch edges carry no pins.
 
 Power grid

@@ -22,7 +22,7 @@ one Liberty view and is an estimate too.
 
 | target | specification | measured | run, commit |
 |---|---|---|---|
-| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-u on bank-final-z; top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
+| core clock | 943 ps, setup and hold met at SS and FF | bank: +19.8 ps setup (SS), +5.6 ps hold, sign-off; top on the previous RTL (`f1c441b`, top-final-v14), sign-off's timing checks: -26.2 ps setup (SS, `func`, 36 of 23,125 endpoints, 0.345 ns in all, all on the return path), hold and `shift` met, the reset paths to the ready and return-valid outputs met; on the RTL at `1d53ac7` (top-final-v12): -85.2 ps setup | bank: bank-signoff-v on bank-final-aa (as bank-signoff-u on bank-final-z); top: top-signoff-v14-timing on top-final-v14 (flow `bfa4d9b`); top-signoff-v12 |
 | sensor clock | 50 MHz, asynchronous | no crossing between `clk` and `sensor_clk`; on the top, the sensor clock's 14 port registers within 3.3 ps of their mean | `make early-ci`; top-signoff-v4-timing |
 | modes | `func` and `shift` | bank: both met at SS, TT and FF; top, sign-off in `shift`: setup and hold met (+250.5 ps, +3.7 ps); flat in `shift`: 19,616 endpoints behind clock gates untimed by OpenSTA (see Open) | bank-signoff-n; top-signoff-v12, top-flat-v12 |
 | sustained workload | at least 3.2 accesses per cycle | 4.00 | sign-off bench: bank-signoff-p at `89dae11`, top-bench-c at `2d757fa` |
@@ -59,28 +59,33 @@ RTL, sign-off's lock, design and bench checks pass at both levels
 (assertions-b), the `ring_lookup` run covers all three write entries
 (bench-ring-entries-a), the protocol models follow the change and pass
 (model-o), the four-state run passes on the RTL and its netlist
-(four-state-j), and CI passes (ci-v15, ci-v15b). The bank's whole sign-off run with
-the present bench reads SIGNOFF PASS (bank-signoff-u on bank-final-z).
+(four-state-j), and CI passes (ci-v15, ci-v15b). On a new machine the bank
+was built again from the committed files with the figures of bank-final-z
+to the digit (bank-final-aa), its whole sign-off run reads SIGNOFF PASS
+(bank-signoff-v, as bank-signoff-u), and `make test` passes at both
+levels with sign-off 1.6d (top-bench-h).
 
-The top's layout v15 on this RTL read -20.0 ps after placement but
--130.7 ps after global route, nearly all in the fanout of `c2_ret_ready`
-and `c3_ret_ready` into the return payload gates (top-place-v15 to
-top-grt-v15), and was not routed. The tree clocks every clock gate some
-200 ps ahead of the spine's registers, which placement with ideal clocks
-did not see, and it left the logic in front of core 2's gate some 250 um
-from its pin. The placement session now gives the gates' clock pins that
-latency (`12eaf0f`). Layout v15b ran from it: its global placement
-equals v15's to the digit, so the placer's timing-driven mode does not use
-the latency, and it reads -123.2 ps after the tree and -101.3 ps after
-global route, with no congestion (top-place-v15b to top-grt-v15b); it
-was not routed. Its misses are not only at the gates: registers behind
-`c2_ret_ready` (the broadcast return counters, -113.9 ps) and core 1's
-message ready register (-113.6 ps) miss too, so the logic behind the core
-inputs sits too far from the pins for their 470 ps and 380 ps input
-budgets. The placer's own timing view reads a worst slack of about -2 ns
-in its virtual repair, which may be why these paths carry no weight
-there; that and a placement region for each core's input logic are the
-next things to try.
+No layout of the top on this RTL is routed. Layouts v15 and v15b read
+-130.7 ps and -101.3 ps after global route (top-grt-v15, top-grt-v15b),
+nearly all on paths from the core inputs: the tree clocks every clock
+gate some 200 ps ahead of the spine's registers, and the placer left the
+return payload gates, the message ready registers and the logic in front
+of them 250 um from their pins. The placement stage now holds such cells
+at their input pins during global placement (run record *The top's
+layout v16: each core's input stage held at its pins during global
+placement*). Layout v16 held every port register behind a core input
+(`8f31683`; run at `d43efca`, which changes only a comment): it read -48.0 ps after placement, -62.6 ps after the tree and
+-35.6 ps after global route, TNS -1.9 ns, hold met at SS and FF and no
+congestion (top-place-v16 to top-grt-v16), against -101.3 ps for v15b.
+Its worst paths at global route are the message ready registers and core
+2's return selects. It was not routed. Scratch placements on one set of
+bank views then read -61.6 ps with no cell held and -6.1 ps with only the
+message registers and the return stage's valid register and payload gate
+held (top-place-probe-v16a, top-place-probe-v16b), so layout v17 holds
+those 20 cells alone (`4b0b0c6`). Layout v17 was in placement at this
+landing; none of its figures is given here. The placer's timing-driven
+iterations still report a worst slack of about -2 ns (GPL-0106) in their
+virtual repair; what that is remains open.
 
 On the previous RTL, sign-off's timing checks on top-final-v14
 (top-signoff-v14-timing) read setup -26.2 ps in `func` at SS on 36 of
@@ -101,7 +106,7 @@ reset paths to core 2's ready outputs, which the two RTL changes address
 (top-signoff-v12). The figures are in `runs/signoff.csv`.
 
 `mfs_bank` has a SIGNOFF PASS with the present RTL and bench
-(bank-signoff-u, on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
+(bank-signoff-v on bank-final-aa, as bank-signoff-u on bank-final-z: 149.688 x 184.68 um, 53.04% placed, +19.8 ps setup, +5.6 ps
 hold).
 
 Closed:
@@ -140,9 +145,9 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   since none is routed;
 * **setup at the top** (row `mfs_top:slack`): top-final-v14, on the
   previous RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
-  path (top-signoff-v14-timing); layouts v15 and v15b of the present RTL
-  read -130.7 ps and -101.3 ps at global route and were not routed (see
-  Status);
+  path (top-signoff-v14-timing); layouts v15, v15b and v16 of the present
+  RTL read -130.7 ps, -101.3 ps and -35.6 ps at global route and were not
+  routed, and v17 was in placement at this landing (see Status);
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
