@@ -122,3 +122,15 @@ no cell held. Change (``4b0b0c6``): the placement stage holds these 20
 cells alone, and the write and read channels' lanes stay empty, so that
 the held cells stand where the scratch placement put them. Layout v17
 runs from it.
+
+Layout v17 on the routed bank's views read -47.0 ps after placement, TNS
+-0.97 ns, half of v16's (top-place-v17), but its worst endpoints are core
+2's write entry valid registers and pointers, as in v16, and not the
+single message ready register of the scratch placement: the -6.1 ps of
+top-place-probe-v16b, on other bank views, was not reproduced. After the
+tree it reads -71.2 ps, TNS -5.7 ns, at core 1's message ready register,
+then core 3's and core 0's return output valid register (top-cts-v17),
+which is worse than v16 after the tree (-62.6 ps). Hold misses at core
+1's ``message_type[1]`` register again (-72.7 ps at SS, -46.6 ps at FF),
+for the reason given above; in v16 the repair after global route met it.
+Global route of v17 had not ended at this record's last change.
