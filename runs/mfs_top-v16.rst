@@ -133,4 +133,11 @@ then core 3's and core 0's return output valid register (top-cts-v17),
 which is worse than v16 after the tree (-62.6 ps). Hold misses at core
 1's ``message_type[1]`` register again (-72.7 ps at SS, -46.6 ps at FF),
 for the reason given above; in v16 the repair after global route met it.
-Global route of v17 had not ended at this record's last change.
+
+After global route v17 reads -44.4 ps, TNS -2.6 ns, with no congestion
+(top-grt-v17), 8.8 ps worse than v16. Its worst endpoints are core 2's
+return selects and message row registers and the broadcast address
+registers. The repair after global route met the hold of core 1's
+``message_type[1]`` register here too: +24.8 ps at SS and +11.0 ps at FF.
+Detailed routing started on v17, since it is the layout of the present
+placement script; it had not ended at this record's last change.

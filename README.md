@@ -86,8 +86,9 @@ those 20 cells alone (`4b0b0c6`). With the routed bank's views, v17
 read -47.0 ps after placement (TNS half of v16's) but -71.2 ps after the
 tree, worse than v16, at core 1's message ready register, and hold misses
 by 72.7 ps at SS at core 1's `message_type[1]` register, which v16's
-repair after global route met (top-place-v17, top-cts-v17). Its global
-route was running at this landing. The placer's timing-driven
+repair after global route met (top-place-v17, top-cts-v17). After
+global route v17 reads -44.4 ps, TNS -2.6 ns, hold met and no congestion
+(top-grt-v17); its detailed route was running at this landing. The placer's timing-driven
 iterations still report a worst slack of about -2 ns (GPL-0106) in their
 virtual repair; what that is remains open.
 
@@ -151,8 +152,8 @@ Open (the top's items stand in `signoff/pending` with their reasons):
   previous RTL, misses by 26.2 ps at SS on 36 endpoints, all on the return
   path (top-signoff-v14-timing); layouts v15, v15b and v16 of the present
   RTL read -130.7 ps, -101.3 ps and -35.6 ps at global route and were not
-  routed, and v17 read -71.2 ps after the tree, its global route running
-  at this landing (see Status);
+  routed, and v17 reads -44.4 ps after global route, its detailed route
+  running at this landing (see Status);
 * **flat timing** (row `flat-timing`): on top-final-v12 `func` at SS
   missed setup with the path above, and `shift` left 19,616 endpoints
   behind clock gates untimed, since OpenSTA passes no rising edge through
