@@ -59,7 +59,7 @@ RTL, sign-off's lock, design and bench checks pass at both levels
 (assertions-b), the `ring_lookup` run covers all three write entries
 (bench-ring-entries-a), the protocol models follow the change and pass
 (model-o), the four-state run passes on the RTL and its netlist
-(four-state-j), and CI passes (ci-v15, ci-v15b). On a new machine the bank
+(four-state-j), and CI passes (ci-v15, ci-v15b; ci-v17 at `a0d6eee`). On a new machine the bank
 was built again from the committed files with the figures of bank-final-z
 to the digit (bank-final-aa), its whole sign-off run reads SIGNOFF PASS
 (bank-signoff-v, as bank-signoff-u), and `make test` passes at both
