@@ -140,4 +140,7 @@ return selects and message row registers and the broadcast address
 registers. The repair after global route met the hold of core 1's
 ``message_type[1]`` register here too: +24.8 ps at SS and +11.0 ps at FF.
 Detailed routing started on v17, since it is the layout of the present
-placement script; it had not ended at this record's last change.
+placement script (``make top-route NUM_CORES=14``). Its third
+optimization iteration ended with 62 violations (from 27,875 after the
+first pass), and the route had not ended at this record's last change, so
+v17 has no routed figures.

@@ -88,7 +88,8 @@ tree, worse than v16, at core 1's message ready register, and hold misses
 by 72.7 ps at SS at core 1's `message_type[1]` register, which v16's
 repair after global route met (top-place-v17, top-cts-v17). After
 global route v17 reads -44.4 ps, TNS -2.6 ns, hold met and no congestion
-(top-grt-v17); its detailed route was running at this landing. The placer's timing-driven
+(top-grt-v17); its detailed route, at 62 violations after its third
+iteration, had not ended at this landing. The placer's timing-driven
 iterations still report a worst slack of about -2 ns (GPL-0106) in their
 virtual repair; what that is remains open.
 
